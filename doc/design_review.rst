@@ -1,0 +1,79 @@
+Design review
+=============
+
+The plan was reviewed against the customer's requirements before design work, by working concrete cases through it and recomputing its budgets. The table keeps each fault that was shown with a failing case, the fix taken into the specification, and the test or run that covers it. Cases R11 to R13 come from a second review of the plan. The testbench runs named here are described in the testbench's user guide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Each line buffer read and then wrote the same address. Segment 1 completes at word 2 and needs pair 1 of the six earlier rows at T+4, but pair 1 could only be read in the cycle before its write, which waits for masked word 3. Odd segments then used stale words or a longer latency, and the spread was 1.
+     - serious
+     - The read address runs one pair ahead of the write address. Every segment is aligned at T+4, the even ones through one extra register.
+     - ``segments`` (a seed in every segment 0 to 8 of several core rows), latency spread 0 in every run
+   * - R2
+     - ``cg_lane[i]`` opened for one edge for each assigned seed, but a lane is five stages deep. A lone seed stopped in the operand register until a later seed pushed it, so its latency was not fixed and the last seeds of an event left with the next one.
+     - serious
+     - A lane's enable includes its in-flight valid bits, and its operand register loads only on assignment.
+     - ``typical`` (isolated seeds and an event with exactly one seed)
+   * - R3
+     - ``cg_stage`` and ``cg_line`` ran only while an event was active. Word 239's mask stages and the last buffer reads fall in the gap, so segments 7 and 8 of core row 20 were built from stale data, and were right only when configuration words happened to fill the gap.
+     - serious
+     - Every root enable is the work entering or any valid bit still in its branch, tracked beside the gate.
+     - ``segments`` (seeds in segments 7 and 8 of core row 20, with an empty gap and with a gap full of configuration words)
+   * - R4
+     - ``cg_out`` closed once nothing was pending, so the output register kept ``out_valid``, ``out_resp`` and ``out_eoe`` high and the sorter took the same word every cycle.
+     - serious
+     - The output register gets one more edge after its last item.
+     - every run: each item exactly once, valid bits back to 0
+   * - R5
+     - The status sweep needs 256 clocked writes, but the forced-on enables lasted only while reset was asserted, and ``cg_stage`` had no sweep term. After a short reset and a long idle the memory kept its power-up contents.
+     - serious
+     - ``cg_stage`` runs while the sweep is active, and words are dropped and counted until it ends.
+     - ``reset_mid`` (minimum-length reset, long idle, events without status writes); gate-level runs from random start states
+   * - R6
+     - Two events are in flight at once, but T, the seed threshold, the drop count and the abort state switched at the next start of event. The last seeds of an event were then compared with the next event's T, and an abort of the next event could not spare the previous one's candidates.
+     - serious
+     - A one-bit event tag rides every stage, with thresholds, T, drop count and trailer counts per tag.
+     - ``back_to_back`` (no gap, different thresholds and T, an abort of the second event while the first drains)
+   * - R7
+     - The mask, line-buffer and window branches clock the same in typical and full load. Estimated from the Liberty clock-pin energies, typical came to 43 to 47% of full against the limit of 45%.
+     - serious
+     - Read registers load only on their read phase, and the ring-sum, annulus and lane-select stages only for segments that hold a seed.
+     - idle, typical and full power at the first synthesis, at every placement and on the routed database, in the run records
+   * - R8
+     - 200 x 160 um gives 50% utilization, not 53%, and columns of 33 um were narrower than the 33.25 um macros, leaving no halo.
+     - minor
+     - Columns of 37 um with a 2 um halo, and an outline of about 200 x 157 um from the recount.
+     - the floorplan check script (utilization, keep-outs, macro positions and orientations)
+   * - R9
+     - 1,658 macro inputs need 50 ps of hold, and a register falls about 31 ps short at the fast corner. An early macro clock absorbs little within the 80 ps skew.
+     - minor
+     - 1,700 to 6,600 hold buffers budgeted in the pin bands, and the remedy chosen from the count at the first clock tree.
+     - hold buffer count and fast-corner hold at the macro inputs after the first clock tree, in the run records
+   * - R10
+     - Counted by stage, the design holds about 8,200 flip-flops, not 6,500, which moves the area and the fixed clock power.
+     - minor
+     - Plan recounted, and the figures replaced at the first synthesis.
+     - cell, flip-flop and area counts at the first synthesis, in the run records
+   * - R11
+     - Event P ends at cycle 239, a stray start of event at 245 takes tag 1 and is aborted at 246, and the next event starts at 250 with tag 0 again. Its start resets tag 0's counts before P's trailer leaves, and an abort at 251 would also have killed P's last candidates.
+     - serious
+     - An event aborted before its first completing word consumes no tag, and its trailer carries its own fields. An abort stops only the framer and clears no per-tag state.
+     - ``tag_reuse``
+   * - R12
+     - A configuration word inside an event was "dropped and counted", but the event then takes 241 cycles, while the masking, the buffer schedule and the T+4 alignment assume 240 consecutive words with no stall. Continuing paired towers with the wrong columns.
+     - serious
+     - A configuration word inside an event is dropped, counted, and aborts the event as a gap (cause 2).
+     - ``cfg_in_event``
+   * - R13
+     - An early start of event aborted event A and the engine then waited for the next start of event, so event B, whose start it was, lost all its candidates and its trailer, and the sorter's event count slipped by one.
+     - serious
+     - An early start of event aborts the current event and starts the new one at the same edge as its word 0, with one trailer for each.
+     - ``early_sof``

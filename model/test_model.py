@@ -1,0 +1,394 @@
+# Reference model checks
+
+import filecmp
+import os
+import sys
+
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import gen_cases as g
+import iso_model as m
+
+
+def blank_row():
+    return [0] * m.TOWERS, [0] * m.TOWERS
+
+
+def blank_grid():
+    return [[0] * m.TOWERS for _ in range(m.ROWS)]
+
+
+def single_event(frame, before=(), after=40, lanes=4, reads=()):
+    stim = g.Stimulus()
+    stim.start()
+    for write in before:
+        write(stim)
+    stim.idle(2)
+    start = stim.event(frame)
+    stim.idle(after)
+    for address in reads:
+        stim.register_read(address)
+    stim.idle(g.TAIL)
+    model = m.IsoModel(lanes=lanes, latency=14)
+    result = model.run(stim.lines)
+    return model, result, start
+
+
+def test_reciprocal_table():
+    expected = {0: 0, 1: 655360, 2: 327680, 3: 218453, 7: 93623, 17: 38551,
+                20: 32768, 27: 24273, 39: 16804, 40: 16384}
+    for n, value in expected.items():
+        print(f"R[{n}] = {m.reciprocal(n)}")
+        assert m.reciprocal(n) == value
+    assert len(m.RECIPROCAL) == 41
+
+
+def test_dead_tower_between_live_ones():
+    towers, status = blank_row()
+    towers[9], towers[10], towers[11] = 100, 500, 51
+    status[10] = g.status_byte(m.DEAD)
+    masked, good = m.mask_row(towers, status)
+    assert masked[10] == 76
+    assert not good[10] and good[9]
+
+    # Suppress a neighbor with its own threshold
+    status[11] = g.status_byte(m.GOOD, 60)
+    assert m.mask_row(towers, status)[0][10] == 50
+
+    # Make a neighbor noisy
+    status[11] = g.status_byte(m.NOISY)
+    masked, good = m.mask_row(towers, status)
+    assert masked[10] == 76 and not good[11]
+
+    # Make a neighbor hot
+    status[11] = g.status_byte(m.HOT)
+    masked, _ = m.mask_row(towers, status)
+    assert masked[10] == 100
+    assert masked[11] == 0
+
+
+def test_towers_at_row_ends():
+    towers, status = blank_row()
+    towers[0], towers[1], towers[2] = 900, 33, 10
+    towers[77], towers[78], towers[79] = 5, 200, 300
+    status[0] = g.status_byte(m.DEAD)
+    status[78] = g.status_byte(m.DEAD)
+    status[79] = g.status_byte(m.HOT)
+    masked, _ = m.mask_row(towers, status)
+    assert masked[0] == 33
+    assert masked[79] == 0
+    assert masked[78] == 5
+
+    # Kill tower 1 with tower 0 live
+    status[0] = 0
+    status[1] = g.status_byte(m.DEAD)
+    masked, _ = m.mask_row(towers, status)
+    assert masked[1] == (900 + 10 + 1) >> 1
+
+
+def test_seed_rule_ties():
+    grid = blank_grid()
+    grid[10][20] = grid[10][21] = 50
+    assert m.is_seed(grid, 10, 20, 20)
+    assert not m.is_seed(grid, 10, 21, 20)
+
+    # Tie below and diagonally below
+    grid[12][30] = grid[13][30] = 60
+    assert m.is_seed(grid, 12, 30, 20) and not m.is_seed(grid, 13, 30, 20)
+    grid[15][40] = grid[16][39] = 70
+    assert m.is_seed(grid, 15, 40, 20) and not m.is_seed(grid, 16, 39, 20)
+
+    # Check the threshold is exclusive
+    grid[18][60] = 20
+    assert not m.is_seed(grid, 18, 60, 20)
+    grid[18][60] = 21
+    assert m.is_seed(grid, 18, 60, 20)
+
+
+def test_isolation_rounding_and_saturation():
+    assert m.isolation(1000, 40) == 1000
+    assert m.isolation(300, 30) == 400
+    assert m.isolation(40, 40) == 40
+    assert m.isolation(20, 39) == 21
+    assert m.isolation(1, 3) == 13
+    assert m.isolation(4095, 40) == 4095
+    assert m.isolation(4096, 40) == 4095
+    assert m.isolation(1023, 1) == 4095
+    assert m.isolation(0, 0) == 0
+
+
+def test_single_candidate_word():
+    frame = g.Frame()
+    frame.set(10, 20, 100, he=5)
+    frame.set(10, 21, 30)
+    frame.set(8, 20, 20)
+    noisy = [lambda s: s.status_write(132, g.status_byte(m.NOISY) << 56)]
+    model, result, start = single_event(frame, before=noisy)
+    expected = 130 | 21 << 13 | 39 << 25 | 1 << 31 | 5 << 33 | 7 << 36 | 16 << 41
+    assert result.candidates == [(start + 133, 0b0001, [expected, 0, 0, 0])]
+    assert result.trailers == [(start + 240, 1)]
+    assert not model.hazards
+
+    # Fail the isolation cut with a small T
+    model, result, start = single_event(frame, before=noisy + [lambda s: s.register_write(m.ISO_T, 1)])
+    assert result.candidates[0][2][0] == expected & ~(1 << 31)
+
+
+def test_degraded_and_cluster_saturation():
+    frame = g.Frame()
+    status = g.StatusMap()
+    frame.set(10, 40, 1023)
+    for dr, dp in g.NEIGHBORS:
+        frame.set(10 + dr, 40 + dp, 1022 if (dr, dp) < (0, 1) else 1023)
+    for dp in range(-3, 4):
+        status.set(7, 40 + dp, m.NOISY)
+        status.set(13, 40 + dp, m.DEAD)
+        frame.set(7, 40 + dp, 15)
+    model, result, start = single_event(frame, before=[lambda s: s.load_status(status)])
+    word = result.candidates[0][2][0]
+    assert word & 0x1FFF == 8191
+    assert (word >> 25) & 0x3F == 26
+    assert (word >> 32) & 1 == 0
+    seed = m.frame_candidates(frame.towers, status.bytes)[0]
+    assert seed.cluster == 9203 and seed.ring == 0
+
+    # Push n below 20 with noisy towers
+    for row in (8, 12):
+        for dp in range(-3, 4):
+            status.set(row, 40 + dp, m.NOISY)
+    model, result, start = single_event(frame, before=[lambda s: s.load_status(status)])
+    word = result.candidates[0][2][0]
+    assert (word >> 25) & 0x3F == 12
+    assert (word >> 32) & 1 == 1
+
+
+def test_three_lane_tie():
+    frame = g.Frame()
+    for column, et in ((4, 70), (6, 90), (8, 70), (10, 70), (12, 50), (14, 90), (16, 70), (18, 80)):
+        frame.set(10, column, et)
+    model, result, start = single_event(frame, lanes=3, reads=[m.SEED_DROPS])
+    words = [(edge_t - start, mask, [(w >> 41) + 4 for w in lanes[:3]]) for edge_t, mask, lanes in result.candidates]
+    assert words == [(131, 0b111, [4, 6, 8]), (132, 0b111, [14, 16, 18])]
+    assert all(len(lanes) == 3 for _, _, lanes in result.candidates)
+    assert result.trailers[0][1] == 6 | 2 << 10
+    assert result.responses[-1][1:] == (2, m.SEED_DROPS << 16 | 1 << 24)
+
+    # Keep every seed with four lanes
+    model, result, start = single_event(frame, lanes=4, reads=[m.SEED_DROPS])
+    assert [mask for _, mask, _ in result.candidates] == [0xF, 0xF]
+    assert result.trailers[0][1] == 8
+    assert result.responses[-1][1] & 0xFFFF == 0
+
+
+def counter_values(result):
+    return [lane0 & 0xFFFF for _, lane0, _ in result.responses]
+
+
+def test_counters():
+    stim = g.Stimulus()
+    stim.start()
+    for _ in range(3):
+        stim.add(valid=1)
+    stim.packet(9, 0)
+    stim.extend(g.event_lines(g.Frame())[:5])
+    stim.add(valid=1, cfg=1)
+    stim.add(valid=1)
+    stim.idle(30)
+    for address in (m.EVENTS, m.FRAME_ERRORS, m.STRAY_WORDS, m.CFG_DROPS, m.SEED_DROPS, m.RESP_OVERFLOWS):
+        stim.register_read(address)
+    stim.idle(g.TAIL)
+    model = m.IsoModel()
+    result = model.run(stim.lines)
+    assert counter_values(result) == [1, 1, 4, 2, 0, 0]
+    assert result.trailers[0][1] == 1 << 20 | 2 << 21
+    assert not model.hazards
+
+    # Read too soon after a change
+    stim.lines[-g.TAIL - 6] = (1, 1, 0, 0, 0, 0)
+    stim.lines[-g.TAIL - 7] = (1, 0, 0, 0, 0, 0)
+    model.run(stim.lines)
+    assert any("STRAY_WORDS" in text for text in model.hazards)
+
+
+def test_counter_saturation_and_wrap():
+    stim = g.Stimulus()
+    stim.start()
+    stim.lines += [(1, 1, 0, 0, 0, 0)] * (m.COUNTER_MAX + 5)
+    stim.idle(30)
+    stim.register_read(m.STRAY_WORDS)
+    stim.idle(g.TAIL)
+    result = m.IsoModel().run(stim.lines)
+    assert counter_values(result) == [m.COUNTER_MAX]
+
+    model = m.IsoModel()
+    model._power_up()
+    model.counters[m.EVENTS] = m.COUNTER_MAX
+    model._count(m.EVENTS, 0)
+    assert model.counters[m.EVENTS] == 0
+
+
+def test_reset_edges():
+    stim = g.Stimulus()
+    stim.reset(8)
+    release = stim.edge
+
+    # Send words on R, R+1, R+2, R+256, R+257 and R+258
+    stim.add(valid=1)
+    stim.add(valid=1, cfg=1, data=m.OP_REGISTER_READ << 124)
+    stim.add(valid=1)
+    stim.idle(release + 256 - stim.edge)
+    stim.packet(m.OP_STATUS_READ, 0)
+    stim.add(valid=1, sof=1)
+    assert stim.edge == release + 258
+    stim.add(valid=1)
+    stim.status_read(5)
+    stim.idle(30)
+    stim.register_read(m.STRAY_WORDS)
+    stim.register_read(m.CFG_DROPS)
+    stim.register_read(m.EVENTS)
+    stim.idle(g.TAIL)
+    model = m.IsoModel()
+    result = model.run(stim.lines)
+    assert not model.hazards
+    assert [edge for edge, _, _ in result.responses] == [release + 259, release + 290, release + 291, release + 292]
+    assert counter_values(result)[1:] == [3, 1, 0]
+
+
+def test_event_right_after_sweep():
+    stim = g.Stimulus()
+    stim.start(8)
+    start = stim.event(g.Frame())
+    stim.idle(g.TAIL)
+    result = m.IsoModel().run(stim.lines)
+    assert start == 8 + 258
+    assert result.trailers == [(start + 240, 0)]
+
+
+@pytest.mark.parametrize("offset, kept", [(252, False), (255, True)])
+def test_reset_flushes_outputs(offset, kept):
+    frame = g.Frame()
+    frame.set(20, 4, 300)
+    stim = g.Stimulus()
+    stim.start()
+    start = stim.event(frame)
+    stim.idle(offset - 240)
+    stim.reset(8)
+    stim.sweep()
+    stim.idle(g.TAIL)
+    model = m.IsoModel()
+    result = model.run(stim.lines)
+    assert not model.hazards
+    assert [(edge_t - start, mask) for edge_t, mask, _ in result.candidates] == [(231, 1)]
+    assert result.trailers == ([(start + 240, 1)] if kept else [])
+
+
+def test_reset_mid_event():
+    frame = g.Frame()
+    frame.set(3, 10, 300)
+    frame.set(12, 10, 300)
+    stim = g.Stimulus()
+    stim.start()
+    start = stim.event(frame)
+    stim.lines[start + 150:] = [(0, 1, 0, 0, 0, 0)] * 8
+    stim.sweep()
+    stim.idle(g.TAIL)
+    model = m.IsoModel()
+    result = model.run(stim.lines)
+    assert [edge_t - start for edge_t, _, _ in result.candidates] == [61]
+    assert result.trailers == []
+
+    # Flag an item due on the first two reset edges
+    stim.lines[start + 75:start + 83] = [(0, 1, 0, 0, 0, 0)] * 8
+    model.run(stim.lines)
+    assert model.hazards
+
+
+def test_abort_causes():
+    frame = g.Frame()
+    frame.set(3, 10, 300)
+    frame.set(20, 10, 300)
+    lines = g.event_lines(frame)
+    variants = {
+        "gap": (lines[:100] + [g.IDLE_LINE] + lines[100:], 2, 100),
+        "config": (lines[:100] + [g.config_line(m.OP_STATUS_WRITE, 0, 1)] + lines[100:], 2, 100),
+        "row mark missing": (lines[:100] + [g.flip_sor(lines[100])] + lines[101:], 1, 100),
+        "row mark misplaced": (lines[:101] + [g.flip_sor(lines[101])] + lines[102:], 1, 101),
+        "early sof": (lines[:100] + lines, 3, 100),
+    }
+    for name, (event, cause, error) in variants.items():
+        stim = g.Stimulus()
+        stim.start()
+        start = stim.edge
+        stim.extend(event)
+        stim.idle(g.TAIL)
+        result = m.IsoModel().run(stim.lines)
+        print(f"{name}: {result.trailers}")
+        first = result.trailers[0]
+        assert first == (start + error, 1 | 1 << 20 | cause << 21)
+        assert result.candidates[0][0] == start + 61
+        if cause == 3:
+            assert result.trailers[1] == (start + error + 240, 2 | 1 << 23)
+        else:
+            assert len(result.trailers) == 1 and len(result.candidates) == 1
+
+
+def test_status_write_reaches_next_event_only():
+    frame = g.Frame()
+    frame.set(20, 75, 300)
+    frame.set(20, 74, 30)
+    frame.set(18, 75, 10)
+    stim = g.Stimulus()
+    stim.start()
+    first = stim.event(frame)
+    stim.status_write(209, g.status_byte(m.HOT) << 16)
+    stim.register_write(m.ISO_T, 0)
+    stim.idle(8)
+    second = stim.event(frame)
+    stim.idle(g.TAIL)
+    result = m.IsoModel().run(stim.lines)
+    (edge_first, _, lanes_first), (edge_second, _, lanes_second) = result.candidates
+    assert (edge_first - first, edge_second - second) == (239, 239)
+    assert lanes_first[0] & 0x1FFF == 330 and (lanes_first[0] >> 31) & 1
+    assert lanes_second[0] & 0x1FFF == 300 + 150 and not (lanes_second[0] >> 31) & 1
+    assert (lanes_second[0] >> 13) & 0xFFF == 10
+
+
+def test_case_files_round_trip(tmp_path):
+    frame = g.Frame()
+    frame.set(10, 20, 100)
+    stim = g.Stimulus()
+    stim.start()
+    stim.event(frame)
+    stim.idle(g.TAIL)
+    result = m.IsoModel().run(stim.lines)
+    m.write_case(tmp_path / "one", stim.lines, result, 14)
+    back = m.read_case(tmp_path / "one")
+    assert back["stim"] == stim.lines
+    assert back["result"] == result
+    assert back["latency"] == 14
+    assert (tmp_path / "one" / "rsp.hex").read_text() == "0" * m.RESPONSE_DIGITS + "\n"
+
+
+def test_regenerated_cases_are_identical(tmp_path):
+    g.generate(str(tmp_path))
+    names = sorted(os.listdir(g.CASES_DIR))
+    generated = sorted(os.listdir(tmp_path))
+    assert [n for n in names if os.path.isdir(os.path.join(g.CASES_DIR, n))] == generated
+    for name in generated:
+        for file in ("stim.hex", "cand.hex", "trl.hex", "rsp.hex", "meta.hex"):
+            print(f"comparing {name}/{file}")
+            assert filecmp.cmp(tmp_path / name / file, os.path.join(g.CASES_DIR, name, file), shallow=False)
+
+
+CASE_NAMES = sorted(n for n in os.listdir(g.CASES_DIR) if os.path.isdir(os.path.join(g.CASES_DIR, n)))
+
+
+@pytest.mark.parametrize("name", CASE_NAMES)
+def test_case_files_replay(name):
+    case = m.read_case(os.path.join(g.CASES_DIR, name))
+    model = m.IsoModel(lanes=4, latency=case["latency"])
+    result = model.run(case["stim"])
+    print(f"{name}: {len(case['stim'])} edges replayed")
+    assert not model.hazards
+    assert result == case["result"]
