@@ -295,7 +295,7 @@ With 4 lanes, the seeds of a segment go to lanes 0, 1, ... in ascending phi. A s
 Read responses
 ~~~~~~~~~~~~~~
 
-A read response leaves in a cycle in which no candidate and no trailer leaves, in the order of the reads. Up to 16 responses wait in a queue. A read that finds 16 responses waiting is lost and counted in RESP_OVERFLOWS. Candidates and the trailer occupy the output for at most 15 edges after an event's last word, so a 16-entry queue does not overflow with traffic that keeps to this page.
+A read response leaves in a cycle in which no candidate and no trailer leaves, in the order of the reads. Its exact edge depends on the items ahead of it and is not part of this interface. Up to 16 responses wait in a queue. A read that finds 16 responses waiting is lost and counted in RESP_OVERFLOWS. Candidates and the trailer occupy the output for at most 15 edges after an event's last word, so a 16-entry queue does not overflow with traffic that keeps to this page.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +314,7 @@ A read response leaves in a cycle in which no candidate and no trailer leaves, i
 Event trailer
 ~~~~~~~~~~~~~
 
-Every event that was started gets one trailer on lane 0, with ``out_eoe`` high. It leaves at edge Te+L, where Te is the edge after the event's last accepted word. That is one edge after the slot of its last candidates, and the trailers of consecutive events leave in order.
+Every event that was started gets one trailer on lane 0, with ``out_eoe`` high. It leaves at edge Te+L, where Te is the edge after the event's last accepted word. For an aborted event, Te is the edge of the error. That is one edge after the slot of its last candidates, and the trailers of consecutive events leave in order.
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +365,7 @@ Reset
 
 ``rst_n`` resets the whole engine, which has one clock domain. It must be held low for at least 8 edges. Let R be the first edge at which ``rst_n`` is sampled high after that.
 
-- From the third edge at which ``rst_n`` is sampled low, ``out_valid``, ``out_resp`` and ``out_eoe`` are 0 until the engine sends again. Candidates, responses and trailers still in the pipeline are lost, and the interrupted event gets no trailer.
+- Items due at the first two edges at which ``rst_n`` is sampled low still leave. From the third such edge, ``out_valid``, ``out_resp`` and ``out_eoe`` are 0 until the engine sends again, and ``out_data`` is undefined until each lane carries its next item. Candidates, responses and trailers still in the pipeline are lost, and the interrupted event gets no trailer.
 - Words registered at edges up to R+1 are ignored and not counted.
 - The engine then writes every status memory word to 0. Words registered at edges R+2 to R+257 are dropped, tower words counted in STRAY_WORDS and configuration words in CFG_DROPS. An event whose word 0 falls there is dropped whole, its later words as stray words.
 - From edge R+258 the engine accepts configuration packets and a start of event.

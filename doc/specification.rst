@@ -164,6 +164,8 @@ Idle power must stay under 14% of full load, so every large branch stops at a ga
 
 Each enable is the work entering the branch in the next cycle, or any valid bit still held in the branch, or the reset. A small shift register of valid bits beside each gate, outside its branch, tracks what is in flight, so a branch keeps its clock until its last item has left. The mask and line-buffer branches drain the end of every event, a lane runs until its seed leaves T+13, and the output register takes one more edge after its last item, so that ``out_valid``, ``out_resp`` and ``out_eoe`` return to 0. ``cg_stage`` also runs while the sweep is active.
 
+The input words are registered at the port with no logic in between. Only the enable register of ``cg_stage`` also samples ``in_valid``, through one OR gate, so that the mask branch is clocked on the edge after a word arrives.
+
 A gate near the root sees its clock about 300 ps before the leaf registers, and it loses that time from its enable path. The enables are therefore computed a cycle ahead and launched from flip-flops placed beside the gates.
 
 Only the input register, the framer, the enable and valid registers and the reset pipeline are ungated, about 3% of the flip-flops. The line-buffer read registers load only on their read phase. The ring-sum, annulus and lane-select stages load only for a segment that holds a seed, which is known at T+5, because in typical load about 85% of segments hold none. A lane's operand register loads only when a seed is assigned to it, so an idle lane's multiplier inputs stay still and the multiply paths need no isolation gates.

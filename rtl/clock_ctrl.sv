@@ -1,0 +1,144 @@
+// Root clock gates and reset pipeline
+module clock_ctrl #(
+  parameter int LANES = 4
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  // Work entering the branches
+  input  logic             port_valid,
+  input  logic             input_valid,
+  input  logic             word_valid1,
+  input  logic             complete1,
+  input  logic             read_valid1,
+  input  logic             config_load,
+  input  logic             sweep_next,
+  input  logic [LANES-1:0] lane_assign,
+  input  logic             trailer_due,
+  input  logic             queue_busy,
+
+  // Internal reset and valid bits
+  output logic             reset,
+  output logic             word_valid3,
+  output logic             complete5,
+  output logic             complete6,
+  output logic             complete7,
+  output logic [LANES-1:0] lane_valid8,
+  output logic [LANES-1:0] lane_valid13,
+  output logic             read_valid2,
+
+  // Gated clocks
+  output logic             clk_stage,
+  output logic             clk_line,
+  output logic             clk_window,
+  output logic [LANES-1:0] clk_lane,
+  output logic             clk_out,
+  output logic             clk_config
+);
+
+  logic                   reset_stage1;
+  logic                   reset_stage2;
+  logic                   force_on;
+  logic                   word_valid2;
+  logic [7:2]             complete;
+  logic [13:8][LANES-1:0] lane_valid;
+  logic                   enable_stage;
+  logic                   enable_line;
+  logic                   enable_window;
+  logic [LANES-1:0]       enable_lane;
+  logic                   enable_out;
+  logic                   enable_config;
+
+  // Pipeline the reset
+  always_ff @(posedge clk) begin
+    reset_stage1 <= rst_n;
+    reset_stage2 <= reset_stage1;
+  end
+
+  assign reset = !reset_stage2;
+
+  // Open every gate from the first reset stage on, since the enables are
+  // registered. The second stage adds the edge after the reset, at which the
+  // status sweep starts.
+  assign force_on = !reset_stage1 || !reset_stage2;
+
+  // Track items in flight
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      word_valid2 <= 1'b0;
+      word_valid3 <= 1'b0;
+      complete <= '0;
+      lane_valid <= '0;
+      read_valid2 <= 1'b0;
+    end else begin
+      word_valid2 <= word_valid1;
+      word_valid3 <= word_valid2;
+      complete <= {complete[6:2], complete1};
+      lane_valid <= {lane_valid[12:8], lane_assign};
+      read_valid2 <= read_valid1;
+    end
+  end
+
+  assign complete5 = complete[5];
+  assign complete6 = complete[6];
+  assign complete7 = complete[7];
+  assign lane_valid8 = lane_valid[8];
+  assign lane_valid13 = lane_valid[13];
+
+  // Compute enables one cycle ahead
+  always_ff @(posedge clk) begin
+    enable_stage <= force_on || port_valid || input_valid || word_valid1 || sweep_next;
+    enable_line <= force_on || word_valid2;
+    enable_window <= force_on || (|complete[6:2]);
+    enable_lane <= {LANES{force_on}} | lane_assign | lane_valid[8] | lane_valid[9]
+                   | lane_valid[10] | lane_valid[11];
+    enable_out <= force_on || (|lane_valid[12]) || (|lane_valid[13]) || trailer_due
+                  || read_valid1 || read_valid2 || queue_busy;
+    enable_config <= force_on || config_load;
+  end
+
+  // Root gates
+  clock_gate cg_stage (
+    .clk         (clk),
+    .enable      (enable_stage),
+    .scan_enable (scan_en),
+    .gated_clk   (clk_stage)
+  );
+
+  clock_gate cg_line (
+    .clk         (clk),
+    .enable      (enable_line),
+    .scan_enable (scan_en),
+    .gated_clk   (clk_line)
+  );
+
+  clock_gate cg_window (
+    .clk         (clk),
+    .enable      (enable_window),
+    .scan_enable (scan_en),
+    .gated_clk   (clk_window)
+  );
+
+  clock_gate cg_lane [LANES-1:0] (
+    .clk         (clk),
+    .enable      (enable_lane),
+    .scan_enable (scan_en),
+    .gated_clk   (clk_lane)
+  );
+
+  clock_gate cg_out (
+    .clk         (clk),
+    .enable      (enable_out),
+    .scan_enable (scan_en),
+    .gated_clk   (clk_out)
+  );
+
+  clock_gate cg_cfg (
+    .clk         (clk),
+    .enable      (enable_config),
+    .scan_enable (scan_en),
+    .gated_clk   (clk_config)
+  );
+
+endmodule

@@ -1,0 +1,356 @@
+// Isolation engine
+module iso_engine #(
+  parameter int LANES = 4
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                in_valid,
+  input  logic                in_sof,
+  input  logic                in_sor,
+  input  logic                in_cfg,
+  input  logic [127:0]        in_data,
+  output logic [LANES-1:0]    out_valid,
+  output logic [48*LANES-1:0] out_data,
+  output logic                out_resp,
+  output logic                out_eoe,
+  input  logic                scan_en,
+  input  logic [7:0]          scan_in,
+  output logic [7:0]          scan_out
+);
+
+  // Clocks and reset
+  logic                   reset;
+  logic                   clk_stage;
+  logic                   clk_line;
+  logic                   clk_window;
+  logic [LANES-1:0]       clk_lane;
+  logic                   clk_out;
+  logic                   clk_config;
+
+  // Valid bits
+  logic                   input_valid;
+  logic                   config_load;
+  logic                   word_valid1;
+  logic                   complete1;
+  logic                   read_valid1;
+  logic                   read_register1;
+  logic                   word_valid3;
+  logic                   complete5;
+  logic                   complete6;
+  logic                   complete7;
+  logic [LANES-1:0]       lane_valid8;
+  logic [LANES-1:0]       lane_valid13;
+  logic                   read_valid2;
+  logic                   trailer_due;
+  logic                   queue_busy;
+
+  // Ingress and status memory
+  logic                   access_enable;
+  logic                   access_write;
+  logic [7:0]             access_address;
+  logic [63:0]            access_data;
+  logic [127:0]           stage_data;
+  logic [4:0]             stage_row;
+  logic [3:0]             stage_word;
+  logic                   stage_tag;
+  logic [63:0]            register_value;
+  logic [1:0][9:0]        seed_threshold;
+  logic [1:0][7:0]        iso_factor;
+  logic                   trailer_valid;
+  logic [1:0]             trailer_cause;
+  logic [63:0]            status_word;
+  logic                   sweep_active;
+  logic                   sweep_next;
+  logic [72:0]            response;
+
+  // Mask and line buffers
+  logic [111:0]           masked_word;
+  logic [111:0]           masked_hold;
+  logic [4:0]             masked_row;
+  logic [3:0]             masked_index;
+  logic                   masked_tag;
+  logic [5:0][255:0]      read_pair;
+  logic [5:0][127:0]      previous_half;
+
+  // Window and seeds
+  logic [2:0][9:0][9:0]   center_energy;
+  logic [7:0][2:0]        center_he;
+  logic [4:0]             core_row;
+  logic [3:0]             segment;
+  logic                   window_tag;
+  logic [13:0][12:0]      column_energy7;
+  logic [13:0][2:0]       column_count7;
+  logic [9:0][11:0]       column_all3;
+  logic [9:0][11:0]       column_energy3;
+  logic [9:0][1:0]        column_count3;
+  logic [7:0]             seed;
+  logic [7:0][2:0]        seed_he;
+  logic [4:0]             seed_row;
+  logic [3:0]             seed_segment;
+  logic                   seed_tag;
+
+  // Sums and lanes
+  logic [7:0]             seed7;
+  logic [7:0]             keep7;
+  logic [7:0][13:0]       cluster7;
+  logic [7:0][15:0]       annulus7;
+  logic [7:0][5:0]        count7;
+  logic [7:0][2:0]        he7;
+  logic [4:0]             row7;
+  logic [3:0]             segment7;
+  logic                   tag7;
+  logic [LANES-1:0]       lane_assign;
+  logic                   seed_drop;
+  logic [LANES-1:0][13:0] lane_cluster;
+  logic [LANES-1:0][15:0] lane_annulus;
+  logic [LANES-1:0][5:0]  lane_count;
+  logic [LANES-1:0][2:0]  lane_he;
+  logic [LANES-1:0][4:0]  lane_row;
+  logic [LANES-1:0][6:0]  lane_phi;
+  logic [LANES-1:0]       lane_tag;
+  logic [LANES-1:0][47:0] candidate;
+  logic [15:0]            seed_drops;
+  logic [15:0]            response_overflows;
+
+  // Scan chains are stitched after placement
+  assign scan_out = '0;
+
+  clock_ctrl #(
+    .LANES (LANES)
+  ) u_clock_ctrl (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .port_valid   (in_valid),
+    .input_valid  (input_valid),
+    .word_valid1  (word_valid1),
+    .complete1    (complete1),
+    .read_valid1  (read_valid1),
+    .config_load  (config_load),
+    .sweep_next   (sweep_next),
+    .lane_assign  (lane_assign),
+    .trailer_due  (trailer_due),
+    .queue_busy   (queue_busy),
+    .reset        (reset),
+    .word_valid3  (word_valid3),
+    .complete5    (complete5),
+    .complete6    (complete6),
+    .complete7    (complete7),
+    .lane_valid8  (lane_valid8),
+    .lane_valid13 (lane_valid13),
+    .read_valid2  (read_valid2),
+    .clk_stage    (clk_stage),
+    .clk_line     (clk_line),
+    .clk_window   (clk_window),
+    .clk_lane     (clk_lane),
+    .clk_out      (clk_out),
+    .clk_config   (clk_config)
+  );
+
+  ingress #(
+    .LANES (LANES)
+  ) u_ingress (
+    .clk                (clk),
+    .clk_stage          (clk_stage),
+    .clk_config         (clk_config),
+    .reset              (reset),
+    .in_valid           (in_valid),
+    .in_sof             (in_sof),
+    .in_sor             (in_sor),
+    .in_cfg             (in_cfg),
+    .in_data            (in_data),
+    .sweep_active       (sweep_active),
+    .seed_drops         (seed_drops),
+    .response_overflows (response_overflows),
+    .access_enable      (access_enable),
+    .access_write       (access_write),
+    .access_address     (access_address),
+    .access_data        (access_data),
+    .input_valid        (input_valid),
+    .config_load        (config_load),
+    .word_valid1        (word_valid1),
+    .complete1          (complete1),
+    .read_valid1        (read_valid1),
+    .read_register1     (read_register1),
+    .stage_data         (stage_data),
+    .stage_row          (stage_row),
+    .stage_word         (stage_word),
+    .stage_tag          (stage_tag),
+    .register_value     (register_value),
+    .seed_threshold     (seed_threshold),
+    .iso_factor         (iso_factor),
+    .trailer_valid      (trailer_valid),
+    .trailer_cause      (trailer_cause)
+  );
+
+  status_mem u_status_mem (
+    .clk            (clk_stage),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .access_enable  (access_enable),
+    .access_write   (access_write),
+    .access_address (access_address),
+    .access_data    (access_data),
+    .read_valid1    (read_valid1),
+    .read_register1 (read_register1),
+    .read_address1  (stage_data[71:64]),
+    .register_value (register_value),
+    .status_word    (status_word),
+    .sweep_active   (sweep_active),
+    .sweep_next     (sweep_next),
+    .response       (response)
+  );
+
+  mask u_mask (
+    .clk          (clk_stage),
+    .stage_data   (stage_data),
+    .stage_row    (stage_row),
+    .stage_word   (stage_word),
+    .stage_tag    (stage_tag),
+    .status_word  (status_word),
+    .masked_word  (masked_word),
+    .masked_hold  (masked_hold),
+    .masked_row   (masked_row),
+    .masked_index (masked_index),
+    .masked_tag   (masked_tag)
+  );
+
+  line_ctrl u_line_ctrl (
+    .clk           (clk_line),
+    .scan_en       (scan_en),
+    .word_valid3   (word_valid3),
+    .masked_index  (masked_index),
+    .masked_word   (masked_word),
+    .masked_hold   (masked_hold),
+    .read_pair     (read_pair),
+    .previous_half (previous_half)
+  );
+
+  window u_window (
+    .clk            (clk_window),
+    .masked_word    (masked_word),
+    .masked_hold    (masked_hold),
+    .masked_row     (masked_row),
+    .masked_index   (masked_index),
+    .masked_tag     (masked_tag),
+    .read_pair      (read_pair),
+    .previous_half  (previous_half),
+    .center_energy  (center_energy),
+    .center_he      (center_he),
+    .core_row       (core_row),
+    .segment        (segment),
+    .tag            (window_tag),
+    .column_energy7 (column_energy7),
+    .column_count7  (column_count7),
+    .column_all3    (column_all3),
+    .column_energy3 (column_energy3),
+    .column_count3  (column_count3)
+  );
+
+  seed_find u_seed_find (
+    .clk            (clk_window),
+    .energy         (center_energy),
+    .center_he      (center_he),
+    .core_row       (core_row),
+    .segment        (segment),
+    .tag            (window_tag),
+    .seed_threshold (seed_threshold),
+    .seed           (seed),
+    .seed_he        (seed_he),
+    .seed_row       (seed_row),
+    .seed_segment   (seed_segment),
+    .seed_tag       (seed_tag)
+  );
+
+  ring_sum #(
+    .LANES (LANES)
+  ) u_ring_sum (
+    .clk            (clk_window),
+    .complete5      (complete5),
+    .complete6      (complete6),
+    .column_energy7 (column_energy7),
+    .column_count7  (column_count7),
+    .column_all3    (column_all3),
+    .column_energy3 (column_energy3),
+    .column_count3  (column_count3),
+    .seed           (seed),
+    .seed_he        (seed_he),
+    .seed_row       (seed_row),
+    .seed_segment   (seed_segment),
+    .seed_tag       (seed_tag),
+    .seed7          (seed7),
+    .keep7          (keep7),
+    .cluster7       (cluster7),
+    .annulus7       (annulus7),
+    .count7         (count7),
+    .he7            (he7),
+    .row7           (row7),
+    .segment7       (segment7),
+    .tag7           (tag7)
+  );
+
+  lane_select #(
+    .LANES (LANES)
+  ) u_lane_select (
+    .clk          (clk_window),
+    .complete7    (complete7),
+    .seed7        (seed7),
+    .keep7        (keep7),
+    .cluster7     (cluster7),
+    .annulus7     (annulus7),
+    .count7       (count7),
+    .he7          (he7),
+    .row7         (row7),
+    .segment7     (segment7),
+    .tag7         (tag7),
+    .lane_assign  (lane_assign),
+    .seed_drop    (seed_drop),
+    .lane_cluster (lane_cluster),
+    .lane_annulus (lane_annulus),
+    .lane_count   (lane_count),
+    .lane_he      (lane_he),
+    .lane_row     (lane_row),
+    .lane_phi     (lane_phi),
+    .lane_tag     (lane_tag)
+  );
+
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
+    iso_lane u_iso_lane (
+      .clk        (clk_lane[i]),
+      .load       (lane_valid8[i]),
+      .cluster    (lane_cluster[i]),
+      .annulus    (lane_annulus[i]),
+      .count      (lane_count[i]),
+      .he         (lane_he[i]),
+      .row        (lane_row[i]),
+      .phi        (lane_phi[i]),
+      .tag        (lane_tag[i]),
+      .iso_factor (iso_factor),
+      .candidate  (candidate[i])
+    );
+  end
+
+  egress #(
+    .LANES (LANES)
+  ) u_egress (
+    .clk                (clk),
+    .clk_out            (clk_out),
+    .reset              (reset),
+    .lane_valid13       (lane_valid13),
+    .candidate          (candidate),
+    .trailer_valid      (trailer_valid),
+    .trailer_cause      (trailer_cause),
+    .seed_drop          (seed_drop),
+    .read_valid2        (read_valid2),
+    .response           (response),
+    .trailer_due        (trailer_due),
+    .queue_busy         (queue_busy),
+    .seed_drops         (seed_drops),
+    .response_overflows (response_overflows),
+    .out_valid          (out_valid),
+    .out_data           (out_data),
+    .out_resp           (out_resp),
+    .out_eoe            (out_eoe)
+  );
+
+endmodule

@@ -1,0 +1,39 @@
+# Isolation engine sign-off
+
+include = "signoff/iso_engine.limits.toml"
+design = "design.json"
+patience = 2
+
+[files]
+synth = "build/flow/results/synth.v"
+def = "build/flow/results/final.def"
+gds = "build/flow/results/final.gds"
+
+# Behavioural models of the memory macros
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# Full load gives the activity for power
+[power]
+workload = "test=full"
