@@ -1,0 +1,157 @@
+# Implementation flow
+
+FLOW_TOP ?= iso_engine
+FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_DIR ?= build/flow
+FLOW_THREADS ?= 8
+FLOW_SDC ?= constraints/func.sdc
+FLOW_UTILIZATION := 0.53
+FLOW_MAX_ASPECT := 1.3
+FLOW_HALO := 2.0
+FLOW_CHAINS := 8
+
+FLOW_ROOT := $(abspath .)
+FLOW_OUT := $(abspath $(FLOW_DIR))
+FLOW_STAMPS := $(FLOW_DIR)/stamps
+FLOW_HASH = { echo '$(1)'; sha256sum $(2); } | sha256sum
+
+# Kit views
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB := $(ASAP7)/lib/NLDM
+FLOW_VT := LVT SLVT
+FLOW_MACROS := fakeram7_64x256 fakeram_256x64
+FLOW_SLOW_LIBS := $(foreach vt,$(FLOW_VT),$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_[0-9]*.lib*)) \
+                  $(foreach macro,$(FLOW_MACROS),$(ASAP7_LIB)/$(macro).lib)
+FLOW_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(FLOW_MACROS),$(ASAP7)/lef/$(macro).lef)
+
+# Cells kept out: the platform's, and flip-flops without a scan twin and latches.
+# Synthesis adds local clock gates of one kind beside those that the RTL instantiates.
+FLOW_CLOCK_GATE := ICGx1_ASAP7_75t_L
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
+
+# The stock flow, run on the netlist of synthesis
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+       PROJECT_DIR=$(FLOW_ROOT) FLOW_DIR=$(FLOW_OUT) DESIGN_NAME=$(FLOW_TOP) NUM_CORES=$(FLOW_THREADS) \
+       WORK_HOME=$(FLOW_OUT)/orfs RESULTS_DIR=$(FLOW_OUT)/orfs/results LOG_DIR=$(FLOW_OUT)/orfs/logs \
+       REPORTS_DIR=$(FLOW_OUT)/orfs/reports OBJECTS_DIR=$(FLOW_OUT)/orfs/objects \
+       DONT_USE_CELLS="$(FLOW_DONT_USE) SDF* ICG*" $(LAYOUT_ORFS_VARS)
+ORFS_RESULTS := $(FLOW_DIR)/orfs/results
+
+# Save a stage's database and DEF under its own name
+# $(1) stage folder, $(2) database of the stock flow
+define flow_save
+	mkdir -p $(FLOW_DIR)/$(1)
+	cp $(ORFS_RESULTS)/$(2) $(FLOW_DIR)/$(1)/$(FLOW_TOP).odb
+	STAGE_ODB=$(FLOW_DIR)/$(1)/$(FLOW_TOP).odb STAGE_DEF=$(FLOW_DIR)/$(1)/$(FLOW_TOP).def \
+	  $(LAYOUT_RUN) flow/write_def.tcl > $(FLOW_DIR)/$(1)/write_def.log 2>&1
+endef
+
+.PHONY: synth floorplan gplace place ci-flow check-floorplan equiv flow-clean
+FORCE:
+
+# Stamps hold the hash of a stage's inputs and change only when it does
+$(FLOW_STAMPS)/%: FORCE
+	@mkdir -p $(@D)
+	@$(call FLOW_HASH,$(STAMP_SETTINGS),$(STAMP_INPUTS)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $* changed"; fi
+
+# Synthesis
+SYNTH_NETLIST := $(FLOW_DIR)/synth/$(FLOW_TOP).v
+$(FLOW_STAMPS)/synth: STAMP_SETTINGS = $(FLOW_TOP) $(FLOW_DONT_USE) $(FLOW_CLOCK_GATE) $(SYNTH_EFFORT)
+$(FLOW_STAMPS)/synth: STAMP_INPUTS = $(FLOW_RTL) $(FLOW_SDC) tools/synth.tcl tools/tools.mk
+$(SYNTH_NETLIST): $(FLOW_STAMPS)/synth
+	@echo "flow: synthesis of $(FLOW_TOP)"
+	mkdir -p $(@D)
+	SYNTH_TOP=$(FLOW_TOP) SYNTH_RESET=rst_n SYNTH_OUT=$(FLOW_OUT)/synth SYNTH_THREADS=$(FLOW_THREADS) \
+	  SYNTH_SOURCES="$(FLOW_RTL)" SYNTH_SDC=$(FLOW_SDC) SYNTH_LIBS="$(FLOW_SLOW_LIBS)" SYNTH_LEFS="$(FLOW_LEFS)" \
+	  SYNTH_RC=$(ASAP7)/setRC.tcl SYNTH_DONT_USE="$(FLOW_DONT_USE)" SYNTH_CLOCK_GATE=$(FLOW_CLOCK_GATE) \
+	  $(SYNTH_RUN) > $(FLOW_DIR)/synth/synth.log 2>&1 || { tail -20 $(FLOW_DIR)/synth/synth.log; exit 1; }
+	mkdir -p $(FLOW_DIR)/results && cp $@ $(FLOW_DIR)/results/synth.v
+	@cat $(FLOW_DIR)/synth/units.txt
+synth: $(SYNTH_NETLIST)
+
+# Floorplan, macros, pins, taps, power grid and scan flip-flops
+FLOORPLAN_DONE := $(FLOW_DIR)/floorplan/$(FLOW_TOP).def
+$(FLOW_STAMPS)/floorplan: STAMP_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) flow/config.mk flow/flow.mk flow/floorplan.py \
+  flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl tools/tools.mk
+$(FLOW_STAMPS)/floorplan: $(SYNTH_NETLIST)
+$(FLOORPLAN_DONE): $(FLOW_STAMPS)/floorplan
+	@echo "flow: floorplan"
+	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) $(addprefix --lef ,$(FLOW_LEFS)) --out $(FLOW_DIR)/floorplan \
+	  --utilization $(FLOW_UTILIZATION) --max-aspect $(FLOW_MAX_ASPECT) --halo $(FLOW_HALO)
+	$(ORFS) do-yosys do-1_synth
+	$(ORFS) do-floorplan
+	$(call flow_save,floorplan,2_floorplan.odb)
+floorplan: $(FLOORPLAN_DONE)
+
+# Global placement with the scan chains stitched
+GPLACE_DONE := $(FLOW_DIR)/gplace/$(FLOW_TOP).def
+$(FLOW_STAMPS)/gplace: STAMP_INPUTS = $(FLOORPLAN_DONE) flow/scan_stitch.tcl flow/scan_enable_free.tcl
+$(FLOW_STAMPS)/gplace: $(FLOORPLAN_DONE)
+$(GPLACE_DONE): $(FLOW_STAMPS)/gplace
+	@echo "flow: global placement"
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call flow_save,gplace,3_3_place_gp.odb)
+gplace: $(GPLACE_DONE)
+
+# Detailed placement, its timing at the slow corner and a picture
+PLACE_DONE := $(FLOW_DIR)/place/report.txt
+$(FLOW_STAMPS)/place: STAMP_INPUTS = $(GPLACE_DONE) flow/report_place.tcl flow/save_image.tcl
+$(FLOW_STAMPS)/place: $(GPLACE_DONE)
+$(PLACE_DONE): $(FLOW_STAMPS)/place
+	@echo "flow: detailed placement"
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp
+	$(call flow_save,place,3_5_place_dp.odb)
+	IMAGE_LEFS="$(FLOW_LEFS)" IMAGE_DEF=$(FLOW_DIR)/place/$(FLOW_TOP).def IMAGE_PNG=$(FLOW_DIR)/place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/save_image.tcl > $(FLOW_DIR)/place/image.log 2>&1
+	REPORT_LIBS="$(FLOW_SLOW_LIBS)" REPORT_ODB=$(FLOW_DIR)/place/$(FLOW_TOP).odb REPORT_SDC=$(FLOW_SDC) PLATFORM_DIR=$(ASAP7) \
+	  $(LAYOUT_RUN) flow/report_place.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	mv $@.new $@
+place: $(PLACE_DONE)
+	$(call check_floorplan,$(FLOW_DIR)/place/$(FLOW_TOP).def)
+	@grep '^report:\|^worst slack\|^tns\|^Design area' $(PLACE_DONE)
+
+# Hold a placed DEF to the floorplan and scan plan
+# $(1) DEF
+define check_floorplan
+	python3 scripts/check_floorplan.py --def $(1) --floorplan $(FLOW_DIR)/floorplan/floorplan.json --config flow/config.mk \
+	  $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(FLOW_LEFS))) --utilization $(FLOW_UTILIZATION) \
+	  --max-aspect $(FLOW_MAX_ASPECT) --halo $(FLOW_HALO) --chains $(FLOW_CHAINS)
+endef
+
+# Continuous integration: through global placement, failing on open timing, loose constraints, bad macros and floating supplies
+CI_PLACED_DEF := $(GPLACE_DONE)
+ci-flow: $(GPLACE_DONE)
+	@echo "flow: checks of the global placement"
+	for mode in func shift; do \
+	  status=0; \
+	  CHECK_MODE=$$mode CHECK_SDC=constraints/$$mode.sdc CHECK_LIBS="$(FLOW_SLOW_LIBS)" \
+	  CHECK_ODB=$(FLOW_DIR)/gplace/$(FLOW_TOP).odb CHECK_DIR=$(FLOW_DIR)/gplace PLATFORM_DIR=$(ASAP7) \
+	    $(LAYOUT_RUN) flow/ci_checks.tcl > $(FLOW_DIR)/gplace/checks_$$mode.log 2>&1 || status=$$?; \
+	  grep '^check:' $(FLOW_DIR)/gplace/checks_$$mode.log || true; \
+	  if [ $$status -ne 0 ]; then tail -5 $(FLOW_DIR)/gplace/checks_$$mode.log; exit 1; fi; \
+	done
+
+check-floorplan: $(GPLACE_DONE)
+	$(call check_floorplan,$(GPLACE_DONE))
+
+# Equivalence of the last netlist of the CI flow with the RTL
+EQUIV_DIR := $(FLOW_DIR)/equiv
+FLOW_COMMA := ,
+FLOW_LIB_LIST = $(subst ' ','$(FLOW_COMMA) ',$(patsubst %,'%',$(FLOW_SLOW_LIBS)))
+equiv: $(GPLACE_DONE)
+	@echo "flow: equivalence of the placed netlist with the RTL"
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
+	STAGE_ODB=$(FLOW_DIR)/gplace/$(FLOW_TOP).odb STAGE_NETLIST=$(EQUIV_DIR)/inputs/netlist.v \
+	  $(LAYOUT_RUN) flow/equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
+	$(call equiv_reference,$(FLOW_TOP),$(EQUIV_DIR)/inputs/reference.v,$(FLOW_SLOW_LIBS),$(FLOW_RTL)) > $(EQUIV_DIR)/reference.log 2>&1
+	cp -r $(FLOW_DIR)/synth/stages $(EQUIV_DIR)/inputs/stages
+	sed -e 's|@TOP@|$(FLOW_TOP)|g' -e "s|@LIBS@|$(FLOW_LIB_LIST)|" -e 's|@THREADS@|$(FLOW_THREADS)|' \
+	  $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_DIR))"; status=0; $(call equiv_prove,job.yaml) > prove.log 2>&1 || status=$$?; \
+	  tail -5 prove.log; exit $$status
+
+flow-clean:
+	rm -rf $(FLOW_DIR)
