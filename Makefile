@@ -1,0 +1,37 @@
+# Isolation engine
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/iso_engine.toml
+
+include tools/tools.mk
+include flow/flow.mk
+include scripts/power.mk
+
+.PHONY: ci model-test cases-check function early signoff clean-signoff
+
+# Reference model and its cases
+model-test:
+	@echo "make: reference model tests"
+	$(PYTHON) -m pytest -q model
+
+cases-check:
+	@echo "make: regenerating test cases"
+	$(PYTHON) model/gen_cases.py
+	git diff --exit-code --stat -- tests/cases
+
+# Locked limits, design description, testbench and mutants
+function:
+	@echo "make: sign-off function checks"
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+# Constraints and taps on the placed design
+early: $(CI_PLACED_DEF)
+	@echo "make: early sign-off on $(CI_PLACED_DEF)"
+	$(SIGNOFF) run $(CONFIG) --early $(CI_PLACED_DEF) --out build/signoff/early
+
+# Every check in continuous integration
+ci: model-test cases-check function ci-flow equiv early check-floorplan
+	@echo "make: ci done"

@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is one run of the flow or of the project's checks on a committed state. Slacks are in ps at the slow corner in function mode. A run that decided something has a record of its own in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - synth-1
+     - a1cd978
+     - synthesis
+     - -70.2
+     - -2044
+     - not timed
+     - not routed
+     - not routed
+     - 4,217 (cells), 10,039 (macros)
+     - First synthesis
+   * - place-1
+     - a1cd978
+     - detailed placement
+     - +23.1
+     - 0
+     - +8.3
+     - not routed
+     - not routed
+     - 5,075 (cells and taps)
+     - First placement
+   * - power-1
+     - a1cd978
+     - synthesis, three workloads
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - First power estimate
+   * - function-1
+     - a1cd978
+     - bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - First mutant run
+
+Hold at placement is with ideal clocks and says little before the clock tree. No run has reached the clock tree, global routing or detailed routing yet, so overflow, DRC and the hold at the macro inputs are open.
