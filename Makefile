@@ -10,7 +10,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/power.mk
 
-.PHONY: ci model-test cases-check function early signoff clean-signoff
+.PHONY: ci model-test cases-check function early picture
 
 # Reference model and its cases
 model-test:
@@ -35,3 +35,9 @@ early: $(CI_PLACED_DEF)
 # Every check in continuous integration
 ci: model-test cases-check function ci-flow equiv early check-floorplan
 	@echo "make: ci done"
+
+# Small layout picture for the README, drawn from the placed DEF
+doc/layout.png: $(PLACE_DONE) flow/save_image.tcl
+	IMAGE_LEFS="$(FLOW_LEFS)" IMAGE_DEF=$(FLOW_DIR)/place/$(FLOW_TOP).def IMAGE_PNG=$@ IMAGE_WIDTH=420 IMAGE_DENSITY=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/save_image.tcl > $(FLOW_DIR)/place/picture.log 2>&1
+picture: doc/layout.png
