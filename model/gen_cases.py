@@ -14,6 +14,9 @@ REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(REPOSITORY, "tests", "cases")
 GAP = 10
 TAIL = 60
+THRESHOLD_MAX = 63
+WORD_MASK = (1 << 64) - 1
+RESPONSE_BITS = (1 << 73) - 1
 NEIGHBORS = [(dr, dp) for dr in (-1, 0, 1) for dp in (-1, 0, 1) if dr or dp]
 
 
@@ -215,6 +218,276 @@ def seed_positions(frame, status, seed_thr):
     return sorted((c.row, c.tower) for c in m.frame_candidates(frame.towers, status.bytes, seed_thr))
 
 
+# Planned layouts
+
+STRICT = {(-1, -1), (-1, 0), (-1, 1), (0, -1)}
+KILLED = (m.DEAD, m.HOT)
+
+
+def distance(a, b):
+    return max(abs(a[0] - b[0]), abs(a[1] - b[1]))
+
+
+def square(place, reach):
+    row, column = place
+    return [(row + dr, column + dp) for dr in range(-reach, reach + 1) for dp in range(-reach, reach + 1)]
+
+
+def around(place):
+    row, column = place
+    return [(row + dr, column + dp) for dr, dp in NEIGHBORS
+            if 0 <= row + dr < m.ROWS and 0 <= column + dp < m.TOWERS]
+
+
+class Layout:
+    # Frame and status whose only local maxima above the floor are the planted seeds
+    def __init__(self, rng, floor, status=None):
+        self.rng = rng
+        self.floor = floor
+        self.frame = Frame()
+        self.status = status or StatusMap()
+        self.seeds = set()
+        self.peaks = set()
+        self.fixed = set()
+        self.least = {}
+
+    def put(self, place, value, state=m.GOOD, edge=False):
+        # Pick ET and threshold so that a live tower masks to value
+        rng = self.rng
+        if value:
+            threshold = min(THRESHOLD_MAX, value - 1)
+            if not edge:
+                threshold = rng.randint(0, threshold)
+            et = value
+        else:
+            threshold = rng.randint(1, THRESHOLD_MAX)
+            et = threshold if edge else rng.randint(0, threshold)
+        self.frame.set(*place, et, rng.randrange(8), rng.randrange(8))
+        self.status.set(*place, state, threshold)
+
+    def kill(self, place, state):
+        self.frame.set(*place, self.rng.randint(0, 1023), self.rng.randrange(8), self.rng.randrange(8))
+        self.status.set(*place, state, self.rng.randint(0, THRESHOLD_MAX))
+
+    def retune(self, place, value):
+        # Change the masked ET and keep H/E, flags and state
+        row, column = place
+        threshold = self.status.threshold(row, column)
+        if value and threshold >= value:
+            threshold = self.rng.randint(0, min(THRESHOLD_MAX, value - 1))
+        self.frame.towers[row][column] = self.frame.towers[row][column] & ~0x3FF | value
+        self.status.set(row, column, self.status.state(row, column), threshold)
+
+    def masked(self):
+        return m.mask_event(self.frame.towers, self.status.bytes)
+
+    def found(self, masked, seed_thr):
+        return {(row, column) for row in m.CORE_ROWS for column in range(4, 76)
+                if m.is_seed(masked, row, column, seed_thr)}
+
+    def candidate(self, seed, iso_t=m.ISO_T_RESET):
+        masked, good = self.masked()
+        return m.make_candidate(masked, good, self.frame.towers, *seed, iso_t)
+
+    def background(self, top, statuses=True):
+        for row in range(m.ROWS):
+            for column in range(m.TOWERS):
+                value = self.rng.randint(0, min(top, self.floor))
+                if statuses:
+                    self.put((row, column), value)
+                else:
+                    self.frame.set(row, column, value, self.rng.randrange(8), self.rng.randrange(8))
+
+    def group(self, row, seeds, fill=(0.2, 0.9), scale=20, wide=0.1, good=0.9, noisy=0.0,
+              good_count=None, dead=0.3, edges=0.3, band=None):
+        # Place seeds in one row, their 3x3 boxes below them and the annulus below the boxes
+        rng = self.rng
+        places = []
+        target = {}
+        for column, value in seeds:
+            place = (row, column)
+            self.put(place, value, m.NOISY if rng.random() < noisy else m.GOOD)
+            target[place] = value
+            places.append(place)
+            if value > self.floor:
+                self.seeds.add(place)
+            else:
+                self.peaks.add(place)
+
+        def reach(place):
+            return min(distance(place, p) for p in places)
+
+        # Fill the boxes
+        inner = sorted({t for p in places for t in square(p, 1)} - set(places))
+        for t in inner:
+            cap = min(target[p] - ((t[0] - p[0], t[1] - p[1]) in STRICT) for p in places if distance(t, p) == 1)
+            value = rng.randint(int(cap * fill[0]), int(cap * fill[1]))
+            self.put(t, value, m.NOISY if rng.random() < noisy else m.GOOD, edge=rng.random() < edges)
+            target[t] = value
+
+        # Fill the annulus, every tower below a neighbor nearer the seeds
+        ring = sorted({t for p in places for t in square(p, 3)} - set(target), key=reach)
+        if good_count is not None:
+            chosen = set(rng.sample(ring, good_count))
+        for t in ring:
+            inward = [target[u] for u in around(t) if u in target and reach(u) < reach(t)]
+            cap = max(self.floor, max(inward, default=0) - 1)
+            if band:
+                value = min(cap, rng.randint(*band))
+            elif rng.random() < wide:
+                value = rng.randint(0, cap)
+            else:
+                value = min(cap, int(rng.expovariate(1 / scale)))
+            if good_count is not None:
+                state = m.GOOD if t in chosen else rng.choice((m.NOISY, m.DEAD, m.HOT))
+            else:
+                state = m.GOOD if rng.random() < good else rng.choice((m.NOISY, m.DEAD, m.HOT))
+            if state in KILLED:
+                self.kill(t, state)
+            else:
+                self.put(t, value, state, edge=rng.random() < edges)
+                target[t] = value
+
+        # Kill a run of towers above or below the seeds
+        for row_seed, column in places:
+            if rng.random() < dead:
+                dr = rng.choice((-1, 1))
+                start = rng.randint(-1, 1)
+                for dp in range(start, min(1, start + rng.randint(0, 2)) + 1):
+                    self.kill((row_seed + dr, column + dp), rng.choice(KILLED))
+        return places
+
+    def ridge(self, seed, offset, top):
+        # Raise one annulus column, falling away from the seed row and leaning on a box tower
+        row, column = seed
+        side = 1 if offset > 0 else -1
+        self.retune((row, column + side), min(1023, top + 30))
+        if abs(offset) == 3:
+            self.retune((row, column + 2 * side), top + 15)
+        for dr in range(-3, 4):
+            self.retune((row + dr, column + offset), top - 3 * abs(dr))
+
+    def settle(self):
+        # Lower every local maximum that was not planted
+        for _ in range(200):
+            masked, _ = self.masked()
+            found = self.found(masked, self.floor)
+            missing = self.seeds - found
+            missing |= {p for p in self.peaks if not m.is_seed(masked, *p, masked[p[0]][p[1]] - 1)}
+            if missing:
+                self.restore(missing, masked)
+                continue
+            extra = found - self.seeds
+            if not extra:
+                return masked
+            for row, column in sorted(extra):
+                top = max(masked[r][c] for r, c in around((row, column)))
+                value = max(0, min(top, masked[row][column]) - 1)
+                if self.status.state(row, column) in KILLED:
+                    self.put((row, column), value, m.NOISY)
+                else:
+                    self.retune((row, column), value)
+        raise CaseError("layout does not settle")
+
+    def restore(self, missing, masked):
+        # Bring the neighbors of a lost seed back below it
+        for seed in sorted(missing):
+            value = masked[seed[0]][seed[1]]
+            check(value > self.floor or seed in self.peaks, f"seed {seed} masks to {value}")
+            for place in around(seed):
+                offset = (place[0] - seed[0], place[1] - seed[1])
+                cap = value - (offset in STRICT)
+                if masked[place[0]][place[1]] <= cap:
+                    continue
+                check(place not in self.seeds and place not in self.fixed, f"seeds {seed} and {place} collide")
+                if self.status.state(*place) in KILLED:
+                    self.put(place, cap, m.NOISY)
+                else:
+                    self.retune(place, cap)
+
+    def private(self, seed, inner):
+        # Towers whose change reaches the sums of this seed only
+        others = [p for p in self.seeds if p != seed and distance(p, seed) <= 6]
+        if inner:
+            towers = square(seed, 1)
+        else:
+            towers = [t for t in square(seed, 3) if distance(t, seed) > 1]
+        result = []
+        for t in towers:
+            state = self.status.state(*t)
+            if t in self.fixed or state in KILLED or (not inner and state != m.GOOD):
+                continue
+            if any(distance(t, p) <= 1 or (distance(t, p) <= 3 and state == m.GOOD) for p in others):
+                continue
+            if any(self.status.state(t[0], t[1] + d) in KILLED for d in (-1, 1) if 0 <= t[1] + d < m.TOWERS):
+                continue
+            result.append(t)
+        return result
+
+    def bounds(self, t, seed, masked):
+        def at(place):
+            return masked[place[0]][place[1]]
+
+        if t == seed:
+            low = max([self.least.get(seed, self.floor + 1)]
+                      + [at(u) + ((u[0] - t[0], u[1] - t[1]) in STRICT) for u in around(t)])
+            return low, 1023
+        if distance(t, seed) == 1:
+            high = at(seed) - ((t[0] - seed[0], t[1] - seed[1]) in STRICT)
+        else:
+            inward = [at(u) for u in around(t) if distance(u, seed) < distance(t, seed)]
+            high = max(self.floor, max(inward) - 1)
+
+        # Keep every neighbor that leans on this tower below it
+        low = 0
+        for w in around(t):
+            if w in self.seeds or at(w) <= self.floor or at(t) <= at(w):
+                continue
+            if sum(at(x) > at(w) for x in around(w)) == 1:
+                low = max(low, at(w) + 1)
+        return low, min(high, 1023)
+
+    def shift(self, towers, seed, delta):
+        masked, _ = self.masked()
+        self.rng.shuffle(towers)
+        for t in towers:
+            if not delta:
+                break
+            low, high = self.bounds(t, seed, masked)
+            value = masked[t[0]][t[1]]
+            if delta > 0:
+                step = max(0, min(high - value, delta))
+            else:
+                step = min(0, max(low - value, delta))
+            if step:
+                self.retune(t, value + step)
+                masked[t[0]][t[1]] = value + step
+                delta -= step
+        return delta
+
+    def aim(self, seed, inner, target):
+        for _ in range(4):
+            found = self.candidate(seed)
+            value = found.cluster if inner else found.ring
+            if value == target:
+                return True
+            self.shift(self.private(seed, inner), seed, target - value)
+            self.settle()
+        found = self.candidate(seed)
+        return (found.cluster if inner else found.ring) == target
+
+    def aim_pass(self, seed, iso_t, passed):
+        # Set the cluster ET one step from the isolation cut
+        iso = self.candidate(seed).iso
+        if not iso or not iso_t:
+            return False
+        limit = -(-64 * iso // iso_t)
+        target = limit if passed else limit - 1
+        if target < iso_t:
+            return False
+        return self.aim(seed, True, target)
+
+
 # Case assembly
 
 def finish(name, stim, lanes=LANES, folder=None):
@@ -241,6 +514,16 @@ def trailer_fields(word):
 
 def group_words(result, first, last):
     return [lanes[:bin(mask).count("1")] for edge_t, mask, lanes in result.candidates if first <= edge_t < last]
+
+
+def queue_slots(result):
+    # OR and AND of the response words that share a place in the 16-entry queue, counted from reset
+    slots = [[0, RESPONSE_BITS] for _ in range(m.QUEUE_DEPTH)]
+    for index, (_, lane0, lane1) in enumerate(result.responses):
+        word = (lane0 | lane1 << 48) & RESPONSE_BITS
+        slots[index % m.QUEUE_DEPTH][0] |= word
+        slots[index % m.QUEUE_DEPTH][1] &= word
+    return slots
 
 
 def response_map(result):
@@ -288,11 +571,11 @@ def typical_status(rng):
         for column in range(m.TOWERS):
             draw = rng.random()
             state = m.GOOD
-            if draw < 0.01:
+            if draw < 0.02:
                 state = m.NOISY
-            elif draw < 0.015:
+            elif draw < 0.03:
                 state = m.DEAD
-            elif draw < 0.02:
+            elif draw < 0.04:
                 state = m.HOT
             status.set(row, column, state, rng.randint(2, 5))
     return status
@@ -405,6 +688,32 @@ def case_idle_cfg(folder=None):
     expected.append((0xC7, m.ISO_T, 1))
     stim.idle(20)
 
+    # Write complementary register patterns and read each back
+    for seed_thr, iso_t in ((0x2AA, 0x38), (0x3FF, 0xFF), (0x000, 0x00), (0x30F, 0x5A)):
+        stim.register_write(m.SEED_THR, rng.getrandbits(54) << 10 | seed_thr)
+        stim.register_write(m.ISO_T, rng.getrandbits(56) << 8 | iso_t)
+        stim.register_read(m.SEED_THR)
+        stim.register_read(m.ISO_T)
+        expected += [(seed_thr, m.SEED_THR, 1), (iso_t, m.ISO_T, 1)]
+        stim.idle(6)
+    stim.idle(20)
+
+    # Fill every queue entry with a word and, 16 reads later, its complement
+    pairs = [(address, rng.getrandbits(64)) for address in rng.sample(range(128), 16)]
+    for address, value in pairs:
+        stim.status_write(address, value)
+        stim.status_write(address ^ 0xFF, value ^ WORD_MASK)
+    stim.idle(10)
+    for flip in (0, 0xFF):
+        for address, value in pairs:
+            stim.status_read(address ^ flip)
+            expected.append((value ^ (WORD_MASK if flip else 0), address ^ flip, 0))
+    for address in (m.SEED_THR, m.ISO_T, m.INFO, 0x03, m.EVENTS, m.FRAME_ERRORS, m.STRAY_WORDS, m.CFG_DROPS,
+                    m.SEED_DROPS, m.RESP_OVERFLOWS, 0x16, 0x20, 0x40, 0x80, 0xC3, 0xFF):
+        stim.register_read(address)
+        expected.append((None, address, 1))
+    stim.idle(30)
+
     # Write read-only and unused addresses
     stim.register_write(m.INFO, 0xDEAD)
     stim.register_write(m.EVENTS, 0x1234)
@@ -442,7 +751,13 @@ def case_idle_cfg(folder=None):
     stim.idle(TAIL)
 
     model, result = finish("idle_cfg", stim, folder=folder)
-    check(response_map(result) == expected, "idle_cfg: responses differ from the planned values")
+    responses = response_map(result)
+    check(len(responses) == len(expected) and all(r == e or (e[0] is None and r[1:] == e[1:])
+                                                  for r, e in zip(responses, expected)),
+          "idle_cfg: responses differ from the planned values")
+    slots = queue_slots(result)
+    check(all(high == RESPONSE_BITS and not low for high, low in slots),
+          f"idle_cfg: queue entries miss a bit value {[(hex(h), hex(l)) for h, l in slots]}")
     check(not result.candidates and not result.trailers, "idle_cfg: unexpected output")
 
 
@@ -635,51 +950,147 @@ def case_early_sof(folder=None):
 
 # Back-to-back events
 
-def threshold_frame(rng):
-    # Place seeds whose ET and isolation straddle the thresholds below
-    frame = noise_frame(rng, 6)
-    positions = spread_positions(rng, 24, 3)
-    for segment in range(6, 9):
-        positions.append((20, 8 * segment + 4 + rng.randrange(8)))
-        positions.append((18, 8 * segment + 4 + rng.randrange(8)))
-    for index, (row, column) in enumerate(positions):
-        et = rng.choice((15, 25, 35, 50, 70, 120, 300))
-        plant(frame, row, column, et, rng, spread=2, fill=0.8)
-        for _ in range(4):
-            dr = rng.choice((-3, -2, 2, 3))
-            dp = rng.randint(-3, 3)
-            frame.set(row + dr, column + dp, rng.randint(0, 60))
-    return frame
+def margin(candidate, iso_t):
+    # Tell whether T - 1 or T + 1 would change the pass bit
+    limit = 64 * candidate.iso
+    if (iso_t - 1) * candidate.cluster < limit <= iso_t * candidate.cluster:
+        return "pass"
+    if iso_t * candidate.cluster < limit <= (iso_t + 1) * candidate.cluster:
+        return "fail"
+    return None
+
+
+PATTERNS = ((0, 2, 4, 6), (1, 3, 5, 7), (0, 2, 4, 7), (0, 2, 5, 7), (0, 3, 5, 7))
+
+# SEED_THR and ISO_T of the settings A to D
+SETTINGS = {"A": (0x155, 0x5A), "B": (0x03C, 0x80), "C": (0x2AA, 0xA5), "D": (0x02D, 0xFF)}
+
+
+def dense(rng, segment, low, high, pattern=None):
+    pattern = pattern or rng.choice(PATTERNS)
+    return [(8 * segment + 4 + j, rng.randint(low, high)) for j in pattern]
+
+
+def slot_layout(rng, floor, plan, status=None):
+    # Fill segment slots with seed groups, each group with its own purpose
+    layout = Layout(rng, floor, status)
+    layout.background(floor, statuses=status is None)
+    aims = []
+    for row, segment, role in plan:
+        kind = role[0]
+        if kind == "probe":
+            # Seeds at SEED_THR + 1 and local maxima at SEED_THR
+            values = [role[1] + 1, role[1]]
+            values += [role[2] + 1, role[2]] if len(role) > 2 else [rng.randint(role[1] + 2, 1023) for _ in range(2)]
+            pattern = rng.choice(PATTERNS)
+            seeds = [(8 * segment + 4 + j, value) for j, value in zip(pattern, values)]
+            layout.group(row, seeds, fill=(0.0, 0.9), scale=10, good=rng.uniform(0.5, 1.0), dead=0.5)
+            layout.fixed.update((row, column) for column, _ in seeds)
+        elif kind == "edge":
+            # Two single seeds, to be put just inside and just outside the cut
+            _, seed_thr, iso_t, span = role
+            for index, column in enumerate((8 * segment + 4, 8 * segment + 11)):
+                value = rng.randint(seed_thr + 1, min(1023, seed_thr + span))
+                place = layout.group(row, [(column, value)], fill=(0.0, 0.2), band=(floor // 2, floor),
+                                     good=rng.uniform(0.7, 1.0), dead=0.4)[0]
+                aims.append((place, iso_t, index == 0))
+                layout.least[place] = seed_thr + 1
+        elif kind == "hot":
+            # Four seeds with annulus sums near 34000
+            layout.group(row, dense(rng, segment, 1000, 1023, role[2]), fill=(0.85, 0.95), band=role[1], good=1.0,
+                         dead=0, edges=0)
+        elif kind == "warm":
+            # Seeds with annulus sums from 8000 to 20000
+            layout.group(row, dense(rng, segment, 700, 1023, role[3]), fill=role[1], band=role[2], good=1.0,
+                         dead=0, edges=0)
+        elif kind == "high":
+            # Four cluster ETs above 8192, with noisy boxes that keep the annulus small
+            layout.group(row, dense(rng, segment, 1023, 1023, role[2]), fill=(0.97, 1.0), band=role[1], good=1.0,
+                         noisy=1.0, dead=0, edges=0)
+        else:
+            # Four seeds with random n, masking and thresholds
+            layout.group(row, dense(rng, segment, floor + 1, 1023), fill=(0.1, 0.9), scale=rng.choice((10, 40, 90)),
+                         good=rng.uniform(0.3, 0.9), noisy=0.3, dead=0.6, edges=0.5)
+    layout.settle()
+
+    # Raise the annulus to the iso that the cut needs, then put the cluster ET one step from it
+    for place, iso_t, passed in aims:
+        found = layout.candidate(place)
+        iso = min(4000, iso_t * found.cluster // 64)
+        layout.aim(place, False, iso * found.n // m.NOMINAL_RING)
+        layout.aim_pass(place, iso_t, passed)
+    layout.settle()
+    return layout
+
+
+# Slots of the two frames, in separate columns so that they share one status map
+FIRST_PLAN = [
+    (6, 0, ("probe", 0x03C, 0x155)), (6, 4, ("edge", *SETTINGS["A"], 300)), (6, 8, ("edge", *SETTINGS["B"], 500)),
+    (13, 0, ("probe", 0x2AA)), (13, 4, ("edge", *SETTINGS["C"], 200)), (13, 8, ("vary",)),
+    (20, 0, ("warm", (0.25, 0.35), (180, 260), None)), (20, 4, ("vary",)), (20, 8, ("hot", (800, 900), None)),
+]
+
+SECOND_PLAN = [
+    (6, 2, ("probe", 0x02D, 0x155)), (6, 6, ("edge", *SETTINGS["A"], 300)),
+    (13, 2, ("probe", 0x2AA)), (13, 6, ("edge", *SETTINGS["D"], 350)),
+    (20, 2, ("edge", *SETTINGS["C"], 200)), (20, 6, ("high", (120, 200), None)),
+]
+
+
+def probe_errors(layout, setting):
+    # List planned seeds at SEED_THR + 1 and maxima at SEED_THR that the threshold misjudges
+    seed_thr = SETTINGS[setting][0]
+    masked, _ = layout.masked()
+    above = layout.found(masked, seed_thr)
+    below = layout.found(masked, seed_thr - 1)
+    errors = []
+    for place in sorted(layout.fixed):
+        value = masked[place[0]][place[1]]
+        if value == seed_thr + 1 and place not in above:
+            errors.append(place)
+        if value == seed_thr and (place in above or place not in below):
+            errors.append(place)
+    if sum(masked[r][c] in (seed_thr, seed_thr + 1) for r, c in layout.fixed) < 2:
+        errors.append("no probe")
+    return errors
 
 
 def case_back_to_back(folder=None):
     rng = random.Random(1007)
     stim = Stimulus()
     stim.start()
-    first = threshold_frame(rng)
-    second = threshold_frame(rng)
+    first = slot_layout(rng, SETTINGS["B"][0], FIRST_PLAN)
+    second = slot_layout(rng, SETTINGS["D"][0], SECOND_PLAN, first.status)
+
+    # Settle the first frame again, since the second one set the status beside its groups
+    first.settle()
+    second.settle()
+    for layout in (first, second):
+        check(layout.found(layout.masked()[0], layout.floor) == layout.seeds, "back_to_back: shared status moved seeds")
+    stim.load_status(first.status)
+    stim.idle(GAP)
     starts = []
 
-    def settings(seed_thr, iso_t):
-        stim.register_write(m.SEED_THR, seed_thr)
-        stim.register_write(m.ISO_T, iso_t)
+    def settings(name):
+        stim.register_write(m.SEED_THR, SETTINGS[name][0])
+        stim.register_write(m.ISO_T, SETTINGS[name][1])
 
-    settings(30, 20)
+    settings("A")
     stim.idle(GAP)
-    starts.append(stim.event(first))
-    starts.append(stim.event(second))
-    settings(60, 80)
-    starts.append(stim.event(first))
-    settings(10, 200)
-    starts.append(stim.event(first))
-    starts.append(stim.event(second))
+    starts.append(stim.event(first.frame))
+    starts.append(stim.event(second.frame))
+    settings("B")
+    starts.append(stim.event(first.frame))
+    settings("C")
+    starts.append(stim.event(first.frame))
+    starts.append(stim.event(second.frame))
 
     # Abort the second event while the first drains
     starts.append(stim.edge)
-    stim.extend(event_lines(second)[:3])
+    stim.extend(event_lines(second.frame)[:3])
     stim.idle(GAP)
-    settings(45, 64)
-    starts.append(stim.event(second))
+    settings("D")
+    starts.append(stim.event(second.frame))
     stim.idle(40)
     stim.register_read(m.EVENTS)
     stim.register_read(m.FRAME_ERRORS)
@@ -696,8 +1107,127 @@ def case_back_to_back(folder=None):
         sent = {edge_t - start for edge_t, _, _ in result.candidates if start <= edge_t < start + 240}
         check(sent & {m.segment_word(20, s) for s in range(6, 9)}, "back_to_back: no seed in the last segments")
 
+    # Check the threshold probes and the cut of every setting
+    for layout, names in ((first, "ABC"), (second, "ACD")):
+        for name in names:
+            errors = probe_errors(layout, name)
+            check(not errors, f"back_to_back: setting {name} misjudges probes {errors}")
+            seed_thr, iso_t = SETTINGS[name]
+            seeds = m.frame_candidates(layout.frame.towers, layout.status.bytes, seed_thr, iso_t)
+            edges = [margin(c, iso_t) for c in seeds]
+            check(edges.count("pass") >= 1 and edges.count("fail") >= 1,
+                  f"back_to_back: setting {name} has {edges.count('pass')} and {edges.count('fail')} seeds at the cut")
+
 
 # Segments and masking
+
+HIGH_CLUSTERS = (8190, 8191, 8193, 8256, 8704, 9000, 9101, 8300, 9203, 8192)
+
+
+def ring_layout(rng, rows, counts, iso_t, clusters=()):
+    # One seed per 7x7 window, with a given number of good towers in each annulus
+    layout = Layout(rng, m.SEED_THR_RESET)
+    layout.background(m.SEED_THR_RESET)
+    slots = [(row, column) for row in rows for column in range(7, 71, 7)]
+    check(len(counts) + len(clusters) == len(slots), "ring layout: slot count")
+    plain = slots[:len(counts)]
+    high = slots[len(counts):]
+    for (row, column), count in zip(plain, counts):
+        layout.group(row, [(column, rng.randint(100, 1023))], fill=(0.0, 0.9), good_count=count,
+                     scale=rng.choice((5, 20, 60)), wide=0.05)
+    for row, column in high:
+        layout.group(row, [(column, 1023)], fill=(1.0, 1.0), good_count=40, scale=60, dead=0, edges=0)
+    layout.settle()
+
+    # Aim each annulus at a chosen iso, then the cluster ET at the cut
+    for place in plain:
+        count = layout.candidate(place).n
+        if count:
+            layout.aim(place, False, max(1, rng.randint(40, 3500) * count // 40))
+            layout.aim_pass(place, iso_t, rng.random() < 0.5)
+    for index, (place, cluster) in enumerate(zip(high, clusters)):
+        iso = iso_t * cluster // 64 + index % 2
+        check(layout.aim(place, False, iso), f"ring layout: annulus of {place}")
+        check(layout.aim(place, True, cluster), f"ring layout: cluster of {place}")
+    layout.settle()
+    return layout, high
+
+
+EVEN = PATTERNS[0]
+ODD = PATTERNS[1]
+HOT = (800, 900)
+WARM = ((0.4, 0.5), (420, 520))
+MILD = ((0.25, 0.35), (180, 260))
+
+DENSE_PLAN = [
+    (3, 0, ("hot", HOT, EVEN)), (3, 2, ("warm", *WARM, ODD)), (3, 4, ("warm", *MILD, EVEN)),
+    (3, 6, ("high", (40, 100), ODD)), (3, 8, ("vary",)),
+    (10, 1, ("hot", HOT, ODD)), (10, 3, ("warm", *WARM, EVEN)), (10, 5, ("high", (40, 100), EVEN)),
+    (10, 7, ("vary",)),
+    (17, 0, ("warm", *MILD, ODD)), (17, 2, ("warm", *WARM, (1,))), (17, 4, ("vary",)), (17, 6, ("vary",)),
+    (17, 8, ("vary",)),
+]
+
+
+# Ridge offsets and heights wanted at each seed position, so that every window column
+# holds a sum with bit 12 set and the outer columns one with bit 11 set
+RIDGES = {0: [(-3, 600), (-3, 330), (3, 600)], 1: [(-3, 600), (-3, 330), (3, 600)],
+          2: [(-3, 600), (3, 600)], 3: [(-3, 600), (3, 600)], 4: [(-3, 600), (3, 600)],
+          5: [(-3, 600), (3, 600)], 6: [(3, 600), (3, 330)], 7: [(3, 600), (3, 330)]}
+
+
+def ridge_layout(rng, rows):
+    # One seed per 7x7 window with a heavy annulus column at the left or right edge
+    layout = Layout(rng, m.SEED_THR_RESET)
+    layout.background(m.SEED_THR_RESET)
+    wanted = {j: list(ridges) for j, ridges in RIDGES.items()}
+    for row in rows:
+        for column in range(7, 71, 7):
+            place = layout.group(row, [(column, 1023)], fill=(0.3, 0.6), good_count=40, band=(0, 20), dead=0,
+                                 edges=0.3)[0]
+            queue = wanted[(column - 4) % 8]
+            offset, top = queue.pop(0) if queue else (rng.choice((-3, 3)), rng.choice((330, 600)))
+            layout.ridge(place, offset, top)
+    check(not any(wanted.values()), "ridge layout: slots left over")
+    layout.settle()
+    return layout
+
+
+def tie_layout(rng, configs):
+    # A tower and one neighbor at the same ET, or the neighbor one higher, with every other neighbor lower
+    layout = Layout(rng, m.SEED_THR_RESET)
+    layout.background(m.SEED_THR_RESET)
+    slots = [(row, column) for band, row in enumerate((4, 9, 14, 19)) for column in range(4 + band, 76, 5)]
+    placed = []
+    for position in slots:
+        chosen = [c for c in configs if c[0][0] == (position[1] - 4) % 8][:1]
+        if not chosen:
+            continue
+        configs.remove(chosen[0])
+        (_, offset), step = chosen[0]
+        neighbor = (position[0] + offset[0], position[1] + offset[1])
+        value = rng.randint(100, 1000)
+        for place in set(square(position, 1) + square(neighbor, 1)) - {position, neighbor}:
+            layout.put(place, rng.randint(0, value - 1), edge=rng.random() < 0.2)
+        layout.put(position, value)
+        layout.put(neighbor, value + step)
+        placed.append((position, neighbor, step))
+    masked, _ = layout.masked()
+    layout.seeds = layout.found(masked, layout.floor)
+    layout.settle()
+    return layout, placed
+
+
+def tie_errors(layout, placed):
+    masked, _ = layout.masked()
+    found = layout.found(masked, layout.floor)
+    errors = []
+    for position, neighbor, step in placed:
+        offset = (neighbor[0] - position[0], neighbor[1] - position[1])
+        if (position in found) != (not step and offset not in STRICT):
+            errors.append(position)
+    return errors
+
 
 def case_segments(folder=None):
     rng = random.Random(1008)
@@ -753,39 +1283,58 @@ def case_segments(folder=None):
         else:
             stim.status_write(address, rng.getrandbits(64))
     third = stim.event(frame)
-    stim.idle(GAP)
+
+    # Read ten words while the last candidates and the trailer hold the output
+    for k in range(GAP):
+        stim.status_read(248 - 2 * k if k < 5 else 23 * k)
 
     # Step n from 0 to 40 with one seed per 7x7 window
-    slots = [(row, column) for row in (4, 11, 18) for column in range(7, 71, 7)]
-    counts = list(range(41)) + rng.sample(range(41), 2 * len(slots) - 41)
-    previous = status
-    for part in (counts[:len(slots)], counts[len(slots):]):
-        ring_status = StatusMap()
-        ring = noise_frame(rng, 3)
-        for (row, column), count in zip(slots, part):
-            annulus = [(row + dr, column + dp) for dr in range(-3, 4) for dp in range(-3, 4)
-                       if max(abs(dr), abs(dp)) > 1]
-            for r, c in rng.sample(annulus, 40 - count):
-                ring_status.set(r, c, rng.choice((m.NOISY, m.DEAD, m.HOT)), rng.randint(0, 3))
-            level = rng.choice((0, 8, 40, 200, 1023))
-            for r, c in annulus:
-                ring.set(r, c, rng.randint(0, level))
-            plant(ring, row, column, rng.randint(30, 1023), rng, spread=rng.choice((2, 3, 8)), fill=0.8)
-        row, column = slots[len(part) // 2]
-        ring.set(row, column, 1023)
-        for dr, dp in NEIGHBORS:
-            ring.set(row + dr, column + dp, 1022 if (dr, dp) < (0, 1) else 1023)
-        stim.load_status(ring_status, previous)
-        previous = ring_status
+    previous = [status]
+
+    def play(layout, iso_t):
+        stim.load_status(layout.status, previous[0])
+        previous[0] = layout.status
+        if iso_t is not None:
+            stim.register_write(m.ISO_T, iso_t)
         stim.idle(GAP)
-        stim.event(ring)
+        stim.event(layout.frame)
         stim.idle(GAP)
+
+    counts = list(range(41)) + rng.sample(range(41), 9)
+    layouts = []
+    for rows, part, iso_t, clusters in (((4, 11, 18), counts[:30], 0x19, ()),
+                                        ((6, 13, 20), counts[30:], 0x16, HIGH_CLUSTERS)):
+        layout, high = ring_layout(rng, rows, part, iso_t, clusters)
+        layouts.append((layout, iso_t, high))
+        play(layout, iso_t)
+
+    # Load large sums on every lane, position and column
+    play(slot_layout(rng, m.SEED_THR_RESET, DENSE_PLAN), 0x80)
+    play(ridge_layout(rng, (5, 12, 19)), m.ISO_T_RESET)
+
+    # Tie each seed candidate with one neighbor in every direction and at every position
+    configs = [((j, offset), 0) for offset in NEIGHBORS for j in range(8)]
+    configs += [((j, offset), 1) for offset in NEIGHBORS for j in range(8) if offset not in STRICT]
+    for _ in range(2):
+        layout, placed = tie_layout(rng, configs)
+        errors = tie_errors(layout, placed)
+        check(not errors, f"segments: ties misjudged at {errors}")
+        play(layout, None)
+    check(not configs, f"segments: {len(configs)} ties left over")
     stim.idle(TAIL)
 
     model, result = finish("segments", stim, folder=folder)
-    ring_n = {(lanes[k] >> 25) & 0x3F for _, mask, lanes in result.candidates for k in range(4) if mask >> k & 1}
-    check(ring_n >= set(range(41)), f"segments: n values missing {sorted(set(range(41)) - ring_n)}")
-    check(any(lanes[0] & 0x1FFF == 8191 for _, _, lanes in result.candidates), "segments: no saturated cluster")
+    words = [lanes[k] for _, mask, lanes in result.candidates for k in range(4) if mask >> k & 1]
+    ring_n = {(w >> 25) & 0x3F for w in words if 0 < (w >> 13) & 0xFFF < m.ISO_MAX}
+    missing = sorted(set(range(1, 41)) - ring_n)
+    check(not missing, f"segments: n values without a plain annulus {missing}")
+    check(any((w >> 25) & 0x3F == 0 for w in words), "segments: no candidate with n = 0")
+    layout, iso_t, high = layouts[1]
+    seeds = m.frame_candidates(layout.frame.towers, layout.status.bytes, m.SEED_THR_RESET, iso_t)
+    edges = [(c.cluster, margin(c, iso_t)) for c in seeds if (c.row, c.tower) in high]
+    check([c for c, _ in edges] == list(HIGH_CLUSTERS), f"segments: high clusters {edges}")
+    check(all(e for _, e in edges) and {e for _, e in edges} == {"pass", "fail"},
+          f"segments: high clusters far from the cut {edges}")
     runs = [group_words(result, start, start + 240) for start in (first, second, third)]
     check(runs[0] == runs[1] == runs[2], "segments: repeated events differ")
     sent = {edge_t - first for edge_t, _, _ in result.candidates if first <= edge_t < second}

@@ -2,6 +2,7 @@
 
 import filecmp
 import os
+import random
 import sys
 
 import pytest
@@ -352,6 +353,80 @@ def test_status_write_reaches_next_event_only():
     assert lanes_first[0] & 0x1FFF == 330 and (lanes_first[0] >> 31) & 1
     assert lanes_second[0] & 0x1FFF == 300 + 150 and not (lanes_second[0] >> 31) & 1
     assert (lanes_second[0] >> 13) & 0xFFF == 10
+
+
+def test_layout_plants_only_its_seeds():
+    rng = random.Random(7)
+    layout = g.Layout(rng, 20)
+    layout.background(20)
+    dense = layout.group(10, g.dense(rng, 3, 300, 1023, g.PATTERNS[1]), fill=(0.5, 1.0), dead=1.0)
+    single = layout.group(17, [(40, 1023)], fill=(1.0, 1.0), good_count=40, scale=60, dead=0, edges=0)[0]
+    masked = layout.settle()
+    assert layout.found(masked, 20) == set(dense) | {single}
+    assert [(row, column - 28) for row, column in dense] == [(10, 1), (10, 3), (10, 5), (10, 7)]
+
+    # Aim the annulus and the cluster ET of the single seed
+    assert layout.aim(single, False, 2560)
+    assert layout.aim(single, True, 8192)
+    seed = layout.candidate(single, 20)
+    print(f"cluster {seed.cluster}, annulus {seed.ring}, n {seed.n}, iso {seed.iso}, pass {seed.passed}")
+    assert (seed.cluster, seed.ring, seed.n, seed.iso, seed.passed) == (8192, 2560, 40, 2560, 1)
+    assert g.margin(seed, 20) == "pass"
+    assert layout.found(layout.masked()[0], 20) == set(dense) | {single}
+
+
+def test_tie_layout():
+    configs = [((j, offset), step) for offset in g.NEIGHBORS for j in range(8) for step in (0, 1)][:40]
+    layout, placed = g.tie_layout(random.Random(3), configs)
+    print(f"{len(placed)} ties placed")
+    assert len(placed) == 40 and not configs
+    assert not g.tie_errors(layout, placed)
+
+
+def case_words():
+    words = {}
+    for name in CASE_NAMES:
+        case = m.read_case(os.path.join(g.CASES_DIR, name))
+        words[name] = [(k, lanes[k]) for _, mask, lanes in case["result"].candidates for k in range(4) if mask >> k & 1]
+    return words
+
+
+def field(word, low, width):
+    return (word >> low) & ((1 << width) - 1)
+
+
+def test_case_coverage():
+    words = case_words()
+    every = [w for name in words for _, w in words[name]]
+    assert {field(w, 36, 5) for w in every} == set(range(18))
+    assert {field(w, 41, 7) for w in every} == set(range(72))
+    assert {field(w, 33, 3) for w in every} == set(range(8))
+    assert 0 in {field(w, 25, 6) for w in every}
+    plain = {field(w, 25, 6) for w in every if 0 < field(w, 13, 12) < m.ISO_MAX}
+    assert plain >= set(range(1, 41))
+    assert any(field(w, 0, 13) == m.CLUSTER_MAX for w in every)
+
+    # Check every lane outside the sustained workload
+    others = [(k, w) for name in words if name != "full" for k, w in words[name]]
+    for lane in range(4):
+        plain = [w for k, w in others if k == lane and field(w, 13, 12) < 4000]
+        print(f"lane {lane}: {len(plain)} candidates below iso 4000")
+        assert len(plain) >= 50
+        assert {field(w, 31, 1) for w in plain} == {0, 1}
+        assert {field(w, 36, 1) for w in plain} == {0, 1}
+        assert len({field(w, 25, 6) for w in plain}) >= 8
+
+    # Keep iso clear of saturation in the cases with isolated seeds
+    for name in ("typical", "cfg_in_event", "framing", "early_sof", "back_to_back", "segments", "tag_reuse",
+                 "reset_mid"):
+        plain = [w for _, w in words[name] if field(w, 13, 12) < 4000]
+        assert len(plain) >= 40 and {field(w, 31, 1) for w in plain} == {0, 1}, name
+
+
+def test_queue_entries_see_every_bit():
+    case = m.read_case(os.path.join(g.CASES_DIR, "idle_cfg"))
+    for index, (high, low) in enumerate(g.queue_slots(case["result"])):
+        assert high == g.RESPONSE_BITS and low == 0, index
 
 
 def test_case_files_round_trip(tmp_path):
