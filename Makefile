@@ -9,6 +9,7 @@ CONFIG := signoff/iso_engine.toml
 include tools/tools.mk
 include flow/flow.mk
 include scripts/power.mk
+include scripts/checks.mk
 
 .PHONY: ci model-test cases-check function early picture
 

@@ -1,0 +1,55 @@
+# Clock tree, scan shift and reset checks
+
+CHECKS_OUT ?= build/checks
+CHECKS_THREADS ?= 4
+
+include tools/checks_sim.mk
+
+# List a corner's libraries, standard cells before macros.
+# The macros have a single typical view, which serves at every corner.
+# $(1) corner as the kit names it
+checks_libs = $(foreach vt,$(FLOW_VT),$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_$(1)_nldm_[0-9]*.lib*)) \
+              $(foreach macro,$(FLOW_MACROS),$(ASAP7_LIB)/$(macro).lib)
+CHECKS_CELL_LIBS = $(filter-out $(addprefix %/,$(addsuffix .lib,$(FLOW_MACROS))),$(call checks_libs,SS))
+CHECKS_MODELS = tb/models/*.sv
+
+.PHONY: clock-tree scan-shift reset-xcheck
+
+# Measure insertion delay, skew and slew of the clock tree at every corner and mode.
+# CLOCK_TREE_ODB takes the layout tool's database in place of the DEF, and each corner's SPEF
+# replaces the estimated parasitics.
+CLOCK_TREE_DEF ?= $(FLOW_DIR)/cts/$(FLOW_TOP).def
+CLOCK_TREE_ODB ?=
+CLOCK_TREE_SPEF_SS ?=
+CLOCK_TREE_SPEF_FF ?=
+CLOCK_TREE_SPEF_TT ?=
+clock-tree:
+	@echo "make: clock tree of $(or $(CLOCK_TREE_ODB),$(CLOCK_TREE_DEF))"
+	$(PYTHON) scripts/clock_tree.py \
+	  $(if $(CLOCK_TREE_ODB),--odb $(CLOCK_TREE_ODB),--def $(CLOCK_TREE_DEF) $(addprefix --lef ,$(FLOW_LEFS))) \
+	  $(addprefix --liberty ss=,$(call checks_libs,SS)) $(addprefix --liberty ff=,$(call checks_libs,FF)) \
+	  $(addprefix --liberty tt=,$(call checks_libs,TT)) $(addprefix --spef ss=,$(CLOCK_TREE_SPEF_SS)) \
+	  $(addprefix --spef ff=,$(CLOCK_TREE_SPEF_FF)) $(addprefix --spef tt=,$(CLOCK_TREE_SPEF_TT)) \
+	  --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc --rc $(ASAP7)/setRC.tcl --typical tt \
+	  --timer "$(CHECKS_TIMER)" --jobs $(CHECKS_THREADS) --out $(CHECKS_OUT)/clock_tree
+
+# Shift through every chain of the placed design, whose netlist is written from its DEF
+# unless SCAN_SHIFT_NETLIST names one
+SCAN_SHIFT_DEF ?= $(FLOW_DIR)/place/$(FLOW_TOP).def
+SCAN_SHIFT_NETLIST ?=
+scan-shift:
+	@echo "make: scan shift of $(or $(SCAN_SHIFT_NETLIST),$(SCAN_SHIFT_DEF))"
+	$(PYTHON) scripts/scan_shift.py \
+	  $(if $(SCAN_SHIFT_NETLIST),--netlist $(SCAN_SHIFT_NETLIST),--def $(SCAN_SHIFT_DEF) $(addprefix --lef ,$(FLOW_LEFS)) --writer "$(CHECKS_NETLIST_WRITER)") \
+	  $(addprefix --liberty ,$(CHECKS_CELL_LIBS)) --models '$(CHECKS_MODELS)' --sdc constraints/shift.sdc \
+	  --chains $(FLOW_CHAINS) --simulator "$(CHECKS_SIM)" --out $(CHECKS_OUT)/scan_shift
+
+# Reset the synthesized netlist in four states, or the netlist of the layout that RESET_XCHECK_DEF names
+RESET_XCHECK_NETLIST ?= $(SYNTH_NETLIST)
+RESET_XCHECK_DEF ?=
+reset-xcheck: $(if $(RESET_XCHECK_DEF),,$(RESET_XCHECK_NETLIST))
+	@echo "make: four-state reset of $(or $(RESET_XCHECK_DEF),$(RESET_XCHECK_NETLIST))"
+	$(PYTHON) scripts/reset_xcheck.py \
+	  $(if $(RESET_XCHECK_DEF),--def $(RESET_XCHECK_DEF) $(addprefix --lef ,$(FLOW_LEFS)) --writer "$(CHECKS_NETLIST_WRITER)",--netlist $(RESET_XCHECK_NETLIST)) \
+	  $(addprefix --liberty ,$(CHECKS_CELL_LIBS)) --models '$(CHECKS_MODELS)' --sdc constraints/func.sdc \
+	  --simulator "$(CHECKS_SIM)" --out $(CHECKS_OUT)/reset_xcheck

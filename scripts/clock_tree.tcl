@@ -1,0 +1,154 @@
+# Clock tree insertion, skew and slew
+
+set corner $::env(CLOCK_CORNER)
+set mode $::env(CLOCK_MODE)
+set tag "clock_tree: $corner $mode:"
+
+# Read the corner's libraries
+puts "$tag reading [llength $::env(CLOCK_LIBS)] libraries"
+foreach lib $::env(CLOCK_LIBS) { read_liberty $lib }
+
+# Read the layout
+if {[info exists ::env(CLOCK_ODB)] && $::env(CLOCK_ODB) ne ""} {
+  puts "$tag reading $::env(CLOCK_ODB)"
+  read_db $::env(CLOCK_ODB)
+} else {
+  foreach lef $::env(CLOCK_LEFS) { read_lef $lef }
+  puts "$tag reading $::env(CLOCK_DEF)"
+  read_def $::env(CLOCK_DEF)
+}
+
+# Read the mode's constraints and propagate the clocks.
+# Drop the OCV derate, because the limits apply to the tree as built and the derate is a timing margin.
+read_sdc $::env(CLOCK_SDC)
+unset_timing_derate
+set_propagated_clock [all_clocks]
+
+# Read or estimate parasitics
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  puts "$tag reading $::env(CLOCK_SPEF)"
+  read_spef $::env(CLOCK_SPEF)
+} else {
+  puts "$tag estimating parasitics from placement"
+  source $::env(CLOCK_RC)
+  estimate_parasitics -placement
+}
+
+set ui_per_ps [sta::time_sta_ui 1e-12]
+set clocks [all_clocks]
+if {![llength $clocks]} { error "$tag the constraints define no clock" }
+
+# Note the edge times of every clock
+set edges [dict create]
+foreach clock $clocks {
+  lassign [$clock waveform] rise fall
+  dict set edges [get_name $clock] ^ [sta::time_sta_ui $rise]
+  dict set edges [get_name $clock] v [sta::time_sta_ui $fall]
+}
+
+# Count the macros and the register clock pins that no clock reaches
+set blocks 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} { incr blocks }
+}
+set orphans [dict create]
+foreach pin [all_registers -clock_pins] { dict set orphans [get_full_name $pin] 1 }
+foreach clock $clocks {
+  foreach pin [all_registers -clock [get_name $clock] -clock_pins] { dict unset orphans [get_full_name $pin] }
+}
+foreach pin [lrange [dict keys $orphans] 0 9] { puts "$tag no clock reaches $pin" }
+
+# Find the latest arrival of a pin's active transition, counted from the clock edge that launched it
+proc sink_latency {pin transition} {
+  sta::redirect_string_begin
+  report_arrival -digits 3 $pin
+  set text [sta::redirect_string_end]
+  set latest ""
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq ""} continue
+    if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> clock edge - rise_late - fall_late]} {
+      error "$::tag cannot read the arrival '$line' at [get_full_name $pin]"
+    }
+    set late [expr {$transition eq "r" ? $rise_late : $fall_late}]
+    if {$late eq "---"} continue
+    set latency [expr {($late - [dict get $::edges $clock $edge]) / $::ui_per_ps}]
+    if {$latest eq "" || $latency > $latest} { set latest $latency }
+  }
+  return $latest
+}
+
+foreach clock $clocks {
+  set name [get_name $clock]
+
+  # Collect register and macro clock pins by their active edge
+  set sinks [dict create]
+  foreach pin [all_registers -fall_clock $name -clock_pins] { dict set sinks $pin f }
+  foreach pin [all_registers -rise_clock $name -clock_pins] { dict set sinks $pin r }
+  puts "$tag clock $name reaches [dict size $sinks] sinks"
+
+  # Measure insertion delay and skew over every sink
+  set registers 0
+  set macros 0
+  set unclocked {}
+  set latest ""
+  set earliest ""
+  set macro_range {}
+  dict for {pin transition} $sinks {
+    set latency [sink_latency $pin $transition]
+    if {$latency eq ""} {
+      lappend unclocked [get_full_name $pin]
+      continue
+    }
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      incr macros
+      lappend macro_range $latency
+    } else {
+      incr registers
+    }
+    if {$latest eq "" || $latency > [lindex $latest 0]} { set latest [list $latency [get_full_name $pin]] }
+    if {$earliest eq "" || $latency < [lindex $earliest 0]} { set earliest [list $latency [get_full_name $pin]] }
+  }
+  foreach pin [lrange $unclocked 0 9] { puts "$tag no arrival of $name at $pin" }
+  if {$latest eq ""} { error "$tag clock $name arrives at no register" }
+  if {[llength $macro_range]} {
+    puts [format "%s macro clock pins from %.1f to %.1f ps" $tag [tcl::mathfunc::min {*}$macro_range] [tcl::mathfunc::max {*}$macro_range]]
+  }
+
+  # Follow the tree from the clock port through buffers and gates, reading the slew at every pin
+  set seen [dict create]
+  set drivers {}
+  foreach source [get_property $clock sources] {
+    dict set seen [get_full_name $source] [get_property $source slew_max]
+    lappend drivers [get_nets [get_full_name $source]]
+  }
+  while {[llength $drivers]} {
+    set next {}
+    foreach net $drivers {
+      foreach pin [get_pins -of_objects $net] {
+        set pin_name [get_full_name $pin]
+        if {[dict exists $seen $pin_name]} continue
+        dict set seen $pin_name [get_property $pin slew_max]
+        if {[get_property $pin direction] ne "input" || [get_property $pin is_register_clock]} continue
+        foreach output [get_pins -of_objects [$pin instance] -filter "direction == output"] {
+          if {![sta::is_clock $output]} continue
+          dict set seen [get_full_name $output] [get_property $output slew_max]
+          set output_net [get_nets -quiet -of_objects $output]
+          if {$output_net ne "" && $output_net ne "NULL"} { lappend next $output_net }
+        }
+      }
+    }
+    set drivers $next
+  }
+  set slew {0 ""}
+  dict for {pin_name value} $seen {
+    set value [expr {$value / $ui_per_ps}]
+    if {$value > [lindex $slew 0]} { set slew [list $value $pin_name] }
+  }
+
+  # Report the figures
+  puts [format "%s result clock=%s registers=%d macros=%d blocks=%d unclocked=%d orphans=%d insertion_ps=%.1f latest=%s earliest_ps=%.1f earliest=%s skew_ps=%.1f" \
+    $tag $name $registers $macros $blocks [llength $unclocked] [dict size $orphans] [lindex $latest 0] [lindex $latest 1] \
+    [lindex $earliest 0] [lindex $earliest 1] [expr {[lindex $latest 0] - [lindex $earliest 0]}]]
+  puts [format "%s slew clock=%s pins=%d worst_ps=%.1f at=%s" $tag $name [dict size $seen] {*}$slew]
+}
