@@ -11,7 +11,7 @@ include flow/flow.mk
 include scripts/power.mk
 include scripts/checks.mk
 
-.PHONY: ci model-test cases-check function early picture
+.PHONY: ci model-test cases-check function early picture shares
 
 # Reference model and its cases
 model-test:
@@ -33,8 +33,13 @@ early: $(CI_PLACED_DEF)
 	@echo "make: early sign-off on $(CI_PLACED_DEF)"
 	$(SIGNOFF) run $(CONFIG) --early $(CI_PLACED_DEF) --out build/signoff/early
 
+# SLVT share and gated share of the synthesized netlist
+shares: $(SYNTH_NETLIST)
+	@echo "make: cell shares of $(SYNTH_NETLIST)"
+	$(PYTHON) scripts/netlist_stats.py $(SYNTH_NETLIST) --json $(FLOW_DIR)/synth/shares.json
+
 # Every check in continuous integration
-ci: model-test cases-check function ci-flow equiv early check-floorplan
+ci: model-test cases-check function ci-flow shares equiv early check-floorplan
 	@echo "make: ci done"
 
 # Small layout picture for the README, drawn from the placed DEF
