@@ -15,7 +15,7 @@ The plan was reviewed against the customer's requirements before design work, by
    * - R1
      - Each line buffer read and then wrote the same address. Segment 1 completes at word 2 and needs pair 1 of the six earlier rows at T+4, but pair 1 could only be read in the cycle before its write, which waits for masked word 3. Odd segments then used stale words or a longer latency, and the spread was 1.
      - serious
-     - The read address runs one pair ahead of the write address. Every segment is aligned at T+4, the even ones through one extra register.
+     - The read address runs one pair ahead of the write address. Every segment is aligned at T+4, and the upper word of each pair is held in one of two registers chosen by pair parity for the odd segment that follows.
      - ``segments`` (a seed in every segment 0 to 8 of several core rows), latency spread 0 in every run
    * - R2
      - ``cg_lane[i]`` opened for one edge for each assigned seed, but a lane is five stages deep. A lone seed stopped in the operand register until a later seed pushed it, so its latency was not fixed and the last seeds of an event left with the next one.
@@ -45,7 +45,7 @@ The plan was reviewed against the customer's requirements before design work, by
    * - R7
      - The mask, line-buffer and window branches clock the same in typical and full load. Estimated from the Liberty clock-pin energies, typical came to 43 to 47% of full against the limit of 45%.
      - serious
-     - Read registers load only on their read phase, and the ring-sum, annulus and lane-select stages only for segments that hold a seed.
+     - Read registers load only on their read phase. The seed rule moved to T+3, so that the window, the column sums and the ring-sum, annulus and lane-select stages load only for segments that hold a seed.
      - idle, typical and full power at the first synthesis, at every placement and on the routed database, in the run records
    * - R8
      - 200 x 160 um gives 50% utilization, not 53%, and columns of 33 um were narrower than the 33.25 um macros, leaving no halo.

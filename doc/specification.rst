@@ -59,14 +59,14 @@ T is the edge that registers the completing input word.
      - ``mask``
      - zero suppression registered
    * - T+3
-     - ``mask``
-     - dead and hot towers replaced, one tower behind the input word, write data for buffer 0
+     - ``mask``, ``seed_find``
+     - dead and hot towers replaced, one tower behind the input word, write data for buffer 0; seed rule for 8 positions from the read registers and the masked word
    * - T+4
-     - ``window``
-     - 7 rows x 14 towers aligned: the masked row and six line-buffer read registers
-   * - T+5
      - ``window``, ``seed_find``
-     - column sums for 14 columns, seed flags for 8 positions
+     - seed flags registered; 7 rows x 16 towers registered in pair order, only for a segment that holds a seed
+   * - T+5
+     - ``window``
+     - column sums for 14 columns, aligned to the segment after the adders
    * - T+6
      - ``ring_sum``
      - 3x3 and 7x7 sums and good-tower counts for 8 positions
@@ -126,7 +126,7 @@ Each macro sits behind a wrapper (``sram_status``, ``sram_line``). The kit ships
 
 The status memory is read once for every tower word, at the same stage at which a configuration word makes its access. One word enters per cycle, so the two never collide. After reset a sweep writes every word to 0 in 256 cycles, and tower and configuration words are dropped and counted until it ends.
 
-The line buffers form a cascade. Address p holds words 2p and 2p+1 of a row. The read address runs one pair ahead of the write address: in each pair of cycles a buffer reads address p+1 (row r-1-k) and then writes address p with the pair that buffer k-1 read, or with the masked incoming pair for buffer 0. Every address is read before it is overwritten, and the read data arrives early enough that every segment finds its six earlier rows aligned at T+4, the even segments through one extra register. Reads and writes alternate on a phase taken from the word counter, which is the same in every row because a row has an even number of words. Each buffer uses 5 of its 64 words.
+The line buffers form a cascade. Address p holds words 2p and 2p+1 of a row. The read address runs one pair ahead of the write address: in each pair of cycles a buffer reads address p+1 (row r-1-k) and then writes address p with the pair that buffer k-1 read, or with the masked incoming pair for buffer 0. Every address is read before it is overwritten, and the read data arrives early enough that every segment finds its six earlier rows in the window registers at T+4. Each word is registered once: the lower word of a pair goes to one register and the upper word to one of two registers chosen by the pair's parity, so that an odd segment finds the upper word of the previous pair still held. Reads and writes alternate on a phase taken from the word counter, which is the same in every row because a row has an even number of words. Each buffer uses 5 of its 64 words.
 
 A stored tower is 16 bits: masked ET in bits 9:0, H/E code in bits 12:10, the good bit in bit 13, and bits 15:14 written as 0.
 
@@ -168,7 +168,7 @@ The input words are registered at the port with no logic in between. Only the en
 
 A gate near the root sees its clock about 300 ps before the leaf registers, and it loses that time from its enable path. The enables are therefore computed a cycle ahead and launched from flip-flops placed beside the gates.
 
-Only the input register, the framer, the enable and valid registers and the reset pipeline are ungated, about 3% of the flip-flops. The line-buffer read registers load only on their read phase. The ring-sum, annulus and lane-select stages load only for a segment that holds a seed, which is known at T+5, because in typical load about 85% of segments hold none. A lane's operand register loads only when a seed is assigned to it, so an idle lane's multiplier inputs stay still and the multiply paths need no isolation gates.
+Only the input register, the framer, the enable and valid registers and the reset pipeline are ungated, about 3% of the flip-flops. The line-buffer read registers load only on their read phase. The window registers, the column sums and the ring-sum, annulus and lane-select stages load only for a segment that holds a seed, because in typical load about 85% of segments hold none. The seed rule is therefore applied at T+3, straight from the read registers and the masked word, ahead of the window register. A lane's operand register loads only when a seed is assigned to it, so an idle lane's multiplier inputs stay still and the multiply paths need no isolation gates.
 
 ``rst_n`` passes through a two-stage reset pipeline. While the internal reset is asserted every gate enable is forced on, so that the synchronous reset reaches every gated register. The minimum reset length of 8 cycles covers the two pipeline stages, the enable registers and the deepest valid shift register that the reset must clear. Data registers that are qualified by a valid bit carry no reset.
 

@@ -21,9 +21,7 @@ module clock_ctrl #(
   // Internal reset and valid bits
   output logic             reset,
   output logic             word_valid3,
-  output logic             complete5,
-  output logic             complete6,
-  output logic             complete7,
+  output logic             complete3,
   output logic [LANES-1:0] lane_valid8,
   output logic [LANES-1:0] lane_valid13,
   output logic             read_valid2,
@@ -41,7 +39,7 @@ module clock_ctrl #(
   logic                   reset_stage2;
   logic                   force_on;
   logic                   word_valid2;
-  logic [7:2]             complete;
+  logic [6:2]             complete;
   logic [13:8][LANES-1:0] lane_valid;
   logic                   enable_stage;
   logic                   enable_line;
@@ -74,15 +72,13 @@ module clock_ctrl #(
     end else begin
       word_valid2 <= word_valid1;
       word_valid3 <= word_valid2;
-      complete <= {complete[6:2], complete1};
+      complete <= {complete[5:2], complete1};
       lane_valid <= {lane_valid[12:8], lane_assign};
       read_valid2 <= read_valid1;
     end
   end
 
-  assign complete5 = complete[5];
-  assign complete6 = complete[6];
-  assign complete7 = complete[7];
+  assign complete3 = complete[3];
   assign lane_valid8 = lane_valid[8];
   assign lane_valid13 = lane_valid[13];
 

@@ -62,14 +62,10 @@ module egress #(
     end
   end
 
+  // Shift the causes together while any trailer is in flight
   always_ff @(posedge clk) begin
-    if (trailer_valid) begin
-      trailer_stage_cause[1] <= trailer_cause;
-    end
-    for (int k = 2; k <= 12; k++) begin
-      if (trailer_stage[k-1]) begin
-        trailer_stage_cause[k] <= trailer_stage_cause[k-1];
-      end
+    if (trailer_valid || (|trailer_stage[11:1])) begin
+      trailer_stage_cause <= {trailer_stage_cause[11:1], trailer_cause};
     end
   end
 
@@ -87,8 +83,8 @@ module egress #(
         end else if (seed_drop) begin
           event_drops <= event_drops + 10'd1;
         end
-        if (seed_drop && (seed_drops != '1)) begin
-          seed_drops <= seed_drops + 16'd1;
+        if (seed_drop) begin
+          seed_drops <= seed_drops + 16'(seed_drops != '1);
         end
       end
     end
@@ -143,8 +139,8 @@ module egress #(
   always_ff @(posedge clk) begin
     if (reset) begin
       response_overflows <= '0;
-    end else if (read_valid2 && queue_full && (response_overflows != '1)) begin
-      response_overflows <= response_overflows + 16'd1;
+    end else if (read_valid2 && queue_full) begin
+      response_overflows <= response_overflows + 16'(response_overflows != '1);
     end
   end
 

@@ -261,7 +261,9 @@ module ingress
     end
   end
 
-  // Counters
+  // Count with saturation
+  // The saturation test is kept out of the load condition, so that each
+  // counter is clocked only on its own event.
   always_ff @(posedge clk) begin
     if (reset) begin
       events <= '0;
@@ -272,14 +274,14 @@ module ingress
       if (start1) begin
         events <= events + 16'd1;
       end
-      if (abort1 && (frame_errors != '1)) begin
-        frame_errors <= frame_errors + 16'd1;
+      if (abort1) begin
+        frame_errors <= frame_errors + 16'(frame_errors != '1);
       end
-      if (stray1 && (stray_words != '1)) begin
-        stray_words <= stray_words + 16'd1;
+      if (stray1) begin
+        stray_words <= stray_words + 16'(stray_words != '1);
       end
-      if (config_drop1 && (config_drops != '1)) begin
-        config_drops <= config_drops + 16'd1;
+      if (config_drop1) begin
+        config_drops <= config_drops + 16'(config_drops != '1);
       end
     end
   end

@@ -35,9 +35,7 @@ module iso_engine #(
   logic                   read_valid1;
   logic                   read_register1;
   logic                   word_valid3;
-  logic                   complete5;
-  logic                   complete6;
-  logic                   complete7;
+  logic                   complete3;
   logic [LANES-1:0]       lane_valid8;
   logic [LANES-1:0]       lane_valid13;
   logic                   read_valid2;
@@ -64,17 +62,22 @@ module iso_engine #(
   logic [72:0]            response;
 
   // Mask and line buffers
-  logic [111:0]           masked_word;
-  logic [111:0]           masked_hold;
+  logic [111:0]           masked_even;
+  logic [111:0]           masked_odd;
   logic [4:0]             masked_row;
   logic [3:0]             masked_index;
   logic                   masked_tag;
-  logic [5:0][255:0]      read_pair;
-  logic [5:0][127:0]      previous_half;
+  logic [5:0][111:0]      read_low;
+  logic [5:0][111:0]      read_even;
+  logic [5:0][111:0]      read_odd;
+  logic [5:0][111:0]      read_high;
+  logic [2:0][2:0]        lower_select;
+  logic [2:0][2:0]        upper_select;
 
   // Window and seeds
   logic [2:0][9:0][9:0]   center_energy;
   logic [7:0][2:0]        center_he;
+  logic                   window_load;
   logic [4:0]             core_row;
   logic [3:0]             segment;
   logic                   window_tag;
@@ -133,9 +136,7 @@ module iso_engine #(
     .queue_busy   (queue_busy),
     .reset        (reset),
     .word_valid3  (word_valid3),
-    .complete5    (complete5),
-    .complete6    (complete6),
-    .complete7    (complete7),
+    .complete3    (complete3),
     .lane_valid8  (lane_valid8),
     .lane_valid13 (lane_valid13),
     .read_valid2  (read_valid2),
@@ -208,8 +209,8 @@ module iso_engine #(
     .stage_word   (stage_word),
     .stage_tag    (stage_tag),
     .status_word  (status_word),
-    .masked_word  (masked_word),
-    .masked_hold  (masked_hold),
+    .masked_even  (masked_even),
+    .masked_odd   (masked_odd),
     .masked_row   (masked_row),
     .masked_index (masked_index),
     .masked_tag   (masked_tag)
@@ -220,21 +221,30 @@ module iso_engine #(
     .scan_en       (scan_en),
     .word_valid3   (word_valid3),
     .masked_index  (masked_index),
-    .masked_word   (masked_word),
-    .masked_hold   (masked_hold),
-    .read_pair     (read_pair),
-    .previous_half (previous_half)
+    .masked_even   (masked_even),
+    .masked_odd    (masked_odd),
+    .read_low      (read_low),
+    .read_even     (read_even),
+    .read_odd      (read_odd),
+    .read_high     (read_high),
+    .lower_select  (lower_select),
+    .upper_select  (upper_select)
   );
 
   window u_window (
     .clk            (clk_window),
-    .masked_word    (masked_word),
-    .masked_hold    (masked_hold),
+    .masked_even    (masked_even),
+    .masked_odd     (masked_odd),
     .masked_row     (masked_row),
     .masked_index   (masked_index),
     .masked_tag     (masked_tag),
-    .read_pair      (read_pair),
-    .previous_half  (previous_half),
+    .read_low       (read_low),
+    .read_even      (read_even),
+    .read_odd       (read_odd),
+    .read_high      (read_high),
+    .lower_select   (lower_select),
+    .upper_select   (upper_select),
+    .load           (window_load),
     .center_energy  (center_energy),
     .center_he      (center_he),
     .core_row       (core_row),
@@ -249,12 +259,15 @@ module iso_engine #(
 
   seed_find u_seed_find (
     .clk            (clk_window),
+    .complete3      (complete3),
     .energy         (center_energy),
+    .masked_tag     (masked_tag),
+    .seed_threshold (seed_threshold),
     .center_he      (center_he),
     .core_row       (core_row),
     .segment        (segment),
     .tag            (window_tag),
-    .seed_threshold (seed_threshold),
+    .window_load    (window_load),
     .seed           (seed),
     .seed_he        (seed_he),
     .seed_row       (seed_row),
@@ -266,8 +279,6 @@ module iso_engine #(
     .LANES (LANES)
   ) u_ring_sum (
     .clk            (clk_window),
-    .complete5      (complete5),
-    .complete6      (complete6),
     .column_energy7 (column_energy7),
     .column_count7  (column_count7),
     .column_all3    (column_all3),
@@ -293,7 +304,6 @@ module iso_engine #(
     .LANES (LANES)
   ) u_lane_select (
     .clk          (clk_window),
-    .complete7    (complete7),
     .seed7        (seed7),
     .keep7        (keep7),
     .cluster7     (cluster7),

@@ -3,7 +3,6 @@ module lane_select #(
   parameter int LANES = 4
 ) (
   input  logic                  clk,
-  input  logic                  complete7,
 
   // Sums at T+7
   input  logic [7:0]            seed7,
@@ -49,11 +48,11 @@ module lane_select #(
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      lane_assign[i] = complete7 && (|select[i]);
+      lane_assign[i] = |select[i];
     end
   end
 
-  assign seed_drop = complete7 && (|(seed7 & ~keep7));
+  assign seed_drop = |(seed7 & ~keep7);
 
   // Register the operands of each assigned lane
   always_ff @(posedge clk) begin

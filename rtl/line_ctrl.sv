@@ -3,20 +3,33 @@ module line_ctrl (
   input  logic                  clk,
   input  logic                  scan_en,
 
-  // Masked word at T+3
+  // Masked words at T+3
   input  logic                  word_valid3,
   input  logic [3:0]            masked_index,
-  input  logic [111:0]          masked_word,
-  input  logic [111:0]          masked_hold,
+  input  logic [111:0]          masked_even,
+  input  logic [111:0]          masked_odd,
 
   // Read registers beside the macro pins
-  output logic [5:0][255:0]     read_pair,
-  output logic [5:0][127:0]     previous_half
+  output logic [5:0][111:0]     read_low,
+  output logic [5:0][111:0]     read_even,
+  output logic [5:0][111:0]     read_odd,
+
+  // Upper word of pair (w-1)/2, and the sources of words w-1 and w for each
+  // middle row of the window
+  output logic [5:0][111:0]     read_high,
+  output logic [2:0][2:0]       lower_select,
+  output logic [2:0][2:0]       upper_select
 );
 
   logic                  write_phase;
   logic [2:0]            read_address;
   logic [2:0]            address;
+  logic                  load_low;
+  logic                  load_odd;
+  logic                  load_even;
+  logic                  next_odd_word;
+  logic                  next_odd_pair;
+  logic                  odd_pair;
   logic [5:0][255:0]     write_data;
   logic [5:0][255:0]     read_data;
 
@@ -31,12 +44,13 @@ module line_ctrl (
   // Cascade the write data, with bits 15:14 of every tower at 0
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      write_data[0][16*i +: 16] = {2'b00, masked_hold[14*i +: 14]};
-      write_data[0][16*(i+8) +: 16] = {2'b00, masked_word[14*i +: 14]};
+      write_data[0][16*i +: 16] = {2'b00, masked_even[14*i +: 14]};
+      write_data[0][16*(i+8) +: 16] = {2'b00, masked_odd[14*i +: 14]};
     end
     for (int k = 1; k < 6; k++) begin
-      for (int i = 0; i < 16; i++) begin
-        write_data[k][16*i +: 16] = {2'b00, read_pair[k-1][16*i +: 14]};
+      for (int i = 0; i < 8; i++) begin
+        write_data[k][16*i +: 16] = {2'b00, read_low[k-1][14*i +: 14]};
+        write_data[k][16*(i+8) +: 16] = {2'b00, read_high[k-1][14*i +: 14]};
       end
     end
   end
@@ -54,13 +68,45 @@ module line_ctrl (
   end
 
   // Register the read data after its read cycle
+  // The upper word of a pair is still needed one cycle after the next pair
+  // arrives, so upper words go to two registers by pair parity. Pairs 1 and 3
+  // arrive after words 1 and 5, the others after words 3, 7 and 9.
+  assign load_low = word_valid3 && write_phase;
+  assign load_odd = load_low && !masked_index[1] && !masked_index[3];
+  assign load_even = load_low && !load_odd;
+
   always_ff @(posedge clk) begin
-    if (word_valid3 && write_phase) begin
-      read_pair <= read_data;
-      for (int k = 0; k < 6; k++) begin
-        previous_half[k] <= read_pair[k][255:128];
+    for (int k = 0; k < 6; k++) begin
+      for (int i = 0; i < 8; i++) begin
+        if (load_low) begin
+          read_low[k][14*i +: 14] <= read_data[k][16*i +: 14];
+        end
+        if (load_odd) begin
+          read_odd[k][14*i +: 14] <= read_data[k][16*(i+8) +: 14];
+        end
+        if (load_even) begin
+          read_even[k][14*i +: 14] <= read_data[k][16*(i+8) +: 14];
+        end
       end
     end
   end
+
+  // Select the sources for the next word w
+  // Words 3, 4, 7 and 8 take the upper word of an odd pair. An odd word finds
+  // word w-1 in the lower register, an even word finds word w there. The
+  // sources are kept once for each middle row, since they open the path to
+  // the window's clock gates.
+  assign next_odd_word = !masked_index[0];
+  assign next_odd_pair = masked_index[1] && !masked_index[3];
+
+  always_ff @(posedge clk) begin
+    odd_pair <= next_odd_pair;
+    for (int r = 0; r < 3; r++) begin
+      lower_select[r] <= {!next_odd_word && next_odd_pair, !next_odd_word && !next_odd_pair, next_odd_word};
+      upper_select[r] <= {next_odd_word && next_odd_pair, next_odd_word && !next_odd_pair, !next_odd_word};
+    end
+  end
+
+  assign read_high = odd_pair ? read_odd : read_even;
 
 endmodule

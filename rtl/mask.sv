@@ -11,9 +11,9 @@ module mask
   input  logic         stage_tag,
   input  logic [63:0]  status_word,
 
-  // Masked word, towers 8w-1 to 8w+6, and the one before it
-  output logic [111:0] masked_word,
-  output logic [111:0] masked_hold,
+  // Masked words, towers 8w-1 to 8w+6, of the last even and odd word
+  output logic [111:0] masked_even,
+  output logic [111:0] masked_odd,
   output logic [4:0]   masked_row,
   output logic [3:0]   masked_index,
   output logic         masked_tag
@@ -90,9 +90,17 @@ module mask
     end
   end
 
+  // Keep each word for two cycles, alternating by word parity
   always_ff @(posedge clk) begin
-    masked_word <= replaced;
-    masked_hold <= masked_word;
+    if (!word2[0]) begin
+      masked_even <= replaced;
+    end
+    if (word2[0]) begin
+      masked_odd <= replaced;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     masked_row <= row2;
     masked_index <= word2;
     masked_tag <= tag2;

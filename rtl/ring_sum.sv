@@ -3,8 +3,6 @@ module ring_sum #(
   parameter int LANES = 4
 ) (
   input  logic              clk,
-  input  logic              complete5,
-  input  logic              complete6,
 
   // Column sums and seeds at T+5
   input  logic [13:0][12:0] column_energy7,
@@ -44,7 +42,7 @@ module ring_sum #(
   // Sum 7x7 and 3x3 around each seed
   always_ff @(posedge clk) begin
     for (int j = 0; j < 8; j++) begin
-      if (seed[j] && complete5) begin
+      if (seed[j]) begin
         logic [15:0] energy_sum;
         logic [5:0]  total_sum;
         logic [13:0] cluster_sum;
@@ -73,9 +71,14 @@ module ring_sum #(
       end
     end
     seed6 <= seed;
-    row6 <= seed_row;
-    segment6 <= seed_segment;
-    tag6 <= seed_tag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (|seed) begin
+      row6 <= seed_row;
+      segment6 <= seed_segment;
+      tag6 <= seed_tag;
+    end
   end
 
   // Rank the seeds for three lanes
@@ -116,7 +119,7 @@ module ring_sum #(
   // Form the annulus and its good tower count
   always_ff @(posedge clk) begin
     for (int j = 0; j < 8; j++) begin
-      if (seed6[j] && complete6) begin
+      if (seed6[j]) begin
         cluster7[j] <= cluster6[j];
         annulus7[j] <= energy6[j] - 16'(inner6[j]);
         count7[j] <= total6[j] - 6'(inner_count6[j]);
@@ -124,9 +127,14 @@ module ring_sum #(
       end
     end
     seed7 <= seed6;
-    row7 <= row6;
-    segment7 <= segment6;
-    tag7 <= tag6;
+  end
+
+  always_ff @(posedge clk) begin
+    if (|seed6) begin
+      row7 <= row6;
+      segment7 <= segment6;
+      tag7 <= tag6;
+    end
   end
 
 endmodule

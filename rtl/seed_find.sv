@@ -1,14 +1,21 @@
 // Local maximum search
 module seed_find (
   input  logic                 clk,
+  input  logic                 complete3,
 
-  // Rows r-1 to r+1 of the window at T+4, towers 8s+3 to 8s+12
+  // Rows r-1 to r+1 of the window at T+3, towers 8s+3 to 8s+12
   input  logic [2:0][9:0][9:0] energy,
+  input  logic                 masked_tag,
+  input  logic [1:0][9:0]      seed_threshold,
+
+  // Window at T+4
   input  logic [7:0][2:0]      center_he,
   input  logic [4:0]           core_row,
   input  logic [3:0]           segment,
   input  logic                 tag,
-  input  logic [1:0][9:0]      seed_threshold,
+
+  // Load for the window of a seeded segment
+  output logic                 window_load,
 
   // Seeds at T+5
   output logic [7:0]           seed,
@@ -18,12 +25,19 @@ module seed_find (
   output logic                 seed_tag
 );
 
+  logic [9:0] threshold;
+  logic [7:0] found;
+  logic [7:0] seed4;
+
   // Apply the seed rule at positions 8s+4 to 8s+11
   // Neighbors below in eta and below in phi must be strictly lower, the
   // others no higher, so two neighboring towers are never both seeds.
-  always_ff @(posedge clk) begin
+  assign threshold = seed_threshold[masked_tag];
+
+  always_comb begin
     for (int j = 0; j < 8; j++) begin
-      seed[j] <= (energy[1][j+1] > seed_threshold[tag])
+      found[j] = complete3
+                 && (energy[1][j+1] > threshold)
                  && (energy[1][j+1] > energy[0][j])
                  && (energy[1][j+1] > energy[0][j+1])
                  && (energy[1][j+1] > energy[0][j+2])
@@ -33,10 +47,25 @@ module seed_find (
                  && (energy[1][j+1] >= energy[2][j+1])
                  && (energy[1][j+1] >= energy[2][j+2]);
     end
-    seed_he <= center_he;
-    seed_row <= core_row;
-    seed_segment <= segment;
-    seed_tag <= tag;
+  end
+
+  // Decide at T+3 so that only a seeded segment loads the window
+  // The flags hold the completion of the segment, so the later stages load on
+  // the flags alone.
+  assign window_load = |found;
+
+  always_ff @(posedge clk) begin
+    seed4 <= found;
+    seed <= seed4;
+  end
+
+  always_ff @(posedge clk) begin
+    if (|seed4) begin
+      seed_he <= center_he;
+      seed_row <= core_row;
+      seed_segment <= segment;
+      seed_tag <= tag;
+    end
   end
 
 endmodule

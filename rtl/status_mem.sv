@@ -47,10 +47,12 @@ module status_mem (
   end
 
   // Select the access
+  // The write data stays at 0 except on a packet write, which gives the sweep
+  // its zeros and keeps the macro inputs still while tower words are read.
   assign enable = sweep_active || access_enable;
   assign write = sweep_active || access_write;
   assign address = sweep_active ? sweep_address : access_address;
-  assign write_data = sweep_active ? '0 : access_data;
+  assign write_data = access_write ? access_data : '0;
 
   sram_status u_sram (
     .clk        (clk),
