@@ -56,5 +56,35 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - 
      - 
      - First mutant run
+   * - function-2
+     - 0b15210
+     - bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Seed-qualified window
+   * - synth-2
+     - 0b15210
+     - synthesis
+     - -93.8
+     - -5247
+     - not timed
+     - not routed
+     - not routed
+     - 4,224 (cells), 10,039 (macros)
+     - Seed-qualified window
+   * - power-2
+     - 0b15210
+     - synthesis, three workloads
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Seed-qualified window
 
 Hold at placement is with ideal clocks and says little before the clock tree. No run has reached the clock tree, global routing or detailed routing yet, so overflow, DRC and the hold at the macro inputs are open.
