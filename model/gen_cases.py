@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Test case generator
 
+import math
 import os
 import random
 import sys
@@ -963,7 +964,8 @@ def margin(candidate, iso_t):
 PATTERNS = ((0, 2, 4, 6), (1, 3, 5, 7), (0, 2, 4, 7), (0, 2, 5, 7), (0, 3, 5, 7))
 
 # SEED_THR and ISO_T of the settings A to D
-SETTINGS = {"A": (0x155, 0x5A), "B": (0x03C, 0x80), "C": (0x2AA, 0xA5), "D": (0x02D, 0xFF)}
+SETTINGS = {"A": (0x155, 0x5A), "B": (0x03C, 0x80), "C": (0x2AA, 0xA5), "D": (0x02D, 0xFF),
+            "E": (0x03A, 0x1E), "F": (0x1C5, 0xE1)}
 
 
 def dense(rng, segment, low, high, pattern=None):
@@ -995,6 +997,20 @@ def slot_layout(rng, floor, plan, status=None):
                                      good=rng.uniform(0.7, 1.0), dead=0.4)[0]
                 aims.append((place, iso_t, index == 0))
                 layout.least[place] = seed_thr + 1
+        elif kind == "split":
+            # A single seed whose pass bit differs between two values of T
+            _, seed_thr, factors, position = role
+            value = rng.randint(seed_thr + 1, min(1023, 2 * seed_thr))
+            place = layout.group(row, [(8 * segment + 4 + position, value)], fill=(0.0, 0.3),
+                                 band=(floor // 2, floor), good=1.0, dead=0)[0]
+            aims.append((place, factors, None))
+            layout.least[place] = seed_thr + 1
+        elif kind == "single":
+            # A single seed at a planned ET
+            _, value, position = role
+            column = 8 * segment + 4 + position
+            layout.group(row, [(column, value)], fill=(0.0, 0.9), scale=10, good=rng.uniform(0.5, 1.0), dead=0.5)
+            layout.fixed.add((row, column))
         elif kind == "hot":
             # Four seeds with annulus sums near 34000
             layout.group(row, dense(rng, segment, 1000, 1023, role[2]), fill=(0.85, 0.95), band=role[1], good=1.0,
@@ -1016,6 +1032,11 @@ def slot_layout(rng, floor, plan, status=None):
     # Raise the annulus to the iso that the cut needs, then put the cluster ET one step from it
     for place, iso_t, passed in aims:
         found = layout.candidate(place)
+        if passed is None:
+            # Put 64 x iso at the geometric mean of the two limits
+            iso = min(4000, math.isqrt(iso_t[0] * iso_t[1]) * found.cluster // 64)
+            layout.aim(place, False, iso * found.n // m.NOMINAL_RING)
+            continue
         iso = min(4000, iso_t * found.cluster // 64)
         layout.aim(place, False, iso * found.n // m.NOMINAL_RING)
         layout.aim_pass(place, iso_t, passed)
@@ -1035,6 +1056,32 @@ SECOND_PLAN = [
     (13, 2, ("probe", 0x2AA)), (13, 6, ("edge", *SETTINGS["D"], 350)),
     (20, 2, ("edge", *SETTINGS["C"], 200)), (20, 6, ("high", (120, 200), None)),
 ]
+
+
+# Slots of the late frame, which runs with settings E and F swapped two edges after each last word
+# The last segments of core row 17 are still in the lanes when the next event takes its settings, so their
+# seeds sit between the two cuts. The groups in core rows 1 and 8 put a cluster ET over 8192 at position 5
+# on lanes 0 to 2.
+SPLIT = ("split", SETTINGS["F"][0], (SETTINGS["E"][1], SETTINGS["F"][1]))
+LATE_PLAN = [
+    (4, 0, ("high", (40, 100), (5,))), (4, 3, ("high", (40, 100), (2, 5))),
+    (4, 6, ("high", (40, 100), (0, 3, 5, 7))), (11, 1, ("high", (40, 100), (5, 7))),
+    (11, 4, ("high", (40, 100), (0, 5, 7))), (11, 7, ("high", (40, 100), (0, 2, 5, 7))),
+    (20, 4, (*SPLIT, 4)), (20, 5, (*SPLIT, 3)), (20, 6, (*SPLIT, 2)), (20, 7, (*SPLIT, 1)), (20, 8, (*SPLIT, 0)),
+    (20, 8, ("single", SETTINGS["E"][0] + 1, 7)),
+]
+
+
+def lane_words(layout, seed_thr, iso_t):
+    # Candidates of a frame with the lane that each one takes
+    seeds = m.frame_candidates(layout.frame.towers, layout.status.bytes, seed_thr, iso_t)
+    result = []
+    for row in m.CORE_ROWS:
+        for segment in range(m.SEGMENTS):
+            group = sorted((c for c in seeds if c.row == row and (c.tower - 4) // 8 == segment),
+                           key=lambda c: c.tower)
+            result += list(enumerate(group))
+    return result
 
 
 def probe_errors(layout, setting):
@@ -1067,6 +1114,7 @@ def case_back_to_back(folder=None):
     second.settle()
     for layout in (first, second):
         check(layout.found(layout.masked()[0], layout.floor) == layout.seeds, "back_to_back: shared status moved seeds")
+    late = slot_layout(rng, SETTINGS["E"][0], LATE_PLAN)
     stim.load_status(first.status)
     stim.idle(GAP)
     starts = []
@@ -1091,6 +1139,18 @@ def case_back_to_back(folder=None):
     stim.idle(GAP)
     settings("D")
     starts.append(stim.event(second.frame))
+
+    # Swap between settings E and F two edges after each last word, then change T alone in one edge
+    stim.load_status(late.status, first.status)
+    settings("E")
+    stim.idle(GAP)
+    starts.append(stim.event(late.frame))
+    settings("F")
+    starts.append(stim.event(late.frame))
+    settings("E")
+    starts.append(stim.event(late.frame))
+    stim.register_write(m.ISO_T, SETTINGS["F"][1])
+    starts.append(stim.event(late.frame))
     stim.idle(40)
     stim.register_read(m.EVENTS)
     stim.register_read(m.FRAME_ERRORS)
@@ -1098,11 +1158,12 @@ def case_back_to_back(folder=None):
 
     model, result = finish("back_to_back", stim, folder=folder)
     fields = [trailer_fields(word) for _, word in result.trailers]
-    check([f["cause"] for f in fields] == [0, 0, 0, 0, 0, 2, 0], "back_to_back: causes")
+    check([f["cause"] for f in fields] == [0, 0, 0, 0, 0, 2, 0, 0, 0, 0, 0], "back_to_back: causes")
     check(fields[5]["sent"] == 0, "back_to_back: aborted event sent candidates")
-    runs = [group_words(result, starts[k], starts[k] + 240) for k in range(7)]
+    runs = [group_words(result, starts[k], starts[k] + 240) for k in range(11)]
     check(runs[0] != runs[2] != runs[3], "back_to_back: thresholds have no effect")
     check(runs[1] != runs[4], "back_to_back: thresholds have no effect on the second frame")
+    check(runs[7] == runs[9] != runs[8] != runs[10] != runs[7], "back_to_back: settings E and F")
     for start in starts[:5] + starts[6:]:
         sent = {edge_t - start for edge_t, _, _ in result.candidates if start <= edge_t < start + 240}
         check(sent & {m.segment_word(20, s) for s in range(6, 9)}, "back_to_back: no seed in the last segments")
@@ -1117,6 +1178,18 @@ def case_back_to_back(folder=None):
             edges = [margin(c, iso_t) for c in seeds]
             check(edges.count("pass") >= 1 and edges.count("fail") >= 1,
                   f"back_to_back: setting {name} has {edges.count('pass')} and {edges.count('fail')} seeds at the cut")
+
+    # Check that every late seed changes its pass bit between E and F, and the position 5 clusters
+    (seed_e, iso_e), (seed_f, iso_f) = SETTINGS["E"], SETTINGS["F"]
+    by_e = {(c.row, c.tower): c for _, c in lane_words(late, seed_e, iso_e)}
+    by_f = {(c.row, c.tower): c for _, c in lane_words(late, seed_f, iso_f)}
+    split = [(20, 8 * segment + 4 + role[-1]) for row, segment, role in LATE_PLAN if role[0] == "split"]
+    flips = [p for p in split if p in by_e and p in by_f and by_e[p].passed != by_f[p].passed]
+    check(flips == split, f"back_to_back: late seeds that keep their pass bit {sorted(set(split) - set(flips))}")
+    probe = (20, 75)
+    check(probe in by_e and probe not in by_f and by_e[probe].cluster > 0, "back_to_back: late threshold probe")
+    heavy = {lane for lane, c in lane_words(late, seed_f, iso_f) if (c.tower - 4) % 8 == 5 and c.cluster >= 8192}
+    check(heavy == {0, 1, 2}, f"back_to_back: lanes with a heavy seed at position 5 {sorted(heavy)}")
 
 
 # Segments and masking
@@ -1191,6 +1264,54 @@ def ridge_layout(rng, rows):
     check(not any(wanted.values()), "ridge layout: slots left over")
     layout.settle()
     return layout
+
+
+# T of the cut layout, odd so that every low bit of T x ET can be chosen, and the offsets
+# T x ET - 64 x iso of its single seeds
+CUT_T = 0x2B
+CUT_OFFSETS = (0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 15, 63, -1, -2, -3, -7, -8, -9, -16, -33, -63, -64)
+
+
+def cut_offset(candidate, iso_t):
+    return iso_t * candidate.cluster - 64 * candidate.iso
+
+
+def cut_layout(rng, iso_t, offsets):
+    # Single seeds at planned offsets from the cut in core rows 1 and 15, groups of four next to it in core row 8
+    layout = Layout(rng, m.SEED_THR_RESET)
+    layout.background(m.SEED_THR_RESET)
+    slots = [(row, column) for row in (4, 18) for column in range(4, 76, 7)]
+    check(len(offsets) <= len(slots), "cut layout: slot count")
+    singles = []
+    for (row, column), offset in zip(slots, offsets):
+        place = layout.group(row, [(column, rng.randint(300, 700))], fill=(0.3, 0.6), good_count=40, band=(20, 60),
+                             dead=0, edges=0)[0]
+        singles.append((place, offset))
+    groups = []
+    for segment in range(0, m.SEGMENTS, 2):
+        groups.append(layout.group(11, dense(rng, segment, 500, 1023), fill=(0.3, 0.6), band=(30, 90), good=1.0,
+                                   noisy=1.0, dead=0, edges=0))
+    layout.settle()
+
+    # Aim each single seed at its offset
+    # With all 40 annulus towers good, iso equals the annulus sum, and an odd T reaches every residue mod 64.
+    inverse = pow(iso_t, -1, 64)
+    for place, offset in singles:
+        for _ in range(3):
+            found = layout.candidate(place, iso_t)
+            if cut_offset(found, iso_t) == offset:
+                break
+            cluster = found.cluster + (offset * inverse - found.cluster) % 64
+            layout.aim(place, False, (iso_t * cluster - offset) // 64)
+            layout.aim(place, True, cluster)
+            layout.settle()
+
+    # Put the group seeds one step inside or outside, alternating on each lane
+    for number, places in enumerate(groups):
+        for lane, place in enumerate(sorted(places, key=lambda p: p[1])):
+            layout.aim_pass(place, iso_t, (number + lane) % 2 == 0)
+    layout.settle()
+    return layout, singles
 
 
 def tie_layout(rng, configs):
@@ -1321,6 +1442,10 @@ def case_segments(folder=None):
         check(not errors, f"segments: ties misjudged at {errors}")
         play(layout, None)
     check(not configs, f"segments: {len(configs)} ties left over")
+
+    # Put seeds at and next to the cut of an odd T on every lane
+    cut, singles = cut_layout(rng, CUT_T, CUT_OFFSETS)
+    play(cut, CUT_T)
     stim.idle(TAIL)
 
     model, result = finish("segments", stim, folder=folder)
@@ -1344,6 +1469,15 @@ def case_segments(folder=None):
     full_lanes = {edge_t - first for edge_t, mask, _ in result.candidates if first <= edge_t < second and mask == 0xF}
     check(full_lanes >= {m.segment_word(row, s) for row in (5, 9) for s in range(9)},
           "segments: a segment of core rows 2 and 6 holds fewer than four seeds")
+    near = {lane: set() for lane in range(LANES)}
+    offsets = {}
+    for lane, c in lane_words(cut, m.SEED_THR_RESET, CUT_T):
+        offsets[(c.row, c.tower)] = cut_offset(c, CUT_T)
+        if -64 <= offsets[(c.row, c.tower)] < 64 and c.iso < m.ISO_MAX:
+            near[lane].add(c.passed)
+    check(all(outcomes == {0, 1} for outcomes in near.values()), f"segments: lanes near the cut {near}")
+    missed = [(place, offset, offsets.get(place)) for place, offset in singles if offsets.get(place) != offset]
+    check(not missed, f"segments: single seeds off their planned offset {missed}")
 
 
 # Tag reuse

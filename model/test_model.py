@@ -416,6 +416,11 @@ def test_case_coverage():
         assert {field(w, 36, 1) for w in plain} == {0, 1}
         assert len({field(w, 25, 6) for w in plain}) >= 8
 
+    # Saturate the cluster ET at position 5 on every lane that the position reaches
+    heavy = {k for k, w in others if field(w, 41, 7) % 8 == 5 and field(w, 0, 13) == m.CLUSTER_MAX}
+    print(f"lanes with a saturated cluster ET at position 5: {sorted(heavy)}")
+    assert heavy >= {0, 1, 2}
+
     # Keep iso clear of saturation in the cases with isolated seeds
     for name in ("typical", "cfg_in_event", "framing", "early_sof", "back_to_back", "segments", "tag_reuse",
                  "reset_mid"):
