@@ -128,7 +128,7 @@ The status memory is read once for every tower word, at the same stage at which 
 
 The line buffers form a cascade. Address p holds words 2p and 2p+1 of a row. The read address runs one pair ahead of the write address: in each pair of cycles a buffer reads address p+1 (row r-1-k) and then writes address p with the pair that buffer k-1 read, or with the masked incoming pair for buffer 0. Every address is read before it is overwritten, and the read data arrives early enough that every segment finds its six earlier rows in the window registers at T+4. Each word is registered once: the lower word of a pair goes to one register and the upper word to one of two registers chosen by the pair's parity, so that an odd segment finds the upper word of the previous pair still held. Reads and writes alternate on a phase taken from the word counter, which is the same in every row because a row has an even number of words. Each buffer uses 5 of its 64 words.
 
-A stored tower is 16 bits: masked ET in bits 9:0, H/E code in bits 12:10, the good bit in bit 13, and bits 15:14 written as 0.
+A stored tower is 16 bits: masked ET in bits 9:0, H/E code in bits 12:10, the good bit in bit 13, and bits 15:14 written as 0. The H/E code of a seed is read from buffer 2 only, so buffers 3 to 5 store it as 0.
 
 Clocking, gating and reset
 --------------------------
@@ -147,11 +147,11 @@ Idle power must stay under 14% of full load, so every large branch stops at a ga
      - status macro clock, mask pipeline
      - a word at the input register, the status sweep
    * - ``cg_line``
-     - six line-buffer clocks, their read and write registers
-     - event words
+     - six line-buffer clocks, their read and write registers, the window registers and seed flags at T+4
+     - event words, and one more edge after a segment that holds a seed
    * - ``cg_window``
-     - window, column sums, seed finder, ring sums, lane select
-     - rows 6 to 23 of an event
+     - column sums, ring sums, lane select
+     - a segment that holds a seed
    * - ``cg_lane[i]``
      - lane i
      - a seed assigned to lane i
@@ -168,7 +168,7 @@ The input words are registered at the port with no logic in between. Only the en
 
 A gate near the root sees its clock about 300 ps before the leaf registers, and it loses that time from its enable path. The enables are therefore computed a cycle ahead and launched from flip-flops placed beside the gates.
 
-Only the input register, the framer, the enable and valid registers and the reset pipeline are ungated, about 3% of the flip-flops. The line-buffer read registers load only on their read phase. The window registers, the column sums and the ring-sum, annulus and lane-select stages load only for a segment that holds a seed, because in typical load about 85% of segments hold none. The seed rule is therefore applied at T+3, straight from the read registers and the masked word, ahead of the window register. A lane's operand register loads only when a seed is assigned to it, so an idle lane's multiplier inputs stay still and the multiply paths need no isolation gates.
+Only the input register, the framer, the enable and valid registers and the reset pipeline are ungated, about 3% of the flip-flops. The line-buffer read registers load only on their read phase, in three groups behind gates of their own. The window registers, the column sums and the ring-sum, annulus and lane-select stages load only for a segment that holds a seed, because in typical load about 85% of segments hold none. The seed rule is therefore applied at T+3, straight from the read registers and the masked word, ahead of the window register. A lane's operand register loads only when a seed is assigned to it, so an idle lane's multiplier inputs stay still and the multiply paths need no isolation gates.
 
 ``rst_n`` passes through a two-stage reset pipeline. While the internal reset is asserted every gate enable is forced on, so that the synchronous reset reaches every gated register. The minimum reset length of 8 cycles covers the two pipeline stages, the enable registers and the deepest valid shift register that the reset must clear. Data registers that are qualified by a valid bit carry no reset.
 
@@ -254,7 +254,7 @@ Power counts standard cells only, from the routed database with extracted parasi
      - back-to-back events, every tower above threshold with ET uniform over 1 to 1023, seeds planted so that every lane is busy in every second core row
      - reference
 
-At least 90% of the flip-flops must sit behind clock gates. The mask, line-buffer and window branches clock the same in typical and full load, and that fixed share was estimated at 43 to 47% of full before the seed-qualified loads above. The three workloads are therefore measured at the first synthesis and at every placement.
+At least 90% of the flip-flops must sit behind clock gates. The mask and line-buffer branches and the input register clock the same in typical and full load. That fixed share was estimated at 43 to 47% of full before the seed-qualified loads above, and was measured at about 38% of full after them. The three workloads are therefore measured at the first synthesis and at every placement.
 
 Targets
 -------

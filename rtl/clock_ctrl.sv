@@ -12,6 +12,7 @@ module clock_ctrl #(
   input  logic             word_valid1,
   input  logic             complete1,
   input  logic             read_valid1,
+  input  logic             seed_found,
   input  logic             config_load,
   input  logic             sweep_next,
   input  logic [LANES-1:0] lane_assign,
@@ -39,7 +40,8 @@ module clock_ctrl #(
   logic                   reset_stage2;
   logic                   force_on;
   logic                   word_valid2;
-  logic [6:2]             complete;
+  logic [3:2]             complete;
+  logic [6:4]             seeded;
   logic [13:8][LANES-1:0] lane_valid;
   logic                   enable_stage;
   logic                   enable_line;
@@ -67,12 +69,14 @@ module clock_ctrl #(
       word_valid2 <= 1'b0;
       word_valid3 <= 1'b0;
       complete <= '0;
+      seeded <= '0;
       lane_valid <= '0;
       read_valid2 <= 1'b0;
     end else begin
       word_valid2 <= word_valid1;
       word_valid3 <= word_valid2;
-      complete <= {complete[5:2], complete1};
+      complete <= {complete[2], complete1};
+      seeded <= {seeded[5:4], seed_found};
       lane_valid <= {lane_valid[12:8], lane_assign};
       read_valid2 <= read_valid1;
     end
@@ -83,10 +87,13 @@ module clock_ctrl #(
   assign lane_valid13 = lane_valid[13];
 
   // Compute enables one cycle ahead
+  // A seed found at T+3 opens the window clock for T+5 to T+8, and gives the
+  // line clock one more edge so that the seed flags at T+4 clear after the
+  // last word of an event.
   always_ff @(posedge clk) begin
     enable_stage <= force_on || port_valid || input_valid || word_valid1 || sweep_next;
-    enable_line <= force_on || word_valid2;
-    enable_window <= force_on || (|complete[6:2]);
+    enable_line <= force_on || word_valid2 || seed_found;
+    enable_window <= force_on || seed_found || (|seeded);
     enable_lane <= {LANES{force_on}} | lane_assign | lane_valid[8] | lane_valid[9]
                    | lane_valid[10] | lane_valid[11];
     enable_out <= force_on || (|lane_valid[12]) || (|lane_valid[13]) || trailer_due

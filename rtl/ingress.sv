@@ -8,6 +8,7 @@ module ingress
   input  logic            clk_stage,
   input  logic            clk_config,
   input  logic            reset,
+  input  logic            scan_en,
 
   input  logic            in_valid,
   input  logic            in_sof,
@@ -91,6 +92,10 @@ module ingress
   logic [15:0]  frame_errors;
   logic [15:0]  stray_words;
   logic [15:0]  config_drops;
+  logic         clk_events;
+  logic         clk_frame_errors;
+  logic         clk_stray_words;
+  logic         clk_config_drops;
 
   // Register the port
   always_ff @(posedge clk) begin
@@ -261,28 +266,65 @@ module ingress
     end
   end
 
+  // Gate each counter on its own event
+  clock_gate u_gate_events (
+    .clk         (clk),
+    .enable      (reset || start1),
+    .scan_enable (scan_en),
+    .gated_clk   (clk_events)
+  );
+
+  clock_gate u_gate_frame_errors (
+    .clk         (clk),
+    .enable      (reset || abort1),
+    .scan_enable (scan_en),
+    .gated_clk   (clk_frame_errors)
+  );
+
+  clock_gate u_gate_stray_words (
+    .clk         (clk),
+    .enable      (reset || stray1),
+    .scan_enable (scan_en),
+    .gated_clk   (clk_stray_words)
+  );
+
+  clock_gate u_gate_config_drops (
+    .clk         (clk),
+    .enable      (reset || config_drop1),
+    .scan_enable (scan_en),
+    .gated_clk   (clk_config_drops)
+  );
+
   // Count with saturation
-  // The saturation test is kept out of the load condition, so that each
-  // counter is clocked only on its own event.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_events) begin
     if (reset) begin
       events <= '0;
+    end else begin
+      events <= events + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk_frame_errors) begin
+    if (reset) begin
       frame_errors <= '0;
+    end else begin
+      frame_errors <= frame_errors + 16'(frame_errors != '1);
+    end
+  end
+
+  always_ff @(posedge clk_stray_words) begin
+    if (reset) begin
       stray_words <= '0;
+    end else begin
+      stray_words <= stray_words + 16'(stray_words != '1);
+    end
+  end
+
+  always_ff @(posedge clk_config_drops) begin
+    if (reset) begin
       config_drops <= '0;
     end else begin
-      if (start1) begin
-        events <= events + 16'd1;
-      end
-      if (abort1) begin
-        frame_errors <= frame_errors + 16'(frame_errors != '1);
-      end
-      if (stray1) begin
-        stray_words <= stray_words + 16'(stray_words != '1);
-      end
-      if (config_drop1) begin
-        config_drops <= config_drops + 16'(config_drops != '1);
-      end
+      config_drops <= config_drops + 16'(config_drops != '1);
     end
   end
 

@@ -129,6 +129,7 @@ module iso_engine #(
     .word_valid1  (word_valid1),
     .complete1    (complete1),
     .read_valid1  (read_valid1),
+    .seed_found   (window_load),
     .config_load  (config_load),
     .sweep_next   (sweep_next),
     .lane_assign  (lane_assign),
@@ -155,6 +156,7 @@ module iso_engine #(
     .clk_stage          (clk_stage),
     .clk_config         (clk_config),
     .reset              (reset),
+    .scan_en            (scan_en),
     .in_valid           (in_valid),
     .in_sof             (in_sof),
     .in_sor             (in_sor),
@@ -204,6 +206,7 @@ module iso_engine #(
 
   mask u_mask (
     .clk          (clk_stage),
+    .scan_en      (scan_en),
     .stage_data   (stage_data),
     .stage_row    (stage_row),
     .stage_word   (stage_word),
@@ -232,7 +235,9 @@ module iso_engine #(
   );
 
   window u_window (
-    .clk            (clk_window),
+    .clk_line       (clk_line),
+    .clk_window     (clk_window),
+    .scan_en        (scan_en),
     .masked_even    (masked_even),
     .masked_odd     (masked_odd),
     .masked_row     (masked_row),
@@ -258,7 +263,8 @@ module iso_engine #(
   );
 
   seed_find u_seed_find (
-    .clk            (clk_window),
+    .clk_line       (clk_line),
+    .clk_window     (clk_window),
     .complete3      (complete3),
     .energy         (center_energy),
     .masked_tag     (masked_tag),

@@ -21,17 +21,28 @@ module line_ctrl (
   output logic [2:0][2:0]       upper_select
 );
 
+  localparam int HE_BUFFERS = 3;
+
   logic                  write_phase;
   logic [2:0]            read_address;
   logic [2:0]            address;
   logic                  load_low;
   logic                  load_odd;
   logic                  load_even;
+  logic                  clk_low;
+  logic                  clk_odd;
+  logic                  clk_even;
   logic                  next_odd_word;
   logic                  next_odd_pair;
   logic                  odd_pair;
   logic [5:0][255:0]     write_data;
   logic [5:0][255:0]     read_data;
+  logic [5:0][7:0][10:0] low_tower;
+  logic [5:0][7:0][10:0] odd_tower;
+  logic [5:0][7:0][10:0] even_tower;
+  logic [HE_BUFFERS-1:0][7:0][2:0] low_he;
+  logic [HE_BUFFERS-1:0][7:0][2:0] odd_he;
+  logic [HE_BUFFERS-1:0][7:0][2:0] even_he;
 
   // Schedule the pair accesses
   // An even word reads pair w/2+1 and the odd word after it writes pair w/2,
@@ -51,6 +62,10 @@ module line_ctrl (
       for (int i = 0; i < 8; i++) begin
         write_data[k][16*i +: 16] = {2'b00, read_low[k-1][14*i +: 14]};
         write_data[k][16*(i+8) +: 16] = {2'b00, read_high[k-1][14*i +: 14]};
+        if (k >= HE_BUFFERS) begin
+          write_data[k][16*i+10 +: 3] = 3'b000;
+          write_data[k][16*(i+8)+10 +: 3] = 3'b000;
+        end
       end
     end
   end
@@ -75,17 +90,81 @@ module line_ctrl (
   assign load_odd = load_low && !masked_index[1] && !masked_index[3];
   assign load_even = load_low && !load_odd;
 
-  always_ff @(posedge clk) begin
+  // Gate each register group on its own load
+  clock_gate u_gate_low (
+    .clk         (clk),
+    .enable      (load_low),
+    .scan_enable (scan_en),
+    .gated_clk   (clk_low)
+  );
+
+  clock_gate u_gate_odd (
+    .clk         (clk),
+    .enable      (load_odd),
+    .scan_enable (scan_en),
+    .gated_clk   (clk_odd)
+  );
+
+  clock_gate u_gate_even (
+    .clk         (clk),
+    .enable      (load_even),
+    .scan_enable (scan_en),
+    .gated_clk   (clk_even)
+  );
+
+  // Keep the H/E codes only of rows that still reach the centre row
+  // Buffer 2 holds the centre row of the window, so buffers 3 to 5 are written
+  // with codes of 0 and their codes are never registered.
+  always_ff @(posedge clk_low) begin
     for (int k = 0; k < 6; k++) begin
       for (int i = 0; i < 8; i++) begin
-        if (load_low) begin
-          read_low[k][14*i +: 14] <= read_data[k][16*i +: 14];
-        end
-        if (load_odd) begin
-          read_odd[k][14*i +: 14] <= read_data[k][16*(i+8) +: 14];
-        end
-        if (load_even) begin
-          read_even[k][14*i +: 14] <= read_data[k][16*(i+8) +: 14];
+        low_tower[k][i] <= {read_data[k][16*i+13], read_data[k][16*i +: 10]};
+      end
+    end
+    for (int k = 0; k < HE_BUFFERS; k++) begin
+      for (int i = 0; i < 8; i++) begin
+        low_he[k][i] <= read_data[k][16*i+10 +: 3];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_odd) begin
+    for (int k = 0; k < 6; k++) begin
+      for (int i = 0; i < 8; i++) begin
+        odd_tower[k][i] <= {read_data[k][16*(i+8)+13], read_data[k][16*(i+8) +: 10]};
+      end
+    end
+    for (int k = 0; k < HE_BUFFERS; k++) begin
+      for (int i = 0; i < 8; i++) begin
+        odd_he[k][i] <= read_data[k][16*(i+8)+10 +: 3];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_even) begin
+    for (int k = 0; k < 6; k++) begin
+      for (int i = 0; i < 8; i++) begin
+        even_tower[k][i] <= {read_data[k][16*(i+8)+13], read_data[k][16*(i+8) +: 10]};
+      end
+    end
+    for (int k = 0; k < HE_BUFFERS; k++) begin
+      for (int i = 0; i < 8; i++) begin
+        even_he[k][i] <= read_data[k][16*(i+8)+10 +: 3];
+      end
+    end
+  end
+
+  // Assemble the stored towers
+  always_comb begin
+    for (int k = 0; k < 6; k++) begin
+      for (int i = 0; i < 8; i++) begin
+        read_low[k][14*i +: 14] = {low_tower[k][i][10], 3'b000, low_tower[k][i][9:0]};
+        read_odd[k][14*i +: 14] = {odd_tower[k][i][10], 3'b000, odd_tower[k][i][9:0]};
+        read_even[k][14*i +: 14] = {even_tower[k][i][10], 3'b000, even_tower[k][i][9:0]};
+        if (k < HE_BUFFERS) begin
+          read_low[k][14*i+10 +: 3] = low_he[k][i];
+          read_odd[k][14*i+10 +: 3] = odd_he[k][i];
+          read_even[k][14*i+10 +: 3] = even_he[k][i];
         end
       end
     end

@@ -3,6 +3,7 @@ module mask
   import iso_pkg::*;
 (
   input  logic         clk,
+  input  logic         scan_en,
 
   // Stage 1 word and its status
   input  logic [127:0] stage_data,
@@ -31,6 +32,8 @@ module mask
   logic [1:0]      previous_status7;
   logic [2:0]      previous_he7;
   logic [111:0]    replaced;
+  logic            clk_even;
+  logic            clk_odd;
 
   // Pick a replacement for a dead or hot tower
   function automatic logic [13:0] mask_tower(
@@ -91,13 +94,26 @@ module mask
   end
 
   // Keep each word for two cycles, alternating by word parity
-  always_ff @(posedge clk) begin
-    if (!word2[0]) begin
-      masked_even <= replaced;
-    end
-    if (word2[0]) begin
-      masked_odd <= replaced;
-    end
+  clock_gate u_gate_even (
+    .clk         (clk),
+    .enable      (!word2[0]),
+    .scan_enable (scan_en),
+    .gated_clk   (clk_even)
+  );
+
+  clock_gate u_gate_odd (
+    .clk         (clk),
+    .enable      (word2[0]),
+    .scan_enable (scan_en),
+    .gated_clk   (clk_odd)
+  );
+
+  always_ff @(posedge clk_even) begin
+    masked_even <= replaced;
+  end
+
+  always_ff @(posedge clk_odd) begin
+    masked_odd <= replaced;
   end
 
   always_ff @(posedge clk) begin

@@ -1,6 +1,7 @@
 // Local maximum search
 module seed_find (
-  input  logic                 clk,
+  input  logic                 clk_line,
+  input  logic                 clk_window,
   input  logic                 complete3,
 
   // Rows r-1 to r+1 of the window at T+3, towers 8s+3 to 8s+12
@@ -54,12 +55,17 @@ module seed_find (
   // the flags alone.
   assign window_load = |found;
 
-  always_ff @(posedge clk) begin
+  // Register the flags on the line clock, which runs for every completing
+  // word, so that the window's gate opens only for a seeded segment.
+  always_ff @(posedge clk_line) begin
     seed4 <= found;
+  end
+
+  always_ff @(posedge clk_window) begin
     seed <= seed4;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_window) begin
     if (|seed4) begin
       seed_he <= center_he;
       seed_row <= core_row;

@@ -1,6 +1,8 @@
 // Seven-row window and column sums
 module window (
-  input  logic                  clk,
+  input  logic                  clk_line,
+  input  logic                  clk_window,
+  input  logic                  scan_en,
 
   // Incoming row at T+3
   input  logic [111:0]          masked_even,
@@ -41,6 +43,7 @@ module window (
   logic [6:0][15:0][9:0]  slot_energy;
   logic [6:0][15:0]       slot_good;
   logic [15:0][2:0]       slot_he;
+  logic                   clk_load;
   logic                   odd_word;
   logic                   loaded;
   logic [15:0][12:0]      slot_energy7;
@@ -81,28 +84,34 @@ module window (
     end
   end
 
+  // Gate the window registers on the seed decision
+  clock_gate u_gate_load (
+    .clk         (clk_line),
+    .enable      (load),
+    .scan_enable (scan_en),
+    .gated_clk   (clk_load)
+  );
+
   // Register the rows of a seeded segment in slot order
   // The swap to towers 8s-1 to 8s+14 waits until after the column sums, so
   // that its select moves only when a window loads and runs beside the adders.
-  always_ff @(posedge clk) begin
-    if (load) begin
-      for (int r = 0; r < 7; r++) begin
-        for (int t = 0; t < 16; t++) begin
-          slot_energy[r][t] <= slot[r][t][9:0];
-          slot_good[r][t] <= slot[r][t][13];
-        end
-      end
+  always_ff @(posedge clk_load) begin
+    for (int r = 0; r < 7; r++) begin
       for (int t = 0; t < 16; t++) begin
-        slot_he[t] <= slot[3][t][12:10];
+        slot_energy[r][t] <= slot[r][t][9:0];
+        slot_good[r][t] <= slot[r][t][13];
       end
-      odd_word <= masked_index[0];
-      core_row <= masked_row - 5'd6;
-      segment <= masked_index - 4'd1;
-      tag <= masked_tag;
     end
+    for (int t = 0; t < 16; t++) begin
+      slot_he[t] <= slot[3][t][12:10];
+    end
+    odd_word <= masked_index[0];
+    core_row <= masked_row - 5'd6;
+    segment <= masked_index - 4'd1;
+    tag <= masked_tag;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_line) begin
     loaded <= load;
   end
 
@@ -144,7 +153,7 @@ module window (
   end
 
   // Register the sums of towers 8s+1 to 8s+14, and of 8s+3 to 8s+12 for 3x3
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_window) begin
     if (loaded) begin
       for (int c = 0; c < 14; c++) begin
         column_energy7[c] <= slot_energy7[(c+2) ^ (odd_word ? 0 : 8)];
