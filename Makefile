@@ -23,10 +23,10 @@ cases-check:
 	$(PYTHON) model/gen_cases.py
 	git diff --exit-code --stat -- tests/cases
 
-# Locked limits, design description, testbench and mutants
+# Locked limits, design description, testbench, mutants and coverage
 function:
 	@echo "make: sign-off function checks"
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # Constraints and taps on the placed design
 early: $(CI_PLACED_DEF)

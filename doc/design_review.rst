@@ -45,7 +45,7 @@ The plan was reviewed against the customer's requirements before design work, by
    * - R7
      - The mask, line-buffer and window branches clock the same in typical and full load. Estimated from the Liberty clock-pin energies, typical came to 43 to 47% of full against the limit of 45%.
      - serious
-     - Read registers load only on their read phase. The seed rule moved to T+3, so that the window, the column sums and the ring-sum, annulus and lane-select stages load only for segments that hold a seed.
+     - Read registers load only on their read phase, behind gates of their own. The seed rule moved to T+3, so that the window and its sums load only for segments that hold a seed, and the window branch's root gate opens only for those.
      - idle, typical and full power at the first synthesis, at every placement and on the routed database, in the run records
    * - R8
      - 200 x 160 um gives 50% utilization, not 53%, and columns of 33 um were narrower than the 33.25 um macros, leaving no halo.
