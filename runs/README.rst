@@ -86,5 +86,35 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - 
      - 
      - Seed-qualified window
+   * - synth-3
+     - fe8fe32
+     - synthesis
+     - -80.2
+     - -2048
+     - not timed
+     - not routed
+     - not routed
+     - 4,144 (cells), 10,039 (macros)
+     - Window branch behind the seed
+   * - power-3
+     - fe8fe32
+     - synthesis, three workloads
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Window branch behind the seed
+   * - function-3
+     - fe8fe32
+     - bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Window branch behind the seed
 
 Hold at placement is with ideal clocks and says little before the clock tree. No run has reached the clock tree, global routing or detailed routing yet, so overflow, DRC and the hold at the macro inputs are open.
