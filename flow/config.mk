@@ -25,6 +25,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 # Threads
 export NUM_CORES ?= 8
 
+# Estimates, with clock wires priced as routed
+export LAYER_PARASITICS_FILE = $(FLOW_HOOKS)/parasitics.tcl
+
 # Floorplan from flow/floorplan.py
 -include $(FLOW_DIR)/floorplan/floorplan.mk
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan/macros.tcl
@@ -45,7 +48,30 @@ export IO_PLACER_V = M5
 # Placement
 export PLACE_DENSITY = 0.55
 export GLOBAL_PLACEMENT_ARGS = -random_seed 1
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_HOOKS)/scan_stitch.tcl
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_HOOKS)/scan_enable_free.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_HOOKS)/place_prepare.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_HOOKS)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_HOOKS)/scan_enable_free.tcl
 export TNS_END_PERCENT = 100
+
+# Clock tree
+# The bound on skew keeps the tree builder from spending skew on timing. The memories are taken off the
+# tree and hung back on it 40 ps ahead of the registers' mean, which gives their inputs hold and stays
+# inside the specification's skew.
+export PRE_CTS_TCL = $(FLOW_HOOKS)/cts_prepare.tcl
+export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -max_skew 20 -max_slew 50
+export FLOW_CLOCK_LEAF_BUFFER = BUFx4_ASAP7_75t_L
+export FLOW_MEMORY_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export FLOW_MEMORY_BUFFER_DELAY = 36
+export FLOW_MEMORY_CLOCK_LEAD = 40
+export POST_CTS_TCL = $(FLOW_HOOKS)/cts_finish.tcl
+
+# Repair after the tree, at both corners, against the constraints read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE = $(SDC_FILE)
+export FLOW_HOLD_CELLS = */HB*xp67_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 0
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_HOOKS)/global_route.tcl
+export OR_SEED = 1

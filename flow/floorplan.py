@@ -13,7 +13,7 @@ LINE_MACRO = "fakeram7_64x256"
 LINE_COUNT = 6
 
 # Share of the width left beside the two macro columns: west, channel, east
-REGION_SHARES = (30.0, 50.0, 46.0)
+REGION_SHARES = (26.0, 58.0, 42.0)
 
 NOT_CELLS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"}
 
@@ -28,6 +28,8 @@ def read_lefs(paths):
     for path in paths:
         name = None
         site = None
+        signal = False
+        layer = None
         with open(path) as lef:
             for line in lef:
                 words = line.split()
@@ -37,7 +39,18 @@ def read_lefs(paths):
                     site = words[1]
                 elif words[0] == "MACRO" and len(words) == 2:
                     name = words[1]
-                    cells[name] = {"class": None, "size": None}
+                    cells[name] = {"class": None, "size": None, "pin_layer": None, "pin_y": None}
+                elif words[0] == "PIN" and name is not None:
+                    signal = True
+                elif words[0] == "OBS" and name is not None:
+                    signal = False
+                elif words[0] == "USE" and name is not None:
+                    signal = words[1].rstrip(";") in ("SIGNAL", "CLOCK")
+                elif words[0] == "LAYER" and name is not None:
+                    layer = words[1]
+                elif words[0] == "RECT" and name is not None and signal and cells[name]["pin_y"] is None and len(words) >= 5:
+                    cells[name]["pin_layer"] = layer
+                    cells[name]["pin_y"] = (float(words[2]) + float(words[4])) / 2
                 elif words[0] == "SIZE" and len(words) >= 4:
                     size = (float(words[1]), float(words[3]))
                     if name is not None:
@@ -52,6 +65,16 @@ def read_lefs(paths):
                     elif words[1] == site:
                         site = None
     return sites, cells
+
+
+def read_tracks(path):
+    tracks = {}
+    with open(path) as script:
+        for line in script:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "make_tracks" and "-y_pitch" in words:
+                tracks.setdefault(words[1], (float(words[words.index("-y_offset") + 1]), float(words[words.index("-y_pitch") + 1])))
+    return tracks
 
 
 def read_instances(path, cells):
@@ -75,8 +98,29 @@ def snap(value, pitch, up=False):
     return round(steps * pitch, 4)
 
 
+def on_tracks(y, cell, orientation, tracks):
+    """Whether a macro at y has its pins, all on one horizontal layer, on that layer's tracks."""
+    offset, pitch = tracks[cell["pin_layer"]]
+    flipped = orientation in ("MX", "R180")
+    pin = y + (cell["size"][1] - cell["pin_y"] if flipped else cell["pin_y"])
+    steps = (pin - offset) / pitch
+    return abs(steps - round(steps)) < 1e-6
+
+
+def snap_macro(y, cell, orientation, tracks, origin, row_height, up):
+    """The row nearest y, from y up or down, at which the macro's pins lie on their tracks."""
+    row = (y - origin) / row_height
+    row = math.ceil(row - 1e-9) if up else math.floor(row + 1e-9)
+    for step in range(200):
+        candidate = round(origin + (row + (step if up else -step)) * row_height, 4)
+        if on_tracks(candidate, cell, orientation, tracks):
+            return candidate
+    sys.exit(f"floorplan: no row near {y} puts the pins of the macro on their tracks")
+
+
 def plan(args):
     sites, cells = read_lefs(args.lef)
+    tracks = read_tracks(args.tracks)
     site_width, row_height = sites[args.site]
     instances = read_instances(args.netlist, cells)
 
@@ -122,22 +166,28 @@ def plan(args):
     column_b = west + column_width + channel
     east_start = column_b + column_width
 
-    # Place the line buffers: column A north to south with pins east, column B south to north with pins west
+    # Place the line buffers: column A north to south with pins east, column B south to north with pins west.
+    # Each stands on the nearest row, toward the middle of the core, that puts its pins on the routing tracks.
     margin = args.margin
     slot = height / 3
     slots = []
     for index in range(LINE_COUNT):
         column_x = column_a if index < 3 else column_b
         row = 2 - index if index < 3 else index - 3
+        orientation = "MY" if index < 3 else "R0"
         x = snap(margin + column_x + halo, site_width)
-        y = snap(margin + row * slot + (slot - line_height) / 2, row_height)
-        slots.append({"index": index, "x": x, "y": y, "orientation": "MY" if index < 3 else "R0"})
+        y = snap_macro(margin + row * slot + (slot - line_height) / 2, cells[LINE_MACRO], orientation, tracks,
+                       margin, row_height, up=row == 0)
+        slots.append({"index": index, "x": x, "y": y, "orientation": orientation})
 
-    # Place the status memory in the north-west corner, pins east toward the mask logic
+    # Place the status memory in the north-west corner, pins east toward the mask logic.
+    # It is turned rather than mirrored so that its clock pin, at the end of the pin edge, lies at the south
+    # corner beside the rows, where its clock buffer can stand.
     status = {
         "x": snap(margin + halo, site_width),
-        "y": snap(margin + height - halo - status_height, row_height),
-        "orientation": "MY",
+        "y": snap_macro(margin + height - halo - status_height, cells[STATUS_MACRO], "R180", tracks,
+                        margin, row_height, up=False),
+        "orientation": "R180",
     }
 
     # Keep global placement out of the narrow strip between the status memory and column A
@@ -147,8 +197,8 @@ def plan(args):
     # Clear rows in two bands across the core at the gaps between stacked line buffers, for the M8 straps
     band_half = snap(args.band / 2, row_height, up=True)
     bands = []
-    for row in (1, 2):
-        middle = snap(margin + row * slot, row_height)
+    for lower, upper in ((slots[2], slots[1]), (slots[1], slots[0])):
+        middle = snap((lower["y"] + line_height + upper["y"]) / 2, row_height)
         bands.append([round(middle - band_half, 4), round(middle + band_half, 4)])
 
     # Give the outline and the span of the south pins in die coordinates
@@ -291,6 +341,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--site", default="asap7sc7p5t")
+    parser.add_argument("--tracks", required=True)
     parser.add_argument("--utilization", type=float, default=0.53)
     parser.add_argument("--aspect", type=float, default=1.25)
     parser.add_argument("--max-aspect", type=float, default=1.3)

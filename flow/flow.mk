@@ -48,7 +48,7 @@ define flow_save
 	  $(LAYOUT_RUN) flow/write_def.tcl > $(FLOW_DIR)/$(1)/write_def.log 2>&1
 endef
 
-.PHONY: synth floorplan gplace place ci-flow check-floorplan equiv flow-clean
+.PHONY: synth floorplan gplace place cts global-route route final signoff ci-flow check-floorplan equiv flow-clean
 FORCE:
 
 # Stamps hold the hash of a stage's inputs and change only when it does
@@ -79,7 +79,8 @@ $(FLOW_STAMPS)/floorplan: STAMP_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) flow/confi
 $(FLOW_STAMPS)/floorplan: $(SYNTH_NETLIST)
 $(FLOORPLAN_DONE): $(FLOW_STAMPS)/floorplan
 	@echo "flow: floorplan"
-	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) $(addprefix --lef ,$(FLOW_LEFS)) --out $(FLOW_DIR)/floorplan \
+	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) $(addprefix --lef ,$(FLOW_LEFS)) --tracks $(ASAP7)/openRoad/make_tracks.tcl \
+	  --out $(FLOW_DIR)/floorplan \
 	  --utilization $(FLOW_UTILIZATION) --max-aspect $(FLOW_MAX_ASPECT) --halo $(FLOW_HALO)
 	$(ORFS) do-yosys do-1_synth
 	$(ORFS) do-floorplan
@@ -88,7 +89,8 @@ floorplan: $(FLOORPLAN_DONE)
 
 # Global placement with the scan chains stitched
 GPLACE_DONE := $(FLOW_DIR)/gplace/$(FLOW_TOP).def
-$(FLOW_STAMPS)/gplace: STAMP_INPUTS = $(FLOORPLAN_DONE) flow/scan_stitch.tcl flow/scan_enable_free.tcl
+$(FLOW_STAMPS)/gplace: STAMP_INPUTS = $(FLOORPLAN_DONE) $(FLOW_SDC) flow/config.mk flow/parasitics.tcl flow/scan_stitch.tcl \
+  flow/scan_enable_free.tcl flow/place_prepare.tcl flow/root_gates.tcl
 $(FLOW_STAMPS)/gplace: $(FLOORPLAN_DONE)
 $(GPLACE_DONE): $(FLOW_STAMPS)/gplace
 	@echo "flow: global placement"
@@ -98,7 +100,7 @@ gplace: $(GPLACE_DONE)
 
 # Detailed placement, its timing at the slow corner and a picture
 PLACE_DONE := $(FLOW_DIR)/place/report.txt
-$(FLOW_STAMPS)/place: STAMP_INPUTS = $(GPLACE_DONE) flow/report_place.tcl flow/save_image.tcl
+$(FLOW_STAMPS)/place: STAMP_INPUTS = $(GPLACE_DONE) flow/config.mk flow/report_place.tcl flow/save_image.tcl
 $(FLOW_STAMPS)/place: $(GPLACE_DONE)
 $(PLACE_DONE): $(FLOW_STAMPS)/place
 	@echo "flow: detailed placement"
@@ -112,6 +114,98 @@ $(PLACE_DONE): $(FLOW_STAMPS)/place
 place: $(PLACE_DONE)
 	$(call check_floorplan,$(FLOW_DIR)/place/$(FLOW_TOP).def)
 	@grep '^report:\|^worst slack\|^tns\|^Design area' $(PLACE_DONE)
+
+# Libraries of each corner, standard cells before macros
+# $(1) corner as the kit names it
+flow_libs = $(foreach vt,$(FLOW_VT),$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_$(1)_nldm_[0-9]*.lib*)) \
+            $(foreach macro,$(FLOW_MACROS),$(ASAP7_LIB)/$(macro).lib)
+
+# Report a stage at one corner in a session of its own
+# $(1) stage folder, $(2) corner, $(3) corner as the kit names it, $(4) SPEF, or empty for estimates
+define flow_report
+	REPORT_CORNER=$(2) REPORT_LIBS="$(call flow_libs,$(3))" REPORT_ODB=$(FLOW_DIR)/$(1)/$(FLOW_TOP).odb REPORT_SDC=$(FLOW_SDC) \
+	  REPORT_SPEF=$(4) PLATFORM_DIR=$(ASAP7) $(LAYOUT_RUN) flow/report_stage.tcl > $(FLOW_DIR)/$(1)/report_$(2).log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/$(1)/report_$(2).log; exit 1; }
+endef
+ORFS_LOGS := $(FLOW_DIR)/orfs/logs
+
+# Clock tree, its memory pins and small gated clocks, and repair at both corners
+CTS_DONE := $(FLOW_DIR)/cts/report.txt
+$(FLOW_STAMPS)/cts: STAMP_INPUTS = $(FLOW_DIR)/place/$(FLOW_TOP).def $(FLOW_SDC) flow/config.mk flow/parasitics.tcl \
+  flow/cts_prepare.tcl flow/cts_memories.tcl flow/cts_finish.tcl flow/report_stage.tcl
+$(FLOW_STAMPS)/cts: $(PLACE_DONE)
+$(CTS_DONE): $(FLOW_STAMPS)/cts
+	@echo "flow: clock tree"
+	$(ORFS) do-3_place do-3_place.sdc do-cts
+	$(call flow_save,cts,4_cts.odb)
+	$(call flow_report,cts,slow,SS,)
+	$(call flow_report,cts,fast,FF,)
+	$(call flow_report,cts,typical,TT,)
+	grep -h '^clock tree:' $(ORFS_LOGS)/4_1_cts.log > $@.new
+	grep -h '^report:' $(FLOW_DIR)/cts/report_slow.log $(FLOW_DIR)/cts/report_fast.log $(FLOW_DIR)/cts/report_typical.log >> $@.new
+	mv $@.new $@
+cts: $(CTS_DONE)
+	@cat $(CTS_DONE)
+
+# Global routing with repair on its parasitics, and its congestion
+GRT_DONE := $(FLOW_DIR)/grt/report.txt
+$(FLOW_STAMPS)/grt: STAMP_INPUTS = $(FLOW_DIR)/cts/$(FLOW_TOP).def $(FLOW_SDC) flow/config.mk flow/parasitics.tcl flow/global_route.tcl
+$(FLOW_STAMPS)/grt: $(CTS_DONE)
+$(GRT_DONE): $(FLOW_STAMPS)/grt
+	@echo "flow: global routing"
+	$(ORFS) do-5_1_grt
+	$(call flow_save,grt,5_1_grt.odb)
+	grep -A14 'Final congestion report' $(ORFS_LOGS)/5_1_grt.log | tail -13 > $@.new
+	grep -h 'Total wirelength\|overflow\|GRT-0018' $(ORFS_LOGS)/5_1_grt.log | tail -4 >> $@.new
+	grep -h 'Inserted .* hold buffers\|Inserted .* buffers\|Resized .* instances' $(ORFS_LOGS)/5_1_grt.log >> $@.new || true
+	mv $@.new $@
+global-route: $(GRT_DONE)
+	@cat $(GRT_DONE)
+
+# Detailed routing and filler cells
+ROUTE_DONE := $(FLOW_DIR)/route/$(FLOW_TOP).def
+$(FLOW_STAMPS)/route: STAMP_INPUTS = $(FLOW_DIR)/grt/$(FLOW_TOP).def flow/config.mk
+$(FLOW_STAMPS)/route: $(GRT_DONE)
+$(ROUTE_DONE): $(FLOW_STAMPS)/route
+	@echo "flow: detailed routing"
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call flow_save,route,5_route.odb)
+route: $(ROUTE_DONE)
+	@grep -h 'violations\|DRT-0199\|Total wire length =' $(ORFS_LOGS)/5_2_route.log | tail -4
+
+# Final database, netlist, DEF, parasitics and GDS, with timing at each corner on the extracted parasitics
+FINAL_DONE := $(FLOW_DIR)/final/report.txt
+FLOW_RESULTS := $(FLOW_DIR)/results
+$(FLOW_STAMPS)/final: STAMP_INPUTS = $(ROUTE_DONE) $(FLOW_SDC) flow/config.mk flow/report_stage.tcl flow/save_image.tcl
+$(FLOW_STAMPS)/final: $(ROUTE_DONE)
+$(FINAL_DONE): $(FLOW_STAMPS)/final
+	@echo "flow: final database and GDS"
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
+	mkdir -p $(FLOW_DIR)/final $(FLOW_RESULTS)
+	cp $(ORFS_RESULTS)/6_final.odb $(FLOW_DIR)/final/$(FLOW_TOP).odb
+	cp $(ORFS_RESULTS)/6_final.def $(FLOW_DIR)/final/$(FLOW_TOP).def
+	cp $(ORFS_RESULTS)/6_final.def $(FLOW_RESULTS)/final.def
+	cp $(ORFS_RESULTS)/6_final.gds $(FLOW_RESULTS)/final.gds
+	cp $(ORFS_RESULTS)/6_final.v $(FLOW_RESULTS)/final.v
+	cp $(ORFS_RESULTS)/6_final.spef $(FLOW_RESULTS)/final.spef
+	$(call flow_report,final,slow,SS,$(ORFS_RESULTS)/6_final.spef)
+	$(call flow_report,final,fast,FF,$(ORFS_RESULTS)/6_final.spef)
+	$(call flow_report,final,typical,TT,$(ORFS_RESULTS)/6_final.spef)
+	IMAGE_LEFS="$(FLOW_LEFS)" IMAGE_DEF=$(FLOW_DIR)/final/$(FLOW_TOP).def IMAGE_PNG=$(FLOW_DIR)/route.png IMAGE_WIDTH=640 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/save_image.tcl > $(FLOW_DIR)/final/image.log 2>&1
+	grep -h '^report:' $(FLOW_DIR)/final/report_slow.log $(FLOW_DIR)/final/report_fast.log $(FLOW_DIR)/final/report_typical.log > $@.new
+	grep -h 'Design area' $(ORFS_LOGS)/6_report.log | tail -1 >> $@.new
+	mv $@.new $@
+final: $(FINAL_DONE)
+	@cat $(FINAL_DONE)
+
+# Every stage to GDS, then the whole sign-off run on the result
+SIGNOFF_OUT ?= build/signoff/iso_engine
+SIGNOFF_ARGS ?= -j $(FLOW_THREADS)
+signoff: $(FINAL_DONE) $(SYNTH_NETLIST)
+	@echo "flow: sign-off of $(FLOW_RESULTS)/final.def"
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
 
 # Hold a placed DEF to the floorplan and scan plan
 # $(1) DEF

@@ -25,9 +25,9 @@ add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -offset [lin
 # Join the rails to M9 and M8 to M9 by via stacks.
 # V6 and V8 need wider cut pitches than the default to meet the spacing rules.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Reach the macros' M4 supply pins from M9 by via stacks
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo {2 2 2 2}
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114 -max_columns 4

@@ -103,5 +103,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set cell [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
   [$cell findITerm A] connect $previous
   [$cell findITerm Y] connect $net
+
+  # Put the buffer on the last flip-flop, for detailed placement to move it aside
+  $cell setLocation {*}[[lindex $order end 2] getLocation]
+  $cell setPlacementStatus PLACED
   puts "scan: chain $chain holds [llength $order] flip-flops"
 }
+
+# Join the supply pins of the new buffers
+global_connect

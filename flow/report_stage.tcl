@@ -1,0 +1,107 @@
+# Stage report at one corner
+
+set corner $::env(REPORT_CORNER)
+foreach lib $::env(REPORT_LIBS) { read_liberty $lib }
+read_db $::env(REPORT_ODB)
+
+# Read the constraints against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(REPORT_SDC)
+set_propagated_clock [all_clocks]
+
+# Read the extracted parasitics, or estimate them from the placement
+if {$::env(REPORT_SPEF) ne ""} {
+  read_spef $::env(REPORT_SPEF)
+} else {
+  source [file join [file dirname [info script]] parasitics.tcl]
+  estimate_parasitics -placement
+}
+
+# Sum the worst slack of each endpoint below zero
+proc slack_summary {side args} {
+  set paths [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e6 {*}$args]
+  set worst ""
+  set total 0.0
+  set failing 0
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr failing
+    }
+  }
+  if {$worst eq ""} { return "no paths" }
+  return [format "worst %.1f ps, tns %.1f ps, %d of %d endpoints failing" $worst $total $failing [llength $paths]]
+}
+puts "report: $corner setup [slack_summary max]"
+puts "report: $corner hold [slack_summary min]"
+
+# Hold at the memory inputs
+set memory_inputs {}
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[get_property $pin direction] eq "input" && ![get_property $pin is_register_clock]} { lappend memory_inputs $pin }
+  }
+}
+puts "report: $corner hold at [llength $memory_inputs] memory inputs [slack_summary min -to $memory_inputs]"
+
+# Show the worst setup paths
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 2 -digits 1
+
+# Measure the tree as built, without the derates that are timing margins
+unset_timing_derate
+set registers {}
+set memories {}
+foreach pin [all_registers -clock_pins] {
+  set latency [get_property $pin arrival_max_rise]
+  set cell [$block findInst [get_full_name [get_property $pin instance]]]
+  if {$cell ne "NULL" && [[$cell getMaster] isBlock]} {
+    lappend memories $latency
+  } else {
+    lappend registers $latency
+  }
+}
+set all [concat $registers $memories]
+set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+puts [format "report: %s clock insertion %.1f ps, skew %.1f ps, from %.1f to %.1f ps over %d registers and %d memories" \
+  $corner [tcl::mathfunc::max {*}$all] [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}] \
+  [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] [llength $registers] [llength $memories]]
+puts [format "report: %s clock registers from %.1f to %.1f ps, mean %.1f ps; memories from %.1f to %.1f ps" $corner \
+  [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] $mean \
+  [tcl::mathfunc::min {*}$memories] [tcl::mathfunc::max {*}$memories]]
+
+# Read the slew at every pin of the tree, from the clock port down to the sinks
+set nets [list [[$block findBTerm clk] getNet]]
+set seen [dict create]
+set worst_tree {0 ""}
+set worst_sink {0 ""}
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      set pin [get_pins "[$inst getName]/[[$term getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV|CKBUF|ICG)} $master]} {
+        if {$slew > [lindex $worst_tree 0]} { set worst_tree [list $slew [get_full_name $pin]] }
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL" && ![dict exists $seen [[$out getNet] getName]]} {
+            dict set seen [[$out getNet] getName] 1
+            lappend next [$out getNet]
+          }
+        }
+      } elseif {$slew > [lindex $worst_sink 0]} {
+        set worst_sink [list $slew [get_full_name $pin]]
+      }
+    }
+  }
+  set nets $next
+}
+puts [format "report: %s clock slew %.1f ps at sinks (%s), %.1f ps in the tree (%s), over %d clock nets" $corner \
+  {*}$worst_sink {*}$worst_tree [expr {[dict size $seen] + 1}]]
