@@ -205,33 +205,47 @@ Macro inputs need 50 ps of hold at every corner, and a register that drives one 
 Floorplan
 ---------
 
-Before synthesis the standard cells were estimated at 6,600 um2 (with 8,200 scan flip-flops) and the macros are 10,039 um2. At 53% starting utilization that gives a core of about 31,400 um2, about 200 x 157 um, with an aspect ratio of 1.27. The floorplan script derives the outline from the synthesized area, and the outline is fixed at RTL freeze.
+Before synthesis the standard cells were estimated at 6,600 um2 (with 8,200 scan flip-flops) and the macros are 10,039 um2. At 53% starting utilization that gave a core of about 31,400 um2. The first synthesis measured far fewer cells, and the floorplan script derives the outline from the synthesized area. The outline was fixed at RTL freeze from commit fe8fe32, whose netlist holds 4,390 um2 of standard cells by their LEF sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 182.736 x 156.870 um
+   * - core
+     - 178.416 x 152.550 um, 2.16 um inside the die
+   * - aspect ratio
+     - 1.170
+   * - starting utilization
+     - 53.0%, macros included
 
 .. list-table::
    :header-rows: 1
 
    * - Region
-     - x (um)
+     - x in the core (um)
      - Content
    * - west
-     - 0 to 30
-     - input ports and registers, framer, status macro with its pins toward the mask logic, mask pipeline
+     - 0 to 21.4
+     - input ports and registers, framer, status macro (turned R180, with its pins toward the mask logic and its clock pin beside the rows), mask pipeline
    * - column A
-     - 30 to 67
+     - 21.4 to 58.7
      - line buffers 0, 1 and 2 from north to south, mirrored so their pins face east, 2 um halo
    * - channel
-     - 67 to 117
+     - 58.7 to 106.5
      - read and write registers at the macro pins, window, column sums, seed finder, ring sums, lane select
    * - column B
-     - 117 to 154
+     - 106.5 to 143.8
      - line buffers 3, 4 and 5 from south to north, pins facing west, 2 um halo
    * - east
-     - 154 to 200
-     - four lanes stacked north to south, output registers at the east ports
+     - 143.8 to 178.4
+     - four lanes, output registers at the east ports
 
-The cascade runs down column A and up column B, so every buffer sits next to the one that feeds it, and all twelve pin edges face the channel that sums them. The clock, reset and scan ports sit at the south end of the channel, with the root gates and their enable registers beside them. The columns are 37 um wide, so a 33.25 um macro keeps its 2 um halo. The channel carries about 3,100 macro pin connections and is judged at global route. It is widened before anything else if it overflows.
+The cascade runs down column A and up column B, so every buffer sits next to the one that feeds it, and all twelve pin edges face the channel that sums them. The clock, reset and scan ports sit at the south end of the channel, and the root gates and their enable registers are placed beside them by script. The columns are 37.25 um wide, so a 33.25 um macro keeps its 2 um halo, and each macro stands on a row where its M4 pins meet the routing tracks. The channel carries about 3,100 macro pin connections. It was widened to 47.8 um when the first global route overflowed.
 
-Signals route on M1 to M7. The power grid has the M1 and M2 rails and straps on M8 and M9 only, joined by via stacks, and the macros' power pins on M4 reach the straps the same way. Static IR drop must stay at or below 3% on each rail, fed from the chip's bump points, with 4 mW for each line-buffer macro and 2 mW for the status macro as estimates.
+Signals route on M1 to M7. The power grid has the M1 and M2 rails and straps on M8 and M9 only, joined by via stacks, and the macros' power pins on M4 reach the straps the same way. M8 runs parallel to the rails, so an M8 strap over the rows would block the via stacks of every rail under it. The M8 straps therefore run in two row-free bands at the gaps between the stacked line buffers, and the M9 straps feed the rails everywhere else. Static IR drop must stay at or below 3% on each rail, fed from the chip's bump points, with 4 mW for each line-buffer macro and 2 mW for the status macro as estimates.
 
 Power
 -----
@@ -293,4 +307,4 @@ A Python reference model (``model/iso_model.py``) implements the interface docum
 RTL status
 ----------
 
-The RTL is not frozen. The outline, the macro positions and the pin positions are fixed at RTL freeze from the synthesized area, and later RTL changes then need a reason from a report, a review or a failing test.
+The RTL is frozen at commit fe8fe32. The outline above, the macro positions and the pin positions are fixed with it, and a later RTL change needs a reason from a report, a review or a failing test.

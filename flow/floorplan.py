@@ -150,6 +150,11 @@ def plan(args):
     height = max(column_height, math.sqrt(core_target / args.aspect))
     height = snap(height, row_height, up=True)
     width = snap(core_target / height, site_width)
+
+    # Keep the outline that was fixed at RTL freeze
+    if args.core:
+        width, height = args.core
+        log(f"core fixed at {width:.3f} x {height:.3f} um, {core_target:.1f} um2 at the target utilization")
     aspect = max(width / height, height / width)
     utilization = (std_area + macro_area) / (width * height)
     log(f"core {width:.3f} x {height:.3f} um, aspect {aspect:.3f}, starting utilization {100 * utilization:.2f}%")
@@ -343,6 +348,7 @@ def main():
     parser.add_argument("--site", default="asap7sc7p5t")
     parser.add_argument("--tracks", required=True)
     parser.add_argument("--utilization", type=float, default=0.53)
+    parser.add_argument("--core", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--aspect", type=float, default=1.25)
     parser.add_argument("--max-aspect", type=float, default=1.3)
     parser.add_argument("--halo", type=float, default=2.0)

@@ -6,6 +6,8 @@ FLOW_DIR ?= build/flow
 FLOW_THREADS ?= 8
 FLOW_SDC ?= constraints/func.sdc
 FLOW_UTILIZATION := 0.53
+# Core outline fixed at RTL freeze, from the 53% starting utilization of commit fe8fe32
+FLOW_CORE ?= 178.416 152.55
 FLOW_MAX_ASPECT := 1.3
 FLOW_HALO := 2.0
 FLOW_CHAINS := 8
@@ -81,7 +83,7 @@ $(FLOORPLAN_DONE): $(FLOW_STAMPS)/floorplan
 	@echo "flow: floorplan"
 	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) $(addprefix --lef ,$(FLOW_LEFS)) --tracks $(ASAP7)/openRoad/make_tracks.tcl \
 	  --out $(FLOW_DIR)/floorplan \
-	  --utilization $(FLOW_UTILIZATION) --max-aspect $(FLOW_MAX_ASPECT) --halo $(FLOW_HALO)
+	  --utilization $(FLOW_UTILIZATION) --max-aspect $(FLOW_MAX_ASPECT) --halo $(FLOW_HALO) --core $(FLOW_CORE)
 	$(ORFS) do-yosys do-1_synth
 	$(ORFS) do-floorplan
 	$(call flow_save,floorplan,2_floorplan.odb)

@@ -34,6 +34,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after global placement"
 
+# The tower flags are not used by the engine, and in towers 4 to 6 their
+# bits are not part of any configuration field either
+[[allow]]
+what = "unread_input"
+names = ["in_data[77]", "in_data[78]", "in_data[79]", "in_data[93]", "in_data[94]", "in_data[95]", "in_data[109]", "in_data[110]", "in_data[111]"]
+reason = "flag bits of towers 4, 5 and 6, which the interface leaves unused; the other towers' flag bits carry configuration data or the operation"
+
 # Full load gives the activity for power
 [power]
 workload = "test=full"
