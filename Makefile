@@ -11,7 +11,7 @@ include flow/flow.mk
 include scripts/power.mk
 include scripts/checks.mk
 
-.PHONY: ci model-test cases-check function early picture shares
+.PHONY: ci model-test cases-check function early picture shares own-checks signoff
 
 # Reference model and its cases
 model-test:
@@ -47,3 +47,21 @@ doc/layout.png: $(PLACE_DONE) flow/save_image.tcl
 	IMAGE_LEFS="$(FLOW_LEFS)" IMAGE_DEF=$(FLOW_DIR)/place/$(FLOW_TOP).def IMAGE_PNG=$@ IMAGE_WIDTH=420 IMAGE_DENSITY=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/save_image.tcl > $(FLOW_DIR)/place/picture.log 2>&1
 picture: doc/layout.png
+
+# Project's own checks on the final layout
+FINAL_SPEF = $(FLOW_RESULTS)/final.spef
+own-checks: $(FINAL_DONE)
+	@echo "make: own checks of $(FLOW_RESULTS)"
+	status=0; \
+	$(MAKE) --no-print-directory clock-tree CLOCK_TREE_DEF=$(FLOW_RESULTS)/final.def CLOCK_TREE_SPEF_SS=$(FINAL_SPEF) \
+	  CLOCK_TREE_SPEF_FF=$(FINAL_SPEF) CLOCK_TREE_SPEF_TT=$(FINAL_SPEF) || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(FLOW_RESULTS)/final.v || status=1; \
+	$(MAKE) --no-print-directory reset-xcheck RESET_XCHECK_NETLIST=$(FLOW_RESULTS)/final.v || status=1; \
+	$(MAKE) --no-print-directory power NETLIST=$(FLOW_RESULTS)/final.v SPEF=$(FINAL_SPEF) OUT=build/power/final || status=1; \
+	$(MAKE) --no-print-directory shares || status=1; \
+	$(call check_floorplan,$(FLOW_RESULTS)/final.def) || status=1; \
+	exit $$status
+
+# Whole sign-off of the final layout, then the own checks; either failing fails
+signoff:
+	status=0; $(MAKE) --no-print-directory signoff-run || status=1; $(MAKE) --no-print-directory own-checks || status=1; exit $$status

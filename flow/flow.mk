@@ -50,7 +50,7 @@ define flow_save
 	  $(LAYOUT_RUN) flow/write_def.tcl > $(FLOW_DIR)/$(1)/write_def.log 2>&1
 endef
 
-.PHONY: synth floorplan gplace place cts global-route route final signoff ci-flow check-floorplan equiv flow-clean
+.PHONY: synth floorplan gplace place cts global-route route final signoff-run ci-flow check-floorplan equiv flow-clean
 FORCE:
 
 # Stamps hold the hash of a stage's inputs and change only when it does
@@ -205,7 +205,7 @@ final: $(FINAL_DONE)
 # Every stage to GDS, then the whole sign-off run on the result
 SIGNOFF_OUT ?= build/signoff/iso_engine
 SIGNOFF_ARGS ?= -j $(FLOW_THREADS)
-signoff: $(FINAL_DONE) $(SYNTH_NETLIST)
+signoff-run: $(FINAL_DONE) $(SYNTH_NETLIST)
 	@echo "flow: sign-off of $(FLOW_RESULTS)/final.def"
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
 

@@ -116,5 +116,45 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - 
      - 
      - Window branch behind the seed
+   * - route-1
+     - 05bfe3c
+     - GDS
+     - +41.1
+     - 0
+     - +5.7 (fast)
+     - 6 edges (M6, derated)
+     - 0
+     - 5,782 (cells)
+     - First routed layout and whole sign-off
+   * - signoff-1
+     - 05bfe3c
+     - whole sign-off
+     - +46
+     - 0
+     - +5.6 (fast)
+     - 
+     - 0
+     - 5,782 (cells)
+     - First routed layout and whole sign-off
+   * - power-4
+     - 05bfe3c
+     - routed, three workloads
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - First routed layout and whole sign-off
+   * - signoff-2
+     - a443b72
+     - whole sign-off, SIGNOFF PASS
+     - +46.0
+     - 0
+     - +5.6
+     - 
+     - 0
+     - 5,782 (cells)
+     - Whole sign-off of the frozen design
 
-Hold at placement is with ideal clocks and says little before the clock tree. No run has reached the clock tree, global routing or detailed routing yet, so overflow, DRC and the hold at the macro inputs are open.
+Hold at placement is with ideal clocks and says little before the clock tree. Slacks after routing are on extracted parasitics, and sign-off's own figures are those of signoff-1.
