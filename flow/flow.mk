@@ -50,7 +50,7 @@ define flow_save
 	  $(LAYOUT_RUN) flow/write_def.tcl > $(FLOW_DIR)/$(1)/write_def.log 2>&1
 endef
 
-.PHONY: synth floorplan gplace place cts global-route route final signoff-run ci-flow check-floorplan equiv flow-clean
+.PHONY: synth floorplan gplace place cts global-route route final views signoff-run ci-flow check-floorplan equiv flow-clean
 FORCE:
 
 # Stamps hold the hash of a stage's inputs and change only when it does
@@ -76,7 +76,8 @@ synth: $(SYNTH_NETLIST)
 
 # Floorplan, macros, pins, taps, power grid and scan flip-flops
 FLOORPLAN_DONE := $(FLOW_DIR)/floorplan/$(FLOW_TOP).def
-$(FLOW_STAMPS)/floorplan: STAMP_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) flow/config.mk flow/flow.mk flow/floorplan.py \
+$(FLOW_STAMPS)/floorplan: STAMP_SETTINGS = $(FLOW_UTILIZATION) $(FLOW_MAX_ASPECT) $(FLOW_HALO) $(FLOW_CORE)
+$(FLOW_STAMPS)/floorplan: STAMP_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) flow/config.mk flow/floorplan.py \
   flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl tools/tools.mk
 $(FLOW_STAMPS)/floorplan: $(SYNTH_NETLIST)
 $(FLOORPLAN_DONE): $(FLOW_STAMPS)/floorplan
@@ -201,6 +202,44 @@ $(FINAL_DONE): $(FLOW_STAMPS)/final
 	mv $@.new $@
 final: $(FINAL_DONE)
 	@cat $(FINAL_DONE)
+
+# Hand-off views of the routed block: GDS, abstract, timing models, netlist, parasitics and constraints
+# The timing models are written from the constraints without set_driving_cell, because the model writer
+# otherwise counts the clock port's driving cell into every arc. Each corner has a session of its own, since
+# with both loaded the fast model gets the slow clock-to-output.
+VIEWS_DIR := build/views
+VIEWS_DONE := $(FLOW_DIR)/views/checks.txt
+VIEWS_SDC := $(VIEWS_DIR)/$(FLOW_TOP)_model.sdc
+VIEWS_INPUTS := $(FLOW_DIR)/final/$(FLOW_TOP).odb $(addprefix $(FLOW_RESULTS)/final.,gds v spef)
+
+# Run one step of flow/views.tcl, its log in $(FLOW_DIR)/views
+# $(1) step, $(2) log, $(3) libraries, $(4) constraints, $(5) corner
+define views_step
+	VIEWS_STEP=$(1) VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(FLOW_DIR)/final/$(FLOW_TOP).odb VIEWS_SPEF=$(FLOW_RESULTS)/final.spef \
+	  VIEWS_LIBS="$(3)" VIEWS_SDC=$(4) VIEWS_CORNER=$(5) \
+	  $(LAYOUT_RUN) flow/views.tcl > $(FLOW_DIR)/views/$(2).log 2>&1 || status=$$?; \
+	  grep -h '^views:' $(FLOW_DIR)/views/$(2).log || true; \
+	  if [ $${status:-0} -ne 0 ]; then tail -5 $(FLOW_DIR)/views/$(2).log; exit 1; fi
+endef
+
+$(FLOW_STAMPS)/views: STAMP_INPUTS = $(VIEWS_INPUTS) $(FLOW_SDC) flow/views.tcl
+$(FLOW_STAMPS)/views: $(FINAL_DONE)
+$(VIEWS_DONE): $(FLOW_STAMPS)/views
+	@echo "flow: hand-off views"
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/views
+	cp $(FLOW_RESULTS)/final.gds $(VIEWS_DIR)/$(FLOW_TOP).gds
+	cp $(FLOW_RESULTS)/final.v $(VIEWS_DIR)/$(FLOW_TOP).v
+	cp $(FLOW_RESULTS)/final.spef $(VIEWS_DIR)/$(FLOW_TOP).spef
+	{ echo "# $(FLOW_SDC) without set_driving_cell, written by flow/flow.mk for the timing models"; \
+	  grep -v '^[[:space:]]*set_driving_cell' $(FLOW_SDC); } > $(VIEWS_SDC)
+	@$(call views_step,abstract,abstract,$(call flow_libs,SS),$(FLOW_SDC),)
+	@$(call views_step,timing,timing_ss,$(call flow_libs,SS),$(VIEWS_SDC),ss)
+	@$(call views_step,timing,timing_ff,$(call flow_libs,FF),$(VIEWS_SDC),ff)
+	@$(call views_step,check,check,,,)
+	grep -h '^views:' $(FLOW_DIR)/views/check.log > $@.new
+	mv $@.new $@
+views: $(VIEWS_DONE)
+	@cat $(VIEWS_DONE)
 
 # Every stage to GDS, then the whole sign-off run on the result
 SIGNOFF_OUT ?= build/signoff/iso_engine

@@ -1,0 +1,211 @@
+# Hand-off views of the routed block
+
+set step $::env(VIEWS_STEP)
+set out $::env(VIEWS_DIR)
+set failed 0
+proc fail {text} {
+  puts "views: FAIL $text"
+  incr ::failed
+}
+
+# Load the final database with one corner's libraries
+foreach lib $::env(VIEWS_LIBS) { read_liberty $lib }
+read_db $::env(VIEWS_ODB)
+set block [ord::get_db_block]
+set top [$block getName]
+
+# Time the built tree on the extracted parasitics
+# The parasitics are read ahead of the constraints, so that the port budgets take their reference register
+# from the extracted tree.
+if {$step in {abstract timing}} {
+  read_spef $::env(VIEWS_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEWS_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+# Write the abstract and the constraints
+if {$step eq "abstract"} {
+  write_abstract_lef -bloat_occupied_layers $out/$top.lef
+  puts "views: wrote $out/$top.lef"
+  write_sdc $out/$top.sdc
+  puts "views: wrote $out/$top.sdc"
+}
+
+# Write the timing model of this corner and read it back
+if {$step eq "timing"} {
+  set corner $::env(VIEWS_CORNER)
+  set model $out/${top}_$corner.lib
+  write_timing_model -library_name ${top}_$corner -cell_name $top $model
+  read_liberty $model
+  puts "views: wrote $model"
+}
+
+if {$step ne "check"} { exit 0 }
+
+# Check that every view was written
+foreach name [list $top.gds $top.lef $top.v $top.spef $top.sdc ${top}_ss.lib ${top}_ff.lib] {
+  if {![file exists $out/$name] || [file size $out/$name] == 0} {
+    fail "$out/$name is missing or empty"
+  } else {
+    puts "views: $name [file size $out/$name] bytes"
+  }
+}
+
+# List the ports of the design with their pin layers
+set units [$block getDefUnits]
+set ports {}
+set signals {}
+foreach bterm [$block getBTerms] {
+  set layers {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] { lappend layers [[$box getTechLayer] getName] }
+  }
+  dict set ports [$bterm getName] [list [$bterm getIoType] [lsort -unique $layers]]
+  if {[$bterm getSigType] ni {POWER GROUND}} { lappend signals [$bterm getName] }
+}
+
+# Read the abstract back and compare its size with the die
+read_lef $out/$top.lef
+set master [[ord::get_db] findMaster $top]
+set die [$block getDieArea]
+if {$master eq "NULL"} {
+  fail "$out/$top.lef holds no macro $top"
+} else {
+  set size [format "%.3f x %.3f um" [expr {double([$master getWidth]) / $units}] [expr {double([$master getHeight]) / $units}]]
+  set die_size [format "%.3f x %.3f um" [expr {double([$die dx]) / $units}] [expr {double([$die dy]) / $units}]]
+  if {$size ne $die_size} { fail "abstract is $size, the die $die_size" }
+  puts "views: abstract $size, die $die_size"
+
+  # Compare each pin's direction and layers with the port's
+  set found 0
+  foreach mterm [$master getMTerms] {
+    set name [$mterm getName]
+    if {![dict exists $ports $name]} {
+      fail "abstract pin $name is no port of the design"
+      continue
+    }
+    set layers {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] { lappend layers [[$box getTechLayer] getName] }
+    }
+    lassign [dict get $ports $name] direction port_layers
+    if {[$mterm getIoType] ne $direction} { fail "abstract pin $name is [$mterm getIoType], the port $direction" }
+    if {[lsort -unique $layers] ne $port_layers} { fail "abstract pin $name is on [lsort -unique $layers], the port on $port_layers" }
+    incr found
+  }
+  if {$found != [dict size $ports]} { fail "abstract has $found of [dict size $ports] ports" }
+  puts "views: abstract has $found of [dict size $ports] ports ([llength $signals] signals)"
+
+  # Require obstructions on every routing layer up to the highest one that the block uses
+  set top_level [$block getMaxRoutingLayer]
+  dict for {name port} $ports {
+    foreach layer [lindex $port 1] {
+      set level [[[ord::get_db_tech] findLayer $layer] getRoutingLevel]
+      if {$level > $top_level} { set top_level $level }
+    }
+  }
+  set blocked {}
+  foreach box [$master getObstructions] { lappend blocked [[$box getTechLayer] getName] }
+  set needed {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    set level [$layer getRoutingLevel]
+    if {[$layer getType] eq "ROUTING" && $level >= 1 && $level <= $top_level} { lappend needed [$layer getName] }
+  }
+  foreach layer $needed {
+    if {$layer ni $blocked} { fail "abstract has no obstruction on $layer" }
+  }
+  puts "views: abstract obstructions on [lsort -unique $blocked], needed on $needed"
+}
+
+# Collect each pin of a Liberty view: direction, capacitance, arcs, and the latest clock-to-output from clk
+proc liberty_pins {file} {
+  set channel [open $file]
+  set pins {}
+  set depth 0
+  set pin ""
+  set pin_depth 0
+  set related ""
+  set type ""
+  set table 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{} $line -> name]} {
+      set pin $name
+      set pin_depth $depth
+      dict set pins $pin {direction "" capacitance 0 arcs 0 clock_to_output ""}
+    } elseif {$pin ne ""} {
+      switch -regexp -matchvar match -- $line {
+        {^\s*direction\s*:\s*(\w+)} { dict set pins $pin direction [lindex $match 1] }
+        {^\s*capacitance\s*:\s*([-0-9.eE+]+)} { dict set pins $pin capacitance [lindex $match 1] }
+        {^\s*timing\s*\(\s*\)} {
+          dict set pins $pin arcs [expr {[dict get $pins $pin arcs] + 1}]
+          set related ""
+          set type ""
+        }
+        {^\s*related_pin\s*:\s*"?([^";]+)"?} { set related [lindex $match 1] }
+        {^\s*timing_type\s*:\s*(\w+)} { set type [lindex $match 1] }
+        {^\s*cell_(rise|fall)\s*\(} { set table [expr {$related eq "clk" && $type eq "rising_edge"}] }
+        {values\s*\(\s*"\s*([-0-9.eE+]+)} {
+          # Take the first entry, at the least clock slew and load
+          set first [lindex $match 1]
+          set latest [dict get $pins $pin clock_to_output]
+          if {$table && ($latest eq "" || $first > $latest)} { dict set pins $pin clock_to_output $first }
+          set table 0
+        }
+      }
+    }
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$pin ne "" && $depth <= $pin_depth} { set pin "" }
+  }
+  close $channel
+  return $pins
+}
+
+# Hold each timing view to the ports of the design
+set output_port {out_valid[0]}
+set clock_to_output {}
+foreach corner {ss ff} {
+  set file $out/${top}_$corner.lib
+  if {![file exists $file]} continue
+  set pins [liberty_pins $file]
+  set timed 0
+  set loaded 0
+  foreach name $signals {
+    if {![dict exists $pins $name]} {
+      fail "${top}_$corner.lib has no pin $name"
+      continue
+    }
+    set pin [dict get $pins $name]
+    set direction [string tolower [lindex [dict get $ports $name] 0]]
+    if {[dict get $pin direction] ne $direction} { fail "${top}_$corner.lib pin $name is [dict get $pin direction], the port $direction" }
+    if {[dict get $pin arcs] > 0} {
+      incr timed
+    } elseif {[dict get $pin capacitance] > 0} {
+      incr loaded
+    } else {
+      fail "${top}_$corner.lib pin $name has neither a timing arc nor a capacitance"
+    }
+  }
+  dict for {name pin} $pins {
+    if {$name ni $signals} { fail "${top}_$corner.lib pin $name is no signal port of the design" }
+  }
+  puts "views: ${top}_$corner.lib has [dict size $pins] pins for [llength $signals] signal ports, $timed with timing arcs,\
+    $loaded with a capacitance alone"
+  if {[dict exists $pins $output_port]} { dict set clock_to_output $corner [dict get $pins $output_port clock_to_output] }
+}
+
+# Compare the clock-to-output of the two corners
+set slow [expr {[dict exists $clock_to_output ss] ? [dict get $clock_to_output ss] : ""}]
+set fast [expr {[dict exists $clock_to_output ff] ? [dict get $clock_to_output ff] : ""}]
+if {$slow eq "" || $fast eq ""} {
+  fail "no clock-to-output from clk to $output_port in both views"
+} else {
+  puts "views: clock to $output_port at the least slew and load, $slow ps slow, $fast ps fast"
+  if {$slow <= $fast} { fail "the slow view's clock-to-output of $output_port is not larger than the fast view's" }
+}
+
+if {$failed} {
+  puts "views: $failed checks failed"
+  exit 1
+}
+puts "views: all checks passed"
