@@ -156,5 +156,15 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - 0
      - 5,782 (cells)
      - Whole sign-off of the frozen design
+   * - signoff-3
+     - d0394ae
+     - clean rebuild, whole sign-off and own checks
+     - +46.0
+     - 0
+     - +5.6
+     - 6 edges (M6, derated)
+     - 0
+     - 5,782 (cells)
+     - Whole sign-off of the frozen design
 
 Hold at placement is with ideal clocks and says little before the clock tree. Slacks after routing are on extracted parasitics, and sign-off's own figures are those of signoff-1.

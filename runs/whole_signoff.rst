@@ -38,3 +38,20 @@ Notes and limits of this run:
 - Activity for power came from a run without cell delays, so glitch power is left out.
 
 The design is not signed off, because the project's own power check fails on this layout: typical load is 47.4% of full against 45% (power-4).
+
+Clean rebuild (signoff-3)
+-------------------------
+
+``make signoff`` on a fresh clone of commit d0394ae, with an empty build folder, rebuilt every stage from the RTL to the GDS, ran the whole sign-off and then the project's own checks, in 14 minutes 53 seconds. The layout was identical to route-1, and the sign-off gave SIGNOFF PASS with 29 checks passed, record included, since ``runs/signoff.csv`` now holds the figures of signoff-2.
+
+.. code-block:: text
+
+   SIGNOFF PASS iso_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   clock_tree: PASS insertion 328.6 ps (limit 350, ss func), skew 60.7 ps (limit 80, ss func), slew 64.7 ps at tt
+   scan_shift: PASS 8 chains of 1052 to 1053 flip-flops, 8422 of 8422 flip-flops chained
+   reset_xcheck: PASS out_valid, out_resp and out_eoe unknown in 0 of 406 samples from edge 3 of the 8-edge reset
+   power: typical is 47.4% of full load, over its limit of 45%
+   netlist_stats: PASS
+   check: all checks passed
+
+``make signoff`` therefore exits with a failure, on the typical power ratio alone. A further reduction would need the line buffers to register their outer rows only for seeded segments, for example with a circular buffer in place of the cascade. That changes the architecture, and it would need the same review as the plan.
