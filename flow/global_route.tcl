@@ -1,6 +1,7 @@
 # Global routing set-up
 
-# Derate M6 and M7 by a fifth, in place of the platform's quarter on every layer. These two have the widest
-# pitch and alone carry the wires that cross over the memory columns, which otherwise overflow the derated
-# capacity above the line buffers by a few tracks.
-set_global_routing_layer_adjustment M6-M7 0.20
+# Derate M6 by 15% and M7 by a fifth, in place of the platform's quarter on every layer. Above the memory
+# columns these two alone carry the crossing wires, and on M6 the via stacks under the M9 straps take further
+# tracks, which the detailed router was found to leave free at a fifth.
+set_global_routing_layer_adjustment M6 0.15
+set_global_routing_layer_adjustment M7 0.20
