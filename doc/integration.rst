@@ -32,7 +32,7 @@ The die is 182.736 x 156.870 um. The tower inputs ``in_*`` are on the west edge 
 Timing at the boundary
 ----------------------
 
-The block is timed at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) with 30 ps of setup and 8 ps of hold uncertainty. Every ``in_*`` input may arrive up to 450 ps after the mean clock arrival at the block's registers, and every ``out_*`` output is ready for an output delay of 500 ps. ``rst_n`` has 500 ps. The inputs were timed with a BUFx2 driver and the outputs with a 10 fF load. The clock insertion delay inside the block is 328.6 ps at the slow corner (run route-1), and the chip's clock tree must allow for it.
+The block is timed at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) with 30 ps of setup and 8 ps of hold uncertainty. Every ``in_*`` input may arrive up to 450 ps after the mean clock arrival at the block's registers, and every ``out_*`` output is ready for an output delay of 500 ps. ``rst_n`` has 500 ps. The inputs were timed with a BUFx2 driver and the outputs with a 10 fF load. The clock insertion delay inside the block is 329.0 ps at the slow corner (run signoff-4), and the chip's clock tree must allow for it.
 
 Reset and scan
 --------------
@@ -42,4 +42,4 @@ Hold ``rst_n`` low for at least 8 cycles. The engine then clears its status memo
 Power
 -----
 
-The block has one supply, VDD and VSS. Static IR drop inside the block was 1.76% on VDD and 1.58% on VSS with the supply fed at the block's own pins (signoff-2), against the specification's 3% for the whole path, so the chip's grid has about 1.2% left. The power note gives the workloads' figures.
+The block has one supply, VDD and VSS. Static IR drop inside the block was 1.74% on VDD and 1.58% on VSS with the supply fed at the block's own pins (signoff-4), against the specification's 3% for the whole path, so the chip's grid has about 1.2% left. The power note gives the workloads' figures.

@@ -166,5 +166,35 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - 0
      - 5,782 (cells)
      - Whole sign-off of the frozen design
+   * - route-2
+     - 4e5ec4d
+     - GDS
+     - +40.8
+     - 0
+     - +5.8 (fast)
+     - 0
+     - 0
+     - 5,786 (cells)
+     - Global route overflow cleared
+   * - signoff-4
+     - 4e5ec4d
+     - whole sign-off, SIGNOFF PASS, own checks
+     - +45.3
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 5,786 (cells)
+     - Global route overflow cleared
+   * - power-5
+     - 4e5ec4d
+     - routed, three workloads
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Global route overflow cleared
 
 Hold at placement is with ideal clocks and says little before the clock tree. Slacks after routing are on extracted parasitics, and sign-off's own figures are those of signoff-1.
