@@ -60,3 +60,8 @@ max = 18
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: 182.736 x 156.87 um die at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 28666
