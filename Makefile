@@ -42,10 +42,10 @@ shares: $(SYNTH_NETLIST)
 ci: model-test cases-check function ci-flow shares equiv early check-floorplan
 	@echo "make: ci done"
 
-# Small layout picture for the README, drawn from the final DEF
-doc/layout.png: $(FINAL_DONE) flow/save_image.tcl
-	IMAGE_LEFS="$(FLOW_LEFS)" IMAGE_DEF=$(FLOW_DIR)/final/$(FLOW_TOP).def IMAGE_PNG=$@ IMAGE_WIDTH=400 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/save_image.tcl > $(FLOW_DIR)/final/picture.log 2>&1
+# Floorplan picture for the README, drawn from the final DEF
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+doc/layout.png: $(FINAL_DONE) scripts/layout_picture.py
+	$(PICTURE_PYTHON) scripts/layout_picture.py --def $(FLOW_RESULTS)/final.def $(addprefix --lef ,$(FLOW_LEFS)) --out $@
 picture: doc/layout.png
 
 # Project's own checks on the final layout
