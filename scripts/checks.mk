@@ -15,14 +15,19 @@ CHECKS_MODELS = tb/models/*.sv
 
 .PHONY: clock-tree scan-shift reset-xcheck
 
-# Measure insertion delay, skew and slew of the clock tree at every corner and mode.
-# CLOCK_TREE_ODB takes the layout tool's database in place of the DEF, and each corner's SPEF
-# replaces the estimated parasitics.
+# Measure insertion delay and skew over the register and macro clock pins, and hold the slew at every
+# pin of the clock network to the clock-path limit of each mode's constraints, at every corner and mode.
+# The worst 50 pins of the worst corner and mode are written to worst_slew_pins.txt.
+# CLOCK_TREE_ODB takes the layout tool's database in place of the DEF. SPEF replaces the estimated
+# parasitics, and once one corner has it every corner needs it. CLOCK_TREE_SDC_FUNC and
+# CLOCK_TREE_SDC_SHIFT name other constraints for the two modes.
 CLOCK_TREE_DEF ?= $(FLOW_DIR)/cts/$(FLOW_TOP).def
 CLOCK_TREE_ODB ?=
 CLOCK_TREE_SPEF_SS ?=
 CLOCK_TREE_SPEF_FF ?=
 CLOCK_TREE_SPEF_TT ?=
+CLOCK_TREE_SDC_FUNC ?= constraints/func.sdc
+CLOCK_TREE_SDC_SHIFT ?= constraints/shift.sdc
 clock-tree:
 	@echo "make: clock tree of $(or $(CLOCK_TREE_ODB),$(CLOCK_TREE_DEF))"
 	$(PYTHON) scripts/clock_tree.py \
@@ -30,7 +35,7 @@ clock-tree:
 	  $(addprefix --liberty ss=,$(call checks_libs,SS)) $(addprefix --liberty ff=,$(call checks_libs,FF)) \
 	  $(addprefix --liberty tt=,$(call checks_libs,TT)) $(addprefix --spef ss=,$(CLOCK_TREE_SPEF_SS)) \
 	  $(addprefix --spef ff=,$(CLOCK_TREE_SPEF_FF)) $(addprefix --spef tt=,$(CLOCK_TREE_SPEF_TT)) \
-	  --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc --rc $(ASAP7)/setRC.tcl --typical tt \
+	  --mode func=$(CLOCK_TREE_SDC_FUNC) --mode shift=$(CLOCK_TREE_SDC_SHIFT) --rc $(ASAP7)/setRC.tcl \
 	  --timer "$(CHECKS_TIMER)" --jobs $(CHECKS_THREADS) --out $(CHECKS_OUT)/clock_tree
 
 # Shift through every chain of the placed design, whose netlist is written from its DEF

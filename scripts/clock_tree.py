@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock tree insertion and skew"""
+"""Clock tree insertion, skew and slew"""
 
 import argparse
 import concurrent.futures
@@ -17,8 +17,7 @@ SCRIPT = os.path.join(ROOT, "scripts", "clock_tree.tcl")
 MAX_INSERTION_PS = 350.0
 MAX_SKEW_PS = 80.0
 
-# Clock-path slew at the typical corner, held only where the constraints set a clock-path limit
-MAX_CLOCK_SLEW_PS = 60.0
+WORST_PINS = 50
 
 RESULT = re.compile(r"^clock_tree: (\S+) (\S+): result (.*)$")
 SLEW = re.compile(r"^clock_tree: (\S+) (\S+): slew (.*)$")
@@ -54,11 +53,36 @@ def fields(text):
     return dict(item.split("=", 1) for item in text.split())
 
 
+def read_slews(path, expected):
+    pins = []
+    with open(path, errors="replace") as stream:
+        if stream.readline().split() != ["pin", "cell", "rise_ps", "fall_ps"]:
+            raise RunError(f"{path} has no header line")
+        for number, line in enumerate(stream, 2):
+            words = line.split()
+            if len(words) != 4:
+                raise RunError(f"cannot read line {number} of {path}: '{line.rstrip()}'")
+            name, cell, rise, fall = words
+            if rise == "-" and fall == "-":
+                pins.append((name, cell, None, None))
+                continue
+            try:
+                pins.append((name, cell, float(rise), float(fall)))
+            except ValueError:
+                raise RunError(f"cannot read line {number} of {path}: '{line.rstrip()}'")
+    if len(pins) != expected:
+        raise RunError(f"{path} holds {len(pins)} pins, the timer read {expected}")
+    return pins
+
+
 def measure(corner, mode, libs, sdc, spef, args):
     folder = os.path.join(args.out, f"{corner}_{mode}")
     os.makedirs(folder, exist_ok=True)
     log_path = os.path.join(folder, "timer.log")
-    environment = dict(os.environ, CLOCK_CORNER=corner, CLOCK_MODE=mode, CLOCK_LIBS=" ".join(libs),
+    for name in os.listdir(folder):
+        if name.startswith("slews_"):
+            os.remove(os.path.join(folder, name))
+    environment = dict(os.environ, CLOCK_CORNER=corner, CLOCK_MODE=mode, CLOCK_LIBS=" ".join(libs), CLOCK_FOLDER=folder,
                        CLOCK_SDC=sdc, CLOCK_SPEF=spef or "", CLOCK_RC=args.rc or "",
                        CLOCK_DEF=args.def_file or "", CLOCK_ODB=args.odb or "", CLOCK_LEFS=" ".join(args.lef))
     command = shlex.split(args.timer) + [SCRIPT]
@@ -90,20 +114,55 @@ def measure(corner, mode, libs, sdc, spef, args):
     # Keep the figures as numbers
     rows = []
     for clock in sorted(results):
-        row = dict(results[clock], **{"slew_" + key: value for key, value in slews[clock].items()},
-                   corner=corner, mode=mode)
+        row = dict(results[clock], **slews[clock], corner=corner, mode=mode)
         try:
-            for key in ("insertion_ps", "earliest_ps", "skew_ps", "slew_worst_ps"):
+            for key in ("insertion_ps", "earliest_ps", "skew_ps", "limit_rise_ps", "limit_fall_ps"):
                 row[key] = float(row[key])
-            for key in ("registers", "macros", "blocks", "unclocked", "orphans", "slew_pins"):
+            for key in ("registers", "macros", "blocks", "unclocked", "orphans", "pins", "untimed"):
                 row[key] = int(row[key])
-            missing = [key for key in ("latest", "earliest", "slew_at") if not row.get(key)]
+            missing = [key for key in ("latest", "earliest") if not row.get(key)]
             if missing:
                 raise KeyError(", ".join(missing))
         except (KeyError, ValueError) as error:
             raise RunError(f"{corner} {mode}: cannot read the result of clock {clock} ({error}), see {log_path}")
+
+        # Read the slew of every pin of the clock network
+        pins = read_slews(os.path.join(folder, f"slews_{clock}.txt"), row["pins"])
+        timed = [pin for pin in pins if pin[2] is not None]
+        if not timed:
+            raise RunError(f"{corner} {mode}: no pin of clock {clock} has a slew, see {log_path}")
+        if len(pins) - len(timed) != row["untimed"]:
+            raise RunError(f"{corner} {mode}: the pin file and the timer disagree on the untimed pins of clock {clock}")
+        worst = max(timed, key=lambda pin: max(pin[2], pin[3]))
+        row["pin_slews"] = pins
+        row["slew_worst_ps"] = max(worst[2], worst[3])
+        row["slew_at"] = worst[0]
+        row["over"] = sorted((pin for pin in timed if pin[2] > row["limit_rise_ps"] or pin[3] > row["limit_fall_ps"]),
+                             key=lambda pin: -max(pin[2], pin[3]))
         rows.append(row)
     return rows
+
+
+def limit_text(row):
+    if row["limit_rise_ps"] == row["limit_fall_ps"]:
+        return f"{row['limit_rise_ps']:.1f} ps"
+    return f"{row['limit_rise_ps']:.1f}/{row['limit_fall_ps']:.1f} ps"
+
+
+def write_worst_pins(row, path):
+    untimed = [pin for pin in row["pin_slews"] if pin[2] is None]
+    timed = sorted((pin for pin in row["pin_slews"] if pin[2] is not None), key=lambda pin: -max(pin[2], pin[3]))
+    with open(path, "w") as stream:
+        stream.write(f"Clock-path slew of clock {row['clock']} at {row['corner']} {row['mode']}, worst {WORST_PINS} "
+                     f"of {row['pins']} pins, limit {row['limit_rise_ps']:.1f} ps rise and "
+                     f"{row['limit_fall_ps']:.1f} ps fall\n\n")
+        stream.write(f"{'pin':60} {'cell':24} {'rise_ps':>8} {'fall_ps':>8} {'margin_ps':>9}\n")
+        for name, cell, rise, fall in (untimed + timed)[:WORST_PINS]:
+            if rise is None:
+                stream.write(f"{name:60} {cell:24} {'-':>8} {'-':>8} {'untimed':>9}\n")
+                continue
+            margin = min(row["limit_rise_ps"] - rise, row["limit_fall_ps"] - fall)
+            stream.write(f"{name:60} {cell:24} {rise:8.2f} {fall:8.2f} {margin:9.2f}\n")
 
 
 def main():
@@ -116,7 +175,6 @@ def main():
     parser.add_argument("--spef", action="append", default=[], help="CORNER=FILE; parasitics are estimated without")
     parser.add_argument("--mode", action="append", default=[], help="MODE=SDC")
     parser.add_argument("--rc", help="wire RC settings for estimated parasitics")
-    parser.add_argument("--typical", default="tt", help="corner of the slew limit")
     parser.add_argument("--timer", required=True, help="timer command that runs a Tcl script")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each corner and mode")
@@ -130,8 +188,6 @@ def main():
         modes = {mode: paths[-1] for mode, paths in pairs(args.mode, "--mode").items()}
         if not libraries or not modes:
             raise RunError("give at least one --liberty CORNER=FILE and one --mode MODE=SDC")
-        if args.typical not in libraries:
-            raise RunError(f"the typical corner {args.typical} has no libraries")
         for corner in parasitics:
             if corner not in libraries:
                 raise RunError(f"--spef names the corner {corner}, which has no libraries")
@@ -145,12 +201,16 @@ def main():
                 need_file(path, "library")
         for path in list(parasitics.values()) + list(modes.values()) + [SCRIPT]:
             need_file(path, "input")
-        if len(parasitics) < len(libraries):
+        if parasitics and len(parasitics) < len(libraries):
+            raise RunError("SPEF is given for " + " ".join(parasitics) + " but not for "
+                           + " ".join(corner for corner in libraries if corner not in parasitics))
+        if not parasitics:
             need_file(args.rc or "", "wire RC settings")
+        for mode, sdc in modes.items():
+            if not CLOCK_PATH_LIMIT.search(open(sdc).read()):
+                raise RunError(f"the constraints of mode {mode} ({sdc}) set no clock-path transition limit")
         os.makedirs(args.out, exist_ok=True)
 
-        # Find the modes whose constraints limit the slew on clock paths
-        limited = [mode for mode, sdc in modes.items() if CLOCK_PATH_LIMIT.search(open(sdc).read())]
         log("layout " + (args.def_file or args.odb))
         log(f"corners {' '.join(libraries)}, modes {' '.join(modes)}, "
             + ("parasitics from SPEF at " + " ".join(parasitics) if parasitics else "estimated parasitics"))
@@ -169,13 +229,14 @@ def main():
 
     # Hold each run to the limits
     failures = []
-    log(f"{'corner':6} {'mode':6} {'clock':10} {'registers':>9} {'macros':>6} {'insertion':>10} {'skew':>8} {'slew':>8}")
+    log(f"{'corner':6} {'mode':6} {'clock':6} {'registers':>9} {'macros':>6} {'insertion':>10} {'skew':>8} "
+        f"{'pins':>6} {'slew':>8} {'limit':>8}  worst pin")
     for row in rows:
         insertion = row["insertion_ps"]
         skew = row["skew_ps"]
         slew = row["slew_worst_ps"]
-        log(f"{row['corner']:6} {row['mode']:6} {row['clock']:10} {row['registers']:>9} {row['macros']:>6} "
-            f"{insertion:7.1f} ps {skew:5.1f} ps {slew:5.1f} ps")
+        log(f"{row['corner']:6} {row['mode']:6} {row['clock']:6} {row['registers']:>9} {row['macros']:>6} "
+            f"{insertion:7.1f} ps {skew:5.1f} ps {row['pins']:>6} {slew:5.1f} ps {limit_text(row):>8}  {row['slew_at']}")
         where = f"{row['corner']} {row['mode']} {row['clock']}"
         if row["unclocked"]:
             failures.append(f"{where}: {row['unclocked']} register clock pins have no arrival")
@@ -188,21 +249,28 @@ def main():
         if skew > MAX_SKEW_PS:
             failures.append(f"{where}: skew {skew:.1f} ps over {MAX_SKEW_PS:.0f} ps, "
                             f"from {row['earliest']} to {row['latest']}")
-        if row["corner"] == args.typical and row["mode"] in limited and slew > MAX_CLOCK_SLEW_PS:
-            failures.append(f"{where}: clock slew {slew:.1f} ps over {MAX_CLOCK_SLEW_PS:.0f} ps at {row['slew_at']}")
+        if row["untimed"]:
+            first = next(pin[0] for pin in row["pin_slews"] if pin[2] is None)
+            failures.append(f"{where}: {row['untimed']} clock network pins have no slew, such as {first}")
+        if row["over"]:
+            name, cell, rise, fall = row["over"][0]
+            failures.append(f"{where}: {len(row['over'])} pins over the clock-path limit of {limit_text(row)}, "
+                            f"worst {rise:.1f} ps rise and {fall:.1f} ps fall at {name}")
 
+    # Keep the pins of the worst corner and mode
     worst_insertion = max(rows, key=lambda row: row["insertion_ps"])
     worst_skew = max(rows, key=lambda row: row["skew_ps"])
-    typical = [row for row in rows if row["corner"] == args.typical]
-    worst_slew = max(typical, key=lambda row: row["slew_worst_ps"])
-    log(f"worst slew at {args.typical}: {worst_slew['slew_worst_ps']:.1f} ps at {worst_slew['slew_at']} "
-        f"({worst_slew['mode']}), "
-        + (f"held to {MAX_CLOCK_SLEW_PS:.0f} ps in {' '.join(limited)}" if limited
-           else "reported only, since the constraints set no clock-path slew limit"))
+    worst_slew = max(rows, key=lambda row: (row["untimed"], row["slew_worst_ps"]))
+    pins_path = os.path.join(args.out, "worst_slew_pins.txt")
+    write_worst_pins(worst_slew, pins_path)
+    log(f"worst slew {worst_slew['slew_worst_ps']:.1f} ps at {worst_slew['slew_at']} ({worst_slew['corner']} "
+        f"{worst_slew['mode']}), limit {limit_text(worst_slew)}; its worst {WORST_PINS} pins are in {pins_path}")
+
     summary = (f"insertion {worst_insertion['insertion_ps']:.1f} ps (limit {MAX_INSERTION_PS:.0f}, "
                f"{worst_insertion['corner']} {worst_insertion['mode']}), skew {worst_skew['skew_ps']:.1f} ps "
                f"(limit {MAX_SKEW_PS:.0f}, {worst_skew['corner']} {worst_skew['mode']}), "
-               f"slew {worst_slew['slew_worst_ps']:.1f} ps at {args.typical}")
+               f"slew {worst_slew['slew_worst_ps']:.1f} ps (limit {limit_text(worst_slew)}, "
+               f"{worst_slew['corner']} {worst_slew['mode']}, {worst_slew['pins']} pins)")
     for failure in failures:
         log(failure)
     log(("FAIL " if failures else "PASS ") + summary)
