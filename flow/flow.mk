@@ -211,18 +211,20 @@ VIEWS_DIR := build/views
 VIEWS_DONE := $(FLOW_DIR)/views/checks.txt
 VIEWS_SDC := $(VIEWS_DIR)/$(FLOW_TOP)_model.sdc
 VIEWS_INPUTS := $(FLOW_DIR)/final/$(FLOW_TOP).odb $(addprefix $(FLOW_RESULTS)/final.,gds v spef)
+VIEWS_FLOORPLAN := $(FLOW_DIR)/floorplan/floorplan.json
+VIEWS_SOURCE := $(FLOW_DIR)/views/source.txt
 
 # Run one step of flow/views.tcl, its log in $(FLOW_DIR)/views
 # $(1) step, $(2) log, $(3) libraries, $(4) constraints, $(5) corner
 define views_step
 	VIEWS_STEP=$(1) VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(FLOW_DIR)/final/$(FLOW_TOP).odb VIEWS_SPEF=$(FLOW_RESULTS)/final.spef \
-	  VIEWS_LIBS="$(3)" VIEWS_SDC=$(4) VIEWS_CORNER=$(5) \
+	  VIEWS_LIBS="$(3)" VIEWS_SDC=$(4) VIEWS_CORNER=$(5) VIEWS_FLOORPLAN=$(VIEWS_FLOORPLAN) VIEWS_CONFIG=flow/config.mk \
 	  $(LAYOUT_RUN) flow/views.tcl > $(FLOW_DIR)/views/$(2).log 2>&1 || status=$$?; \
 	  grep -h '^views:' $(FLOW_DIR)/views/$(2).log || true; \
 	  if [ $${status:-0} -ne 0 ]; then tail -5 $(FLOW_DIR)/views/$(2).log; exit 1; fi
 endef
 
-$(FLOW_STAMPS)/views: STAMP_INPUTS = $(VIEWS_INPUTS) $(FLOW_SDC) flow/views.tcl
+$(FLOW_STAMPS)/views: STAMP_INPUTS = $(VIEWS_INPUTS) $(FLOW_SDC) $(VIEWS_FLOORPLAN) flow/config.mk flow/views.tcl
 $(FLOW_STAMPS)/views: $(FINAL_DONE)
 $(VIEWS_DONE): $(FLOW_STAMPS)/views
 	@echo "flow: hand-off views"
@@ -236,6 +238,7 @@ $(VIEWS_DONE): $(FLOW_STAMPS)/views
 	@$(call views_step,timing,timing_ss,$(call flow_libs,SS),$(VIEWS_SDC),ss)
 	@$(call views_step,timing,timing_ff,$(call flow_libs,FF),$(VIEWS_SDC),ff)
 	@$(call views_step,check,check,,,)
+	{ echo "commit $$(git rev-parse HEAD)"; echo "changed $$(git status --porcelain --untracked-files=no | wc -l)"; } > $(VIEWS_SOURCE)
 	grep -h '^views:' $(FLOW_DIR)/views/check.log > $@.new
 	mv $@.new $@
 views: $(VIEWS_DONE)

@@ -8,6 +8,34 @@ proc fail {text} {
   incr ::failed
 }
 
+proc read_text {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+# Whether boxes {x0 y0 x1 y1} cover the rectangle from the origin to width and height
+proc covers {boxes width height} {
+  set cuts [list 0 $height]
+  foreach box $boxes { lappend cuts [lindex $box 1] [lindex $box 3] }
+  set cuts [lsort -integer -unique $cuts]
+  foreach low [lrange $cuts 0 end-1] high [lrange $cuts 1 end] {
+    if {$low < 0 || $high > $height} continue
+    set spans {}
+    foreach box $boxes {
+      if {[lindex $box 1] <= $low && [lindex $box 3] >= $high} { lappend spans [list [lindex $box 0] [lindex $box 2]] }
+    }
+    set reach 0
+    foreach span [lsort -integer -index 0 $spans] {
+      if {[lindex $span 0] > $reach} { return 0 }
+      if {[lindex $span 1] > $reach} { set reach [lindex $span 1] }
+    }
+    if {$reach < $width} { return 0 }
+  }
+  return 1
+}
+
 # Load the final database with one corner's libraries
 foreach lib $::env(VIEWS_LIBS) { read_liberty $lib }
 read_db $::env(VIEWS_ODB)
@@ -116,6 +144,120 @@ if {$master eq "NULL"} {
     if {$layer ni $blocked} { fail "abstract has no obstruction on $layer" }
   }
   puts "views: abstract obstructions on [lsort -unique $blocked], needed on $needed"
+
+  # Require the signal layers to be obstructed over the whole outline
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set open_layers {}
+  for {set level 1} {$level <= [$block getMaxRoutingLayer]} {incr level} {
+    set layer [[[ord::get_db_tech] findRoutingLayer $level] getName]
+    set boxes {}
+    foreach box [$master getObstructions] {
+      if {[[$box getTechLayer] getName] eq $layer} { lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+    }
+    if {![covers $boxes $width $height]} { lappend open_layers $layer }
+  }
+  if {[llength $open_layers]} { fail "abstract leaves part of the outline open on $open_layers" }
+  puts "views: abstract obstructs the whole outline on M1 to [[[ord::get_db_tech] findRoutingLayer [$block getMaxRoutingLayer]] getName]"
+
+  # Read the frozen pin plan: the port patterns of each edge, and the span of the south pins
+  set plan {}
+  set span {}
+  set plan_text [read_text $::env(VIEWS_FLOORPLAN)]
+  if {![regexp {"pins":\s*\{([^\}]*)\}} $plan_text -> pin_plan]} {
+    fail "$::env(VIEWS_FLOORPLAN) has no pin plan"
+  } else {
+    foreach edge {west east south} {
+      if {[regexp [format {"%s":\s*("[^"]*"|\[[^\]]*\])} $edge] $pin_plan -> value]} {
+        dict set plan $edge [string map {\" "" , " " [ "" ] ""} $value]
+      } else {
+        fail "$::env(VIEWS_FLOORPLAN) gives no ports for the $edge edge"
+      }
+    }
+    if {![regexp {"south_span":\s*\[\s*([-0-9.eE+]+)\s*,\s*([-0-9.eE+]+)\s*\]} $pin_plan -> low high]} {
+      fail "$::env(VIEWS_FLOORPLAN) gives no span for the south pins"
+    } else {
+      set span [list [expr {round($low * $units)}] [expr {round($high * $units)}]]
+    }
+  }
+
+  # Take the pin layers from the layout settings, horizontal for the west and east edges
+  set config [read_text $::env(VIEWS_CONFIG)]
+  set edge_layer {}
+  foreach {variable edges} {IO_PLACER_H {west east} IO_PLACER_V {south}} {
+    if {![regexp -line [format {^\s*export\s+%s\s*\??=\s*(\S+)} $variable] $config -> layer]} {
+      fail "$::env(VIEWS_CONFIG) sets no $variable"
+      continue
+    }
+    foreach edge $edges { dict set edge_layer $edge $layer }
+  }
+
+  # Hold every signal pin to its edge and layer, and a south pin's middle to the span
+  set misplaced {}
+  set placed 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set name [$mterm getName]
+    set edge ""
+    dict for {side patterns} $plan {
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} { set edge $side }
+      }
+    }
+    if {$edge eq "" || ![dict exists $edge_layer $edge]} {
+      lappend misplaced "$name has no planned edge"
+      continue
+    }
+    set layer [dict get $edge_layer $edge]
+    set boxes 0
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        incr boxes
+        set on_layer [expr {[[$box getTechLayer] getName] eq $layer}]
+        switch $edge {
+          west { set on_edge [expr {[$box xMin] == 0}] }
+          east { set on_edge [expr {[$box xMax] == $width}] }
+          south {
+            set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+            set on_edge [expr {[$box yMin] == 0 && [llength $span] == 2 && $middle >= [lindex $span 0] && $middle <= [lindex $span 1]}]
+          }
+        }
+        if {!$on_layer || !$on_edge} {
+          lappend misplaced [format "%s on %s at (%.3f, %.3f), planned on the %s edge on %s" $name [[$box getTechLayer] getName] \
+            [expr {double([$box xMin]) / $units}] [expr {double([$box yMin]) / $units}] $edge $layer]
+        }
+      }
+    }
+    if {$boxes == 0} { lappend misplaced "$name has no shape" }
+    incr placed
+  }
+  if {[llength $misplaced]} {
+    fail "[llength $misplaced] pin shapes off their frozen edge or layer: [lrange $misplaced 0 4]"
+  } else {
+    puts "views: abstract has $placed signal pins on their frozen edges and layers\
+      ([join [lmap edge {west east south} { format "%s %s" $edge [dict get $edge_layer $edge] }] ", "])"
+  }
+
+  # Require VDD and VSS pins on the power layers only, each reaching M9 where the chip's grid lands
+  set power_layers {M8 M9}
+  set supplies {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    set layers {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] { lappend layers [[$box getTechLayer] getName] }
+    }
+    set layers [lsort -unique $layers]
+    dict set supplies [$mterm getSigType] [$mterm getName] $layers
+    foreach layer $layers {
+      if {$layer ni $power_layers} { fail "supply pin [$mterm getName] has a shape on $layer, outside $power_layers" }
+    }
+    if {"M9" ni $layers} { fail "supply pin [$mterm getName] has no shape on M9" }
+  }
+  foreach type {POWER GROUND} {
+    if {![dict exists $supplies $type]} { fail "abstract has no $type pin" }
+  }
+  puts "views: abstract supply pins [join [lmap {type pins} $supplies { join [lmap {name layers} $pins { format "%s on %s" $name $layers }] ", " }] ", "]"
 }
 
 # Collect each pin of a Liberty view: direction, capacitance, arcs, and the latest clock-to-output from clk
