@@ -50,7 +50,7 @@ define flow_save
 	  $(LAYOUT_RUN) flow/write_def.tcl > $(FLOW_DIR)/$(1)/write_def.log 2>&1
 endef
 
-.PHONY: synth floorplan gplace place cts global-route route final views signoff-run ci-flow check-floorplan equiv flow-clean
+.PHONY: synth floorplan gplace place cts global-route route final views views-readback signoff-run ci-flow check-floorplan equiv flow-clean
 FORCE:
 
 # Stamps hold the hash of a stage's inputs and change only when it does
@@ -243,6 +243,33 @@ $(VIEWS_DONE): $(FLOW_STAMPS)/views
 	mv $@.new $@
 views: $(VIEWS_DONE)
 	@cat $(VIEWS_DONE)
+
+# Read the views back as a chip top would, at both corners, and compare the model with the block timed
+# flat from the views' own netlist and parasitics. The kit's cell libraries stand in for the cells and
+# macros that the RTL instantiates when its ports are listed.
+READBACK_DIR ?= $(FLOW_DIR)/views/readback
+
+# Run one step of flow/views_readback.tcl, its log in $(READBACK_DIR)
+# $(1) step, $(2) corner, $(3) libraries
+define readback_step
+	READBACK_STEP=$(1) READBACK_CORNER=$(2) READBACK_LIBS="$(3)" READBACK_DIR=$(READBACK_DIR) VIEWS_DIR=$(VIEWS_DIR) \
+	  READBACK_LEFS="$(FLOW_LEFS)" READBACK_TECH_LEF=$(firstword $(FLOW_LEFS)) READBACK_SDC=$(FLOW_SDC) \
+	  READBACK_CORNERS="ss ff" \
+	  $(LAYOUT_RUN) flow/views_readback.tcl > $(READBACK_DIR)/$(1)$(if $(2),_$(2)).log 2>&1 || status=$$?; \
+	  grep -h '^readback:' $(READBACK_DIR)/$(1)$(if $(2),_$(2)).log || true; \
+	  if [ $${status:-0} -ne 0 ]; then tail -5 $(READBACK_DIR)/$(1)$(if $(2),_$(2)).log; exit 1; fi
+endef
+
+views-readback: $(VIEWS_DONE)
+	@echo "flow: read-back of the views in $(VIEWS_DIR)"
+	rm -rf $(READBACK_DIR) && mkdir -p $(READBACK_DIR)
+	yosys -q -l $(READBACK_DIR)/ports.log -p "read_liberty -lib $(call flow_libs,SS); read_slang --ignore-assertions $(FLOW_RTL) --top $(FLOW_TOP); \
+	  tee -q -o $(READBACK_DIR)/rtl_ports.txt portlist $(FLOW_TOP)"
+	@$(call readback_step,block,ss,$(call flow_libs,SS))
+	@$(call readback_step,block,ff,$(call flow_libs,FF))
+	@$(call readback_step,top,ss,$(call flow_libs,SS))
+	@$(call readback_step,top,ff,$(call flow_libs,FF))
+	@$(call readback_step,compare,,)
 
 # Every stage to GDS, then the whole sign-off run on the result
 SIGNOFF_OUT ?= build/signoff/iso_engine
