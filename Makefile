@@ -11,7 +11,7 @@ include flow/flow.mk
 include scripts/power.mk
 include scripts/checks.mk
 
-.PHONY: ci model-test cases-check function early picture shares own-checks signoff
+.PHONY: ci model-test cases-check function early picture shares own-checks signoff release-manifest
 
 # Reference model and its cases
 model-test:
@@ -65,3 +65,10 @@ own-checks: $(FINAL_DONE)
 # Whole sign-off of the final layout, then the own checks; either failing fails
 signoff:
 	status=0; $(MAKE) --no-print-directory signoff-run || status=1; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+# Manifest of the hand-off views, with their commit, sign-off verdict and checks
+MANIFEST ?= release/manifest.rst
+release-manifest:
+	@echo "make: release manifest of $(VIEWS_DIR)"
+	$(PYTHON) scripts/release_manifest.py --views $(VIEWS_DIR) --top $(FLOW_TOP) --source $(VIEWS_SOURCE) \
+	  --signoff $(SIGNOFF_OUT)/report.json --checks $(VIEWS_DONE) --readback $(READBACK_DIR)/compare.log --out $(MANIFEST)
