@@ -1,45 +1,323 @@
 Integration notes
 =================
 
-The engine is a flat hard block with one clock, one synchronous reset and eight scan chains. The chip places two engines per trigger processor. This page gives what you need to place and connect it. What the ports carry is specified in the Isolation engine interface document.
+The engine is a flat hard block of 182.736 x 156.870 um with one clock, one synchronous reset and eight scan chains, and the chip places two engines per trigger processor. This guide tells you how to place, connect, clock and power the block from its hand-off views. What the ports carry is specified in the Isolation engine interface.
 
 Views
 -----
 
-``make final`` writes the routed layout, and ``make views`` writes the hand-off views into ``build/views``.
+``make views`` writes the hand-off views of the routed block into ``build/views`` and checks them. The check fails unless every pin of the abstract lies on its frozen edge and layer, M1 to M7 are obstructed over the whole outline, and the supply pins lie on M8 and M9 with shapes on M9. ``make views-readback`` then reads the views back as a chip top would and writes its comparison to ``build/flow/views/readback``, and ``make release-manifest`` lists them with their sizes, SHA-256 digests, commit and sign-off verdict in ``release/manifest.rst``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Use it with
    * - layout
      - ``iso_engine.gds``
+     - any corner
    * - abstract
      - ``iso_engine.lef``
-   * - timing, slow and fast corners
-     - ``iso_engine_ss.lib``, ``iso_engine_ff.lib``
-   * - netlist and parasitics
-     - ``iso_engine.v``, ``iso_engine.spef``
-   * - constraints
+     - the kit's technology LEF, ``asap7_tech_1x_201209.lef``
+   * - timing model, slow corner
+     - ``iso_engine_ss.lib``
+     - the kit's SS libraries (0.63 V, 100 C)
+   * - timing model, fast corner
+     - ``iso_engine_ff.lib``
+     - the kit's FF libraries (0.77 V, 0 C)
+   * - netlist
+     - ``iso_engine.v``
+     - the kit's LVT and SLVT cells and the macros ``fakeram7_64x256`` and ``fakeram_256x64``, whose single typical view serves every corner
+   * - parasitics
+     - ``iso_engine.spef``
+     - the netlist, at either corner
+   * - constraints, function mode
      - ``iso_engine.sdc``
+     - the netlist and parasitics, for a flat analysis of the chip
+   * - constraints of the timing models
+     - ``iso_engine_model.sdc``
+     - nothing at the chip, since it only records the constraints that the models were written from
 
-Outline and pins
-----------------
+The views carry no constraints for scan shift. Its budgets are given under Timing at the boundary.
 
-The die is 182.736 x 156.870 um. The tower inputs ``in_*`` are on the west edge and the candidate outputs ``out_*`` on the east edge, on M4 and M5. ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` are at the south end of the central channel. Signals use M1 to M7 inside the block. The block's supply straps are on M8 and M9, and the chip's grid connects to them there.
+Pins
+----
+
+Every signal pin is a 24 x 84 nm shape on the die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Position
+   * - west
+     - ``in_valid``, ``in_sof``, ``in_sor``, ``in_cfg``, ``in_data`` (132 pins)
+     - M4
+     - y from 86.59 to 99.19 um
+   * - east
+     - ``out_valid``, ``out_data``, ``out_resp``, ``out_eoe`` (198 pins)
+     - M4
+     - y from 30.05 to 129.53 um, lane 0 to the north and lane 3 to the south
+   * - south
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out`` (19 pins)
+     - M5
+     - x from 60.86 to 108.70 um, at the end of the central channel
+
+Routing layers and blockages
+----------------------------
+
+The abstract obstructs every metal layer from M1 to M9 over the whole outline, as well as the threshold-voltage implant layers. You can route over the block on Pad only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use inside the block
+   * - M1
+     - supply rails and cell pins
+   * - M2
+     - supply rails and signals
+   * - M3 to M7
+     - signals, with the pins on M4 and M5
+   * - M8
+     - one VDD and VSS strap pair in each of two row-free bands between the stacked line buffers, not pins
+   * - M9
+     - VDD and VSS straps, which are the supply pins
+   * - Pad
+     - unused
 
 Timing at the boundary
 ----------------------
 
-The block is timed at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) with 30 ps of setup and 8 ps of hold uncertainty. Every ``in_*`` input may arrive up to 450 ps after the mean clock arrival at the block's registers, and every ``out_*`` output is ready for an output delay of 500 ps. ``rst_n`` has 500 ps. The inputs were timed with a BUFx2 driver and the outputs with a 10 fF load. The clock insertion delay inside the block is 329.0 ps at the slow corner (run signoff-4), and the chip's clock tree must allow for it.
+The block is timed at 1.0 GHz at the slow corner with 30 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation. Every input was driven by a BUFx2 and every output loaded with 10 fF. The budgets below count from the mean clock arrival at the block's registers, which the constraints take as the clock arrival at a reference register near that mean.
 
-Reset and scan
---------------
+.. list-table::
+   :header-rows: 1
 
-Hold ``rst_n`` low for at least 8 cycles. The engine then clears its status memory in 256 cycles and accepts words from the 258th edge after ``rst_n`` is sampled high, as the interface describes. Scan shift runs at 100 MHz with ``scan_en`` high. The chains hold 1,052 or 1,053 flip-flops each, and ``scan_out[i]`` ends chain i. A reset must follow a scan shift before functional use.
+   * - Ports
+     - Function mode, 1 ns (max / min)
+     - Scan shift, 10 ns (max / min)
+   * - ``in_*`` inputs
+     - 450 / 0 ps
+     - 4,500 / 0 ps
+   * - ``out_*`` outputs
+     - 500 / 0 ps
+     - 5,000 / 0 ps
+   * - ``rst_n``
+     - 500 / 0 ps
+     - 5,000 / 0 ps
+   * - ``scan_en``, ``scan_in`` inputs
+     - 400 / 0 ps, with ``scan_en`` held at 0
+     - 4,000 / 0 ps
+   * - ``scan_out`` outputs
+     - 400 / 0 ps
+     - 4,000 / 0 ps
 
-Power
+The timing models count from the clock pin instead, so you must move each budget by the reference register's clock arrival before you time the chip with them. Add the late arrival to a maximum input delay and the early arrival to a minimum one, and subtract the early arrival from a maximum output delay and the late arrival from a minimum one. That gives these function-mode budgets at the clock pin (route-2, read back with ``make views-readback``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - SS (max / min)
+     - FF (max / min)
+   * - reference register clock arrival (late / early)
+     - 332.8 / 286.3 ps
+     - 194.7 / 169.2 ps
+   * - ``in_*`` input delay
+     - 782.8 / 286.3 ps
+     - 644.7 / 169.2 ps
+   * - ``rst_n`` input delay
+     - 832.8 / 286.3 ps
+     - 694.7 / 169.2 ps
+   * - ``scan_in`` input delay
+     - 732.8 / 286.3 ps
+     - 594.7 / 169.2 ps
+   * - ``out_*`` output delay
+     - 213.7 / -332.8 ps
+     - 330.8 / -194.7 ps
+   * - ``scan_out`` output delay
+     - 113.7 / -332.8 ps
+     - 230.8 / -194.7 ps
+
+Keep the block's derates on the model's arcs at the chip. The models' clock-to-output arcs carry no derate, while their setup and hold arcs already include it.
+
+With these budgets the models match the block's own flat timing. The read-back compares the worst slack of each port group and the models' minimum period with the block, after the block's reconvergence credit at the ports is taken out. The reference register stands in for a register outside the block, whose clock shares no path with the block's tree, so that credit is not real. It fails above a 5 ps difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Largest difference, model against block (route-2)
+     - SS
+     - FF
+   * - inputs, setup and hold
+     - 0.36 ps
+     - 0.45 ps
+   * - outputs, setup and hold
+     - 0.81 ps
+     - 0.46 ps
+   * - clock, minimum period
+     - 0.00 ps
+     - 0.00 ps
+   * - reconvergence credit of the block at ``out_*``, which the models do not give
+     - 6.8 ps
+     - 16.3 ps
+
+The read-back times the top with ideal wires from its ports to the block's pins and an ideal clock at ``clk``. It does not check paths inside the block beyond the minimum period, hold inside the block, crosstalk, the chip's clock tree and wiring, the scan shift mode, the typical corner, or the models' limits on transition and capacitance.
+
+Clock
 -----
 
-The block has one supply, VDD and VSS. Static IR drop inside the block was 1.74% on VDD and 1.58% on VSS with the supply fed at the block's own pins (signoff-4), against the specification's 3% for the whole path, so the chip's grid has about 1.2% left. The power note gives the workloads' figures.
+``clk`` is the only clock. The block's tree starts at its pin and reaches every register and macro clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - SS
+     - FF
+     - Run
+   * - period, function mode
+     - 1.0 ns
+     - 1.0 ns
+     - 
+   * - period, scan shift
+     - 10 ns
+     - 10 ns
+     - 
+   * - insertion delay to the latest clock pin
+     - 329.0 ps
+     - 195.4 ps
+     - route-2
+   * - skew over the register and macro clock pins
+     - 61.7 ps
+     - 42.6 ps
+     - route-2
+   * - minimum period of the timing model
+     - 959.2 ps
+     - 564.1 ps
+     - route-2
+   * - minimum pulse width at ``clk``, high / low
+     - 81 / 118 ps
+     - 
+     - route-2
+   * - capacitance of ``clk``
+     - 3.94 fF
+     - 4.17 fF
+     - route-2
+
+The chip's clock tree must deliver the rising edge at ``clk`` ahead of the chip's registers that drive ``in_*`` and take ``out_*``, by the reference register's clock arrival given under Timing at the boundary. If your tree balances ``clk`` with those registers instead, the outputs lose that time from their setup budget and the inputs from their hold budget. The models were written with an ideal edge at ``clk``. A slower edge adds insertion delay, which the models account for up to 317 ps of transition.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous, and passes through a two-stage reset pipeline inside the block. It is timed as a data input with the budgets above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - minimum reset length
+     - 8 cycles with ``rst_n`` low
+   * - outputs
+     - ``out_valid``, ``out_resp`` and ``out_eoe`` are 0 from the third edge at which ``rst_n`` is sampled low
+   * - items in flight
+     - lost, and an interrupted event gets no trailer
+   * - status memory
+     - every word written to 0 in the 256 cycles after reset
+   * - first accepted word
+     - the 258th edge after ``rst_n`` is sampled high
+   * - registers and counters
+     - back to their reset values, counters and the event number to 0
+
+A scan shift changes every register, so a reset must follow it before functional use.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - chains
+     - 8, from ``scan_in[i]`` to ``scan_out[i]``
+   * - chain length
+     - 1,052 or 1,053 flip-flops, 8,422 in all (signoff-4)
+   * - shift clock
+     - 100 MHz on ``clk``
+   * - ``scan_en``
+     - high only during shift, low in function mode
+   * - during shift
+     - every clock gate is open and the macros are disabled
+
+The function-mode timing holds ``scan_en`` at 0, so you must change it only while the clock runs at the shift rate, and settle it within the shift budget above.
+
+Supply
+------
+
+The block has one supply, VDD and VSS. Its grid has rails on M1 and M2 and straps on M8 and M9, joined by via stacks. The M9 straps are the supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Straps on M9
+     - x of the first strap
+     - Span in y
+   * - VDD
+     - 11, 1.2 um wide, 16.2 um pitch
+     - 13.71 um
+     - 2.15 to 154.75 um
+   * - VSS
+     - 11, 1.2 um wide, 16.2 um pitch
+     - 5.61 um
+     - 2.12 to 154.72 um
+
+The chip's grid must reach the straps from above, with straps on Pad across the block and V9 vias wherever they cross an M9 strap of their net. A strap on M9 cannot reach them from the side, because the abstract obstructs M9 over the whole outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Run
+   * - static IR drop inside the block, fed at its own pins
+     - 1.74% on VDD, 1.58% on VSS
+     - signoff-4
+   * - limit from the chip's bump points to the cells
+     - 3% on each rail
+     - 
+   * - left for the chip's grid up to the block's straps
+     - 1.26% on VDD, 1.42% on VSS
+     - signoff-4
+   * - full-load power at the slow corner, with the macro estimates
+     - 52.8 mW
+     - signoff-4
+   * - full-load power of the standard cells at the typical corner
+     - 12.6 mW
+     - power-5
+
+The macros carry no measured power. The IR drop and the full-load figure rest on these estimates from the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Estimate each
+     - Total
+   * - line buffer, ``fakeram7_64x256``
+     - 6
+     - 4 mW
+     - 24 mW
+   * - status memory, ``fakeram_256x64``
+     - 1
+     - 2 mW
+     - 2 mW
+
+The power note gives the workloads' figures.
