@@ -130,6 +130,27 @@ The line buffers form a cascade. Address p holds words 2p and 2p+1 of a row. The
 
 A stored tower is 16 bits: masked ET in bits 9:0, H/E code in bits 12:10, the good bit in bit 13, and bits 15:14 written as 0. The H/E code of a seed is read from buffer 2 only, so buffers 3 to 5 store it as 0.
 
+A memory is enabled only for the accesses in the table below, and every chip enable is low while ``scan_en`` is high. W is the edge that registers a word, and R is the first edge at which ``rst_n`` is sampled high after a reset, as in the Reset section of the Isolation engine interface document. An enable is high in the cycle before the edge of its access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Enable
+     - High only for
+     - Access edges
+   * - status memory chip enable
+     - a tower or configuration word in the input register
+     - W+1
+   * -
+     - the status sweep, one write for each of the 256 words
+     - R+3 to R+258
+   * - line-buffer chip enable
+     - a tower word accepted into an event
+     - W+4
+   * - line-buffer write enable, with the chip enable
+     - the odd word of a pair, on the edge after the buffers are read for its even word
+     - W+4 of the odd word
+
 Clocking, gating and reset
 --------------------------
 
@@ -163,6 +184,45 @@ Idle power must stay under 14% of full load, so every large branch stops at a ga
      - a configuration write
 
 Each enable is the work entering the branch in the next cycle, or any valid bit still held in the branch, or the reset. A small shift register of valid bits beside each gate, outside its branch, tracks what is in flight, so a branch keeps its clock until its last item has left. The mask and line-buffer branches drain the end of every event, a lane runs until its seed leaves T+13, and the output register takes one more edge after its last item, so that ``out_valid``, ``out_resp`` and ``out_eoe`` return to 0. ``cg_stage`` also runs while the sweep is active.
+
+The next table gives the only edges at which each gate may pass the clock, with W and R as in the memory table, T the edge of a segment's completing word and E the edge at which a trailer leaves. The last edge of each row is the end of the branch's drain. In addition, every gate passes each edge from the third edge at which ``rst_n`` is sampled low up to edge R+2, because the internal reset forces the enables on. Assertions in the RTL check these rules and the memory enables in every testbench run on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Work
+     - Edges
+   * - ``cg_stage``
+     - a tower or configuration word registered at W
+     - W+1 to W+3
+   * -
+     - the status sweep
+     - R+3 to R+258
+   * - ``cg_line``
+     - a tower word accepted into an event
+     - W+4
+   * -
+     - a segment that holds a seed
+     - T+5
+   * - ``cg_window``
+     - a segment that holds a seed
+     - T+5 to T+8
+   * - ``cg_lane[i]``
+     - a seed given to lane i
+     - T+9 to T+13
+   * - ``cg_out``
+     - a candidate
+     - T+14 and T+15
+   * -
+     - a trailer
+     - E and E+1
+   * -
+     - a read packet registered at W
+     - W+3 up to the edge after its response leaves
+   * - ``cg_cfg``
+     - a register write or a start of event registered at W
+     - W+2
 
 The input words are registered at the port with no logic in between. Only the enable register of ``cg_stage`` also samples ``in_valid``, through one OR gate, so that the mask branch is clocked on the edge after a word arrives.
 

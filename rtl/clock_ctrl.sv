@@ -144,4 +144,21 @@ module clock_ctrl #(
     .gated_clk   (clk_config)
   );
 
+  // Check the enables against the work in flight
+  // A gate may open only for an item that entered its branch within the
+  // branch's drain, or at the edges that the reset forces. The checks wait for
+  // rst_n, since the state before the first reset is arbitrary.
+  a_stage_enable: assert property (@(posedge clk) disable iff (!rst_n) enable_stage |-> reset || $past(reset) || $past(port_valid) || $past(port_valid, 2) || $past(port_valid, 3) || $past(sweep_next));
+  a_line_enable: assert property (@(posedge clk) disable iff (!rst_n) enable_line |-> reset || $past(reset) || $past(word_valid1, 2) || $past(seed_found));
+  a_window_enable: assert property (@(posedge clk) disable iff (!rst_n) enable_window |-> reset || $past(reset) || $past(seed_found) || $past(seed_found, 2) || $past(seed_found, 3) || $past(seed_found, 4));
+  a_out_enable: assert property (@(posedge clk) disable iff (!rst_n) enable_out |-> reset || $past(reset) || $past(|lane_assign, 6) || $past(|lane_assign, 7) || $past(trailer_due) || $past(read_valid1) || $past(read_valid1, 2) || $past(queue_busy));
+  a_config_enable: assert property (@(posedge clk) disable iff (!rst_n) enable_config |-> reset || $past(reset) || $past(config_load));
+
+  for (genvar i = 0; i < LANES; i++) begin : g_check_lane
+    a_lane_enable: assert property (@(posedge clk) disable iff (!rst_n) enable_lane[i] |-> reset || $past(reset) || $past(lane_assign[i]) || $past(lane_assign[i], 2) || $past(lane_assign[i], 3) || $past(lane_assign[i], 4) || $past(lane_assign[i], 5));
+  end
+
+  // Check the line-buffer chip enable
+  a_buffer_request: assert property (@(posedge clk) disable iff (!rst_n) word_valid3 |-> $past(word_valid1, 2));
+
 endmodule

@@ -181,4 +181,9 @@ module egress #(
 
   assign out_data = lane_data;
 
+  // Check that idle lanes hold their word
+  for (genvar i = 0; i < LANES; i++) begin : g_check_hold
+    a_lane_hold: assert property (@(posedge clk) !(lane_valid13[i] || (trailer_out && (i == 0)) || (response_out && (i < 2))) |=> $stable(lane_data[i]));
+  end
+
 endmodule

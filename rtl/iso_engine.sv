@@ -369,4 +369,9 @@ module iso_engine #(
     .out_eoe            (out_eoe)
   );
 
+  // Check the line-buffer write order
+  // An odd word writes the pair whose even word the buffers read on the edge
+  // before, so a write access never comes without that read.
+  a_line_write: assert property (@(posedge clk) disable iff (!rst_n) word_valid3 && masked_index[0] |-> $past(word_valid3 && !masked_index[0]));
+
 endmodule

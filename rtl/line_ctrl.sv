@@ -80,6 +80,9 @@ module line_ctrl (
       .write_data (write_data[k]),
       .read_data  (read_data[k])
     );
+
+    // Check the macro enable
+    a_buffer_enable: assert property (@(posedge clk) u_buffer.u_line.ce_in |-> word_valid3 && !scan_en);
   end
 
   // Register the read data after its read cycle

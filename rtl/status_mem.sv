@@ -64,6 +64,9 @@ module status_mem (
     .read_data  (status_word)
   );
 
+  // Check the macro enable
+  a_status_enable: assert property (@(posedge clk) u_sram.u_status.ce_in |-> (access_enable || sweep_active) && !scan_en);
+
   // Stage the read response beside the macro
   always_ff @(posedge clk) begin
     if (read_valid1) begin
