@@ -364,9 +364,10 @@ module iso_engine_tb;
       carried[0] = 1'b1;
     end
 
-    // Check that idle lanes hold their word. The reset may clear the output
-    // register, so the check pauses until two edges after rst_n rises.
-    if (since_low > 2)
+    // Check that idle lanes hold their word. The interface leaves out_data
+    // open from the third edge with rst_n low, so the check pauses from there
+    // until two edges after rst_n rises. The first two low edges are checked.
+    if ((low_run > 0 && low_run < 3) || since_low > 2)
       for (int i = 0; i < LANES; i++)
         if (!carried[i] && lane_word(out_data, i) !== lane_word(previous_data, i))
           fail_mismatch($sformatf("idle lane %0d", i),
