@@ -224,7 +224,7 @@ define views_step
 	  if [ $${status:-0} -ne 0 ]; then tail -5 $(FLOW_DIR)/views/$(2).log; exit 1; fi
 endef
 
-$(FLOW_STAMPS)/views: STAMP_INPUTS = $(VIEWS_INPUTS) $(FLOW_SDC) $(VIEWS_FLOORPLAN) flow/config.mk flow/views.tcl
+$(FLOW_STAMPS)/views: STAMP_INPUTS = $(VIEWS_INPUTS) $(FLOW_SDC) constraints/shift.sdc $(VIEWS_FLOORPLAN) flow/config.mk flow/views.tcl
 $(FLOW_STAMPS)/views: $(FINAL_DONE)
 $(VIEWS_DONE): $(FLOW_STAMPS)/views
 	@echo "flow: hand-off views"
@@ -235,6 +235,7 @@ $(VIEWS_DONE): $(FLOW_STAMPS)/views
 	{ echo "# $(FLOW_SDC) without set_driving_cell, written by flow/flow.mk for the timing models"; \
 	  grep -v '^[[:space:]]*set_driving_cell' $(FLOW_SDC); } > $(VIEWS_SDC)
 	@$(call views_step,abstract,abstract,$(call flow_libs,SS),$(FLOW_SDC),)
+	@$(call views_step,shift,shift,$(call flow_libs,SS),constraints/shift.sdc,)
 	@$(call views_step,timing,timing_ss,$(call flow_libs,SS),$(VIEWS_SDC),ss)
 	@$(call views_step,timing,timing_ff,$(call flow_libs,FF),$(VIEWS_SDC),ff)
 	@$(call views_step,check,check,,,)

@@ -45,7 +45,7 @@ set top [$block getName]
 # Time the built tree on the extracted parasitics
 # The parasitics are read ahead of the constraints, so that the port budgets take their reference register
 # from the extracted tree.
-if {$step in {abstract timing}} {
+if {$step in {abstract timing shift}} {
   read_spef $::env(VIEWS_SPEF)
   set ::clock_tree_built 1
   read_sdc $::env(VIEWS_SDC)
@@ -60,6 +60,12 @@ if {$step eq "abstract"} {
   puts "views: wrote $out/$top.sdc"
 }
 
+# Write the shift mode's constraints as the timer reads them
+if {$step eq "shift"} {
+  write_sdc $out/${top}_shift.sdc
+  puts "views: wrote $out/${top}_shift.sdc"
+}
+
 # Write the timing model of this corner and read it back
 if {$step eq "timing"} {
   set corner $::env(VIEWS_CORNER)
@@ -72,7 +78,7 @@ if {$step eq "timing"} {
 if {$step ne "check"} { exit 0 }
 
 # Check that every view was written
-foreach name [list $top.gds $top.lef $top.v $top.spef $top.sdc ${top}_ss.lib ${top}_ff.lib] {
+foreach name [list $top.gds $top.lef $top.v $top.spef $top.sdc ${top}_shift.sdc ${top}_ss.lib ${top}_ff.lib] {
   if {![file exists $out/$name] || [file size $out/$name] == 0} {
     fail "$out/$name is missing or empty"
   } else {

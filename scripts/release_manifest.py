@@ -15,6 +15,7 @@ VIEWS = (
     ("netlist", "{top}.v"),
     ("parasitics", "{top}.spef"),
     ("constraints, function mode", "{top}.sdc"),
+    ("constraints, scan shift mode", "{top}_shift.sdc"),
     ("constraints of the timing models", "{top}_model.sdc"),
 )
 
