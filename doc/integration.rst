@@ -257,6 +257,23 @@ Scan
 
 The function-mode timing holds ``scan_en`` at 0, so you must change it only while the clock runs at the shift rate, and settle it within the shift budget above.
 
+Memories
+--------
+
+The seven macros are the placeholders ``fakeram7_64x256`` and ``fakeram_256x64`` of the kit, whose views carry timing and no circuit. If you replace the line-buffer macro ``fakeram7_64x256`` with a real memory, the memory must have the two properties below once the planned change of the Isolation engine specification, section Planned change: outer rows from the macro outputs, is in the RTL. The RTL of commit fe8fe32 does not rely on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property of ``rd_out``
+     - Requirement
+   * - after a write to the address of the preceding read
+     - holds the word that the read returned, until the next enabled access
+   * - earliest change after an enabled rising edge
+     - 120 ps or later at each corner
+
+A memory that holds its output through a write meets the first requirement, and so does one whose write returns the old word. A memory that puts the written word on its output does not. The second requirement gives the hold of the data inputs of the next line buffer, which the planned change drives from ``rd_out`` without hold buffers. The view of the kit gives 218 ps.
+
 Supply
 ------
 

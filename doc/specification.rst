@@ -94,6 +94,8 @@ T is the edge that registers the completing input word.
 
 The seed latency is 14 cycles against the limit of 18. The four spare cycles are kept for stages that placement may show are needed. Every seed takes the same path, so the latency spread is 0. Each line-buffer macro output is registered beside its pins before any adder, so the 218 ps access and the wire to the column sums fall in different cycles.
 
+The planned change of the line buffers moves one stage from the lanes to the window and keeps the latency at 14. Its pipeline is given under Planned change: outer rows from the macro outputs.
+
 Event framing and tags
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -128,6 +130,8 @@ The status memory is read once for every tower word, at the same stage at which 
 
 The line buffers form a cascade. Address p holds words 2p and 2p+1 of a row. The read address runs one pair ahead of the write address: in each pair of cycles a buffer reads address p+1 (row r-1-k) and then writes address p with the pair that buffer k-1 read, or with the masked incoming pair for buffer 0. Every address is read before it is overwritten, and the read data arrives early enough that every segment finds its six earlier rows in the window registers at T+4. Each word is registered once: the lower word of a pair goes to one register and the upper word to one of two registers chosen by the pair's parity, so that an odd segment finds the upper word of the previous pair still held. Reads and writes alternate on a phase taken from the word counter, which is the same in every row because a row has an even number of words. Each buffer uses 5 of its 64 words.
 
+A change of this schedule, which takes the outer rows from the macro outputs, is planned under Planned change: outer rows from the macro outputs.
+
 A stored tower is 16 bits: masked ET in bits 9:0, H/E code in bits 12:10, the good bit in bit 13, and bits 15:14 written as 0. The H/E code of a seed is read from buffer 2 only, so buffers 3 to 5 store it as 0.
 
 A memory is enabled only for the accesses in the table below, and every chip enable is low while ``scan_en`` is high. W is the edge that registers a word, and R is the first edge at which ``rst_n`` is sampled high after a reset, as in the Reset section of the Isolation engine interface document. An enable is high in the cycle before the edge of its access.
@@ -150,6 +154,371 @@ A memory is enabled only for the accesses in the table below, and every chip ena
    * - line-buffer write enable, with the chip enable
      - the odd word of a pair, on the edge after the buffers are read for its even word
      - W+4 of the odd word
+
+Planned change: outer rows from the macro outputs
+-------------------------------------------------
+
+This section is a plan and is not yet in the RTL. The rest of this page describes the RTL of commit fe8fe32. Its reason is the typical power of power-5, 47.4% of full load, in which the read registers of all six line buffers load on each read phase of each event word.
+
+The seed rule needs only the middle rows of the window, rows r-2 to r-4 in buffers 1 to 3. The outer rows, row r-1 in buffer 0 and rows r-5 and r-6 in buffers 4 and 5, feed only the annulus of a seeded segment, and in typical load about 15% of segments hold a seed. Their read registers load for each pair today because the cascade copies each buffer from the read registers of the buffer before it, and the window takes its rows from them. With the change, the cascade is written from the macro outputs, buffers 0, 4 and 5 read each pair one pair later, and their words go from the macro outputs into the window one cycle after the seed decision. The read registers of the outer rows are removed.
+
+Buffer schedule
+~~~~~~~~~~~~~~~
+
+Row r is the row of the masked word at T+3, and buffer k holds row r-1-k as today. Each buffer makes its access at W+4 of an accepted word, a read for an even word and a write for an odd word, so the chip and write enables keep the rules of the memory enable table above. Buffers 1 to 3 keep today's read address, one pair ahead of the word. Buffers 0, 4 and 5 read the pair of the word itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word of the row
+     - Buffers 0, 4, 5
+     - rd_out of buffers 0, 4, 5 after the edge
+     - Buffer 1
+     - Buffers 2, 3
+     - rd_out of buffers 1 to 3 after the edge
+   * - 0
+     - read pair 0
+     - pair 0
+     - read pair 1
+     - read pair 1
+     - pair 1
+   * - 1
+     - write pair 0
+     - pair 0
+     - write pair 0
+     - write pair 1
+     - pair 1, not used in buffer 1
+   * - 2
+     - read pair 1
+     - pair 1
+     - read pair 2
+     - read pair 2
+     - pair 2
+   * - 3
+     - write pair 1
+     - pair 1
+     - write pair 1
+     - write pair 2
+     - pair 2, not used in buffer 1
+   * - 4
+     - read pair 2
+     - pair 2
+     - read pair 3
+     - read pair 3
+     - pair 3
+   * - 5
+     - write pair 2
+     - pair 2
+     - write pair 2
+     - write pair 3
+     - pair 3, not used in buffer 1
+   * - 6
+     - read pair 3
+     - pair 3
+     - read pair 4
+     - read pair 4
+     - pair 4
+   * - 7
+     - write pair 3
+     - pair 3
+     - write pair 3
+     - write pair 4
+     - pair 4, not used in buffer 1
+   * - 8
+     - read pair 4
+     - pair 4
+     - read pair 0 for the next row
+     - read pair 0 for the next row
+     - pair 0 for the next row
+   * - 9
+     - write pair 4
+     - pair 4
+     - write pair 4
+     - write pair 0 for the next row
+     - pair 0 for the next row, not used in buffer 1
+
+A read puts the pair on rd_out. All buffers but buffer 1 then write the pair that they have just read, and the pair stays on rd_out until the next read. That is the first of the memory requirements below. Buffer 1 writes a pair other than the one it read, and nothing uses its rd_out after a write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Pair written at odd word 2q+1
+     - Write data
+   * - 0
+     - q
+     - masked words 2q and 2q+1 of row r, from the mask registers as today
+   * - 1
+     - q
+     - rd_out of buffer 0, pair q of row r-1 read at word 2q
+   * - 2
+     - q+1, or pair 0 at word 9
+     - rd_out of buffer 1, the pair that it read at word 2q
+   * - 3
+     - q+1, or pair 0 at word 9
+     - rd_out of buffer 2, the pair that it read at word 2q, with the H/E codes written as 0
+   * - 4
+     - q
+     - read registers of buffer 3, pair q of row r-4, as today
+   * - 5
+     - q
+     - rd_out of buffer 4, pair q of row r-5 read at word 2q
+
+Each address is still read before it is overwritten. At word 9, buffers 2 and 3 write pair 0 with the pair that the buffer before them read at word 8, which already belongs to the next row. Pair 0 of these two buffers therefore runs one row ahead of their other pairs, and each read still returns the row that the buffer serves. Buffer 1 now passes the H/E codes on through the macro outputs, so the read registers of buffer 1 no longer keep them. Buffers 3 to 5 store the code as 0, as today.
+
+Buffers 0, 4 and 5 read and then write the same pair, the order that finding R1 of the Design review rejected. It works here because their words enter the window at T+5, not at T+4.
+
+Registers and their enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each outer row has a lower-word and an upper-word register of 88 flip-flops each, which take rd_out directly. They take the place of today's window registers of these rows and keep their count of 528 flip-flops. They can sit near the column adders, since the path from a macro to its read register has 660 ps of slack in route-2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Load at
+     - Load for
+     - Enable known
+   * - read registers of buffers 1 to 3, a lower word and two upper words by pair parity (864 flip-flops)
+     - T+4 of each odd word
+     - each read phase
+     - at T+3, from the word index, as today
+   * - window registers of rows r-2 to r-4 and row r, the H/E codes of the seed row and the seed flags
+     - T+4
+     - a seeded segment
+     - in the cycle after T+3, from the seed rule, as today
+   * - upper-word registers of the outer rows
+     - T+4 of an even segment, T+5 of an odd segment
+     - a seeded segment
+     - in the cycle after T+3 for an even segment, at T+4 from the seed flags for an odd one
+   * - lower-word registers of the outer rows
+     - T+5
+     - a seeded segment
+     - at T+4, from the seed flags
+   * - four-row column sums and 3x3 column sums
+     - T+5
+     - a seeded segment
+     - at T+4
+   * - seven-row column sums, with the 3x3 sums and the seed fields carried
+     - T+6
+     - a seeded segment
+     - at T+5
+
+An enable that comes from the seed rule is the path of today's window load, which ends at a clock gate and has 117 ps of slack in route-2. The other enables are registered.
+
+Window of a segment
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment completed by
+     - Rows r-2 to r-4 and row r
+     - Outer rows, upper word
+     - Outer rows, lower word
+   * - odd word 2q+1
+     - words 2q and 2q+1 at T+4, as today
+     - word 2q+1 at T+5, from pair q, which rd_out holds after the write at T+4
+     - word 2q at T+5, from the same pair
+   * - even word 2q
+     - words 2q-1 and 2q at T+4, as today
+     - word 2q-1 at T+4, from pair q-1, which rd_out holds after the write at word 2q-1
+     - word 2q at T+5, from pair q, read at T+4
+
+The upper-word register loads only at the edge after an even word. That edge is T+4 of the even segment and T+5 of the odd segment before it, and both take the same word, so its enable is the seed rule of the even segment or the seed flags of the odd one. The lower-word register loads only at T+5. With two seeded segments in a row, neither register loads again before the sums of the first segment have read it at T+6. The window keeps today's slot order, with the lower word of a pair in slots 0 to 7 and the upper word in slots 8 to 15. The four-row sums are aligned to the segment when they are registered at T+5, as today's column sums are, and the outer words pass the same swap on their way into the sums at T+6.
+
+Pipeline with the change
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Unit
+     - Work
+   * - T to T+3
+     - ``ingress``, ``status_mem``, ``mask``, ``seed_find``
+     - as today
+   * - T+4
+     - ``window``, ``seed_find``
+     - seed flags registered, rows r-2 to r-4 and row r (16 towers each) for a seeded segment, and the upper word of the outer rows for a seeded even segment
+   * - T+5
+     - ``window``
+     - words of the outer rows from the macro outputs, sums of the four earlier rows for 14 columns and 3x3 column sums, aligned to the segment
+   * - T+6
+     - ``window``
+     - seven-row column sums, with the 3x3 sums and the seed fields carried
+   * - T+7
+     - ``ring_sum``
+     - 3x3 and 7x7 sums and good-tower counts for 8 positions
+   * - T+8
+     - ``ring_sum``
+     - annulus, n and cluster ET
+   * - T+9
+     - ``lane_select``
+     - seeds packed onto lanes
+   * - T+10
+     - ``iso_lane``
+     - R[n] from the fixed table, operands registered
+   * - T+11, T+12
+     - ``iso_lane``
+     - annulus x R[n] in two stages with the rounding constant, T x ET alongside
+   * - T+13
+     - ``iso_lane``
+     - shift by 14, saturate to 12 bits, 64 x iso against T x ET, candidate word
+   * - T+14
+     - ``egress``
+     - output register
+
+The window gains a stage because the outer rows arrive one cycle after the seed decision. The seven-row sum of today, whose path has 61 ps of slack in route-2, is split into a four-row sum at T+5 and a four-operand sum at T+6. The lane gives a stage back. Its saturation is a 10-bit OR and a 12-bit select, and it joins the compare stage. In route-2 at the slow corner the saturation stage has 648 ps of slack and the compare stage 455 ps, and their logic adds up to about 700 ps, which leaves about 230 ps. The seed latency therefore stays at 14 edges for every seed, and INFO keeps its value. A latency of 15 would change the INFO value that the reference model and its test cases expect.
+
+In the root gate table, ``cg_window`` then passes T+5 to T+9 and ``cg_lane[i]`` passes T+10 to T+13. The other rows do not change. ``cg_line`` keeps its edge at T+5 after a seeded segment, which now also loads the registers of the outer rows.
+
+Special cases
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What happens
+   * - word 0 of a row
+     - It completes no segment, and its edge reads pair 0 in buffers 0, 4 and 5 and pair 1 in buffers 1 to 3. The same edge is T+5 of segment 8 of the row before, which takes its outer words from pair 4 before the read replaces it.
+   * - first rows of an event
+     - Rows 0 to 5 fill the chain one buffer a row, so buffer 5 holds row 0 after row 5. No segment completes before word 1 of row 6, and each outer enable includes the completion flag, so words left from an earlier event or from power-up do not reach the window.
+   * - event tail
+     - Word 239 writes pair 4 at its T+4. Segment 8 of core row 20 takes its outer words at T+5, while no word is at T+3, the macros are idle and rd_out holds pair 4. ``cg_line`` passes T+5 through its seed term and ``cg_window`` passes T+5 to T+9.
+   * - abort in mid-row
+     - Accesses stop after the last accepted word, so an access can be missing but none is wrong. The last complete segment already has its pairs. After an odd word the write was made at its T+4 and rd_out holds the pair, and after an even word the read was made at its T+4. The missing write leaves the rows of the aborted event half copied, and the next event overwrites them in its rows 0 to 5.
+   * - early start of event
+     - Word 0 of the new event follows on the next edge and reads at its T+4, which is T+5 of the last segment of the old event. That segment takes rd_out before the read changes it. Two reads in a row touch only the data of the aborted event.
+   * - reset and status sweep
+     - The word valid bits are cleared, so the line buffers see no access during the sweep. The seed flags clear at the first forced edge of ``cg_line``, so the registers of the outer rows do not load. The first event after the sweep fills the buffers as above.
+   * - back-to-back events
+     - Word 0 of the next event reads at T+5 of segment 8 of the last core row, as in the early start of event. The window registers carry the tag of the old event from T+4, and the new event writes its first pair at its word 1, after the last fetch of the old event.
+
+Hold at the macro inputs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro inputs
+     - Driven by
+     - Hold
+   * - data of buffer 0
+     - mask registers
+     - as today, 176 hold buffers in route-2
+   * - data of buffers 1, 2, 3 and 5
+     - rd_out of buffers 0, 1, 2 and 4
+     - at least 76 ps of margin without hold buffers
+   * - data of buffer 4
+     - read registers of buffer 3
+     - as today, no hold buffers in route-2
+   * - address, write and chip enables of all six
+     - the word index and word valid registers, through the address selects
+     - as today, 2 hold buffers in route-2
+
+In the view of the kit, rd_out changes 218 ps after an enabled edge, or 196 ps with the early derate of 0.90 in the constraints. Against the 50 ps hold of wd_in, the 8 ps hold uncertainty and, as a bound, the whole clock-tree skew of 61.7 ps (signoff-4), a path from one macro to the next keeps at least 76 ps of hold margin. The macros hang on the tree through the same kind of early branch, so the real skew between two neighbours is smaller. Of the 758 hold buffers at the data inputs of the line buffers in route-2, about 180 stay. Setup is not at risk. The paths from a read register to a macro have 540 ps of slack in route-2, and a macro output is about 170 ps slower than a register.
+
+Memory requirements
+~~~~~~~~~~~~~~~~~~~
+
+The change relies on two properties of the line-buffer memory, which the Integration notes repeat for a memory that replaces the macro of the kit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Requirement
+     - Used by
+   * - rd_out after a write to the address of the preceding read
+     - the word that the read returned, until the next enabled access
+     - the registers of the outer rows at T+5 of an odd segment and at T+4 of an even one
+   * - earliest change of rd_out after an enabled rising edge
+     - 120 ps or later at each corner
+     - hold at the data inputs of buffers 1, 2, 3 and 5
+
+A memory that holds its output through a write meets the first requirement, and so does one whose write returns the old word. A memory that puts the written word on its output does not. The model of the macro in the testbench returns the old word on a write. With the change, the model will also drive rd_out unknown after a write to an address other than the one just read, in the four-state runs, so that a use of rd_out that the requirement does not cover shows as an unknown.
+
+Expected saving
+~~~~~~~~~~~~~~~
+
+The figures are from power-5 (routed, typical corner, commit 4e5ec4d). A register group that is added is priced like the group that it resembles, so the added lines are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cells
+     - Typical (mW)
+     - Full (mW)
+   * - read registers of buffers 0, 4 and 5, loaded on each read phase
+     - -864 flip-flops
+     - -0.400
+     - -0.536
+   * - H/E read registers of buffer 1, loaded on each read phase
+     - -72 flip-flops
+     - -0.037
+     - -0.053
+   * - trees below the three read-register gates, 936 of their 1,800 clock pins
+     - about -45 buffers
+     - -0.21
+     - -0.21
+   * - upper-word selects of the outer rows and the H/E codes of buffer 1
+     - about -300 cells
+     - -0.01
+     - -0.01
+   * - hold buffers at the data inputs of buffers 1, 2, 3 and 5
+     - -580 cells
+     - -0.054
+     - -0.203
+   * - saturation stage of the lanes, joined to the compare stage
+     - -248 flip-flops
+     - -0.04
+     - -0.21
+   * - four-row and 3x3 column sums at T+5, sums and seed fields carried to T+6, priced like today's column sums
+     - +510 flip-flops, seeded segments only
+     - +0.09
+     - +0.38
+   * - one more window-branch edge for each run of seeded segments
+     - 
+     - +0.03
+     - +0.02
+   * - address selects and the enables of the outer rows, switching on each word
+     - about +10 cells
+     - +0.005
+     - +0.005
+   * - total
+     - -674 flip-flops, -580 hold buffers
+     - -0.63
+     - -0.82
+
+Typical load falls by about 0.63 mW, and 936 flip-flops stop loading on each read phase. Full load falls by about 0.82 mW, because the removed registers and hold buffers carry more data toggles there. Typical load is therefore expected at about 5.35 mW against 11.78 mW, or 45.4% of full with an uncertainty of about 0.3 point, so the change alone is not expected to meet the limit of 45%. The only added cells that switch on each word are the address selects and the enables of the outer rows, about 10 cells. The wires from a macro output to the data inputs of the next macro still switch on each read, but a macro drives them, so the standard-cell figures stop counting them. That is 0.046 mW typical and 0.171 mW full of the hold-buffer line, a transfer rather than a saving.
+
+Units and checks that change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+   * - ``line_ctrl``
+     - three address groups, the cascade from the macro outputs, read registers for buffers 1 to 3 only and no H/E codes in buffer 1
+   * - ``window``
+     - registers of the outer rows on the macro outputs, four-row sums at T+5 and seven-row sums at T+6
+   * - ``seed_find``, ``ring_sum``
+     - the seed flags and seed fields carried one stage, ring sums from the column sums of T+6
+   * - ``lane_select``, ``iso_lane``
+     - lane select and lane operands one edge later, saturation joined to the compare stage
+   * - ``clock_ctrl``
+     - window drain one edge longer and lane drain one edge shorter, with the assertions of the root gate table
+   * - testbench macro model
+     - rd_out unknown after a write to an address other than the one just read, in the four-state runs
+
+The interface, the reference model, the test cases, INFO, the outline and the pins do not change. The scan chains hold about 7,750 flip-flops, which the stitching balances again. The change is done when the testbench passes all eleven runs on the RTL and on the netlists with latency 14 and spread 0, hold at the macro inputs is met at both corners with the remaining hold buffers, and the three workloads are measured again on the routed database.
 
 Clocking, gating and reset
 --------------------------
