@@ -3,6 +3,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] cts_memories.tcl]
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # Time against the built tree, so that the port budgets follow it
 set ::clock_tree_built 1

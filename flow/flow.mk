@@ -135,7 +135,7 @@ ORFS_LOGS := $(FLOW_DIR)/orfs/logs
 # Clock tree, its memory pins and small gated clocks, and repair at both corners
 CTS_DONE := $(FLOW_DIR)/cts/report.txt
 $(FLOW_STAMPS)/cts: STAMP_INPUTS = $(FLOW_DIR)/place/$(FLOW_TOP).def $(FLOW_SDC) flow/config.mk flow/parasitics.tcl \
-  flow/cts_prepare.tcl flow/cts_memories.tcl flow/cts_finish.tcl flow/report_stage.tcl
+  flow/cts_prepare.tcl flow/cts_memories.tcl flow/scan_reorder.tcl flow/cts_finish.tcl flow/report_stage.tcl
 $(FLOW_STAMPS)/cts: $(PLACE_DONE)
 $(CTS_DONE): $(FLOW_STAMPS)/cts
 	@echo "flow: clock tree"
