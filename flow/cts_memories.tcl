@@ -46,9 +46,10 @@ set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
 set target [expr {$mean - $::env(FLOW_MEMORY_CLOCK_LEAD)}]
 puts [format "clock tree: registers at %.1f ps on average, memories aimed at %.1f ps" $mean $target]
 
-# Hang each memory clock pin on a net of its own branch that has a pin within 60 um, or else on the
-# nearest one. Of those, take the net whose arrival plus two buffers' delay is nearest the aim, counting
-# a buffer's delay against a net that another memory takes.
+# Hang each memory clock pin on a net of its own branch that has a pin within 60 um. Of those, take the
+# net whose arrival plus two buffers' delay is nearest the aim, counting a buffer's delay against a net
+# that another memory takes. Where none of them comes within a buffer's delay of the aim, look twice and
+# then four times as far, since with large leaf clusters the nearest net can be a late leaf.
 set buffer $::env(FLOW_MEMORY_CLOCK_BUFFER)
 set delay $::env(FLOW_MEMORY_BUFFER_DELAY)
 set reach [expr {60 * $dbu}]
@@ -59,8 +60,7 @@ foreach entry $::memory_clocks {
   set memory [$block findInst $name]
   set term [$memory findITerm $pin]
   lassign [$term getAvgXY] - x y
-  set candidates {}
-  set nearest ""
+  set entries {}
   foreach net [branch_nets [$block findNet $root]] {
     set driver [driver_of $net]
     if {$driver eq "" || [string match memory_clock* [[$driver getInst] getName]]} continue
@@ -72,11 +72,19 @@ foreach entry $::memory_clocks {
     }
     set arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
     set cost [expr {abs($arrival + 2 * $delay - $target) + ([$net getName] in $taken ? $delay : 0)}]
-    set entry [list $cost $distance $net $arrival $px $py]
-    if {$distance <= $reach} { lappend candidates $entry }
-    if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest $entry }
+    lappend entries [list $cost $distance $net $arrival $px $py]
   }
-  set best [expr {[llength $candidates] ? [lindex [lsort -real -index 0 $candidates] 0] : $nearest}]
+  set best ""
+  foreach scale {1 2 4 1000} {
+    set candidates {}
+    foreach entry $entries {
+      if {[lindex $entry 1] <= $scale * $reach} { lappend candidates $entry }
+    }
+    if {![llength $candidates]} continue
+    set candidates [lsort -real -index 0 $candidates]
+    set best [lindex $candidates 0]
+    if {[lindex $best 0] <= $delay} break
+  }
   if {$best eq ""} { error "clock tree: the branch of $root has no net to hang $name on" }
   lassign $best cost distance net arrival near_x near_y
   lappend taken [$net getName]
