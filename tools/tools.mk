@@ -10,6 +10,12 @@ LAYOUT_TOOL ?= $(shell command -v laypnr)
 LAYOUT_RUN = $(LAYOUT_TOOL) -exit -no_splash -threads $(FLOW_THREADS)
 LAYOUT_ORFS_VARS = OPENROAD_EXE=$(LAYOUT_TOOL)
 
+# Options of laypnr's own that OpenROAD lacks, passed to the flow through these variables.
+# The tree builder spends skew on timing unless -max_skew bounds it, and -max_slew sets its aim at the
+# register clock pins. Hold repair with -hold_missed_only pads only the ends that miss the margin.
+export LAYOUT_CTS_ARGS = -max_skew 20 -max_slew 60
+export LAYOUT_HOLD_ARGS = -hold_missed_only
+
 # Equivalence
 EQUIV_TOOL ?= eqcheck
 EQUIV_JOB = tools/eqcheck.yaml.in
