@@ -54,14 +54,13 @@ export PRE_RESIZE_TCL = $(FLOW_HOOKS)/scan_enable_free.tcl
 export TNS_END_PERCENT = 100
 
 # Clock tree
-# The bound on skew keeps the tree builder from spending skew on timing. Leaves of up to 30 registers
-# within 30 um, driven by the smallest buffer that meets the slew, take a third less power than a tree of
-# BUFx12 alone; the 60 ps aim at the registers leaves room under the constraints' 80 ps at the slow
-# corner. The memories are taken off the tree and hung back on it 40 ps ahead of the registers' mean,
-# which gives their inputs hold and stays inside the specification's skew.
+# Leaves of up to 30 registers within 30 um, driven by the smallest buffer that meets the slew, take a
+# third less power than a tree of BUFx12 alone. LAYOUT_CTS_ARGS adds the layout tool's own bounds on
+# skew and slew (tools/tools.mk). The memories are taken off the tree and hung back on it 40 ps ahead of
+# the registers' mean, which gives their inputs hold and stays inside the specification's skew.
 export PRE_CTS_TCL = $(FLOW_HOOKS)/cts_prepare.tcl
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -max_skew 20 -max_slew 60 -sink_clustering_size 30 -sink_clustering_max_diameter 30
+  -sink_clustering_size 30 -sink_clustering_max_diameter 30 $(LAYOUT_CTS_ARGS)
 export FLOW_CLOCK_LEAF_BUFFER = BUFx4_ASAP7_75t_L
 export FLOW_MEMORY_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export FLOW_MEMORY_BUFFER_DELAY = 36

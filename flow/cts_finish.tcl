@@ -14,10 +14,12 @@ estimate_parasitics -placement
 # Free the hold buffers of the kit for hold repair, which the platform bars with its other weak cells
 unset_dont_use [get_lib_cells $::env(FLOW_HOLD_CELLS)]
 
-# Repair setup and hold at both corners, noting the cells that repair adds
+# Repair setup and hold at both corners, noting the cells that repair adds. LAYOUT_HOLD_ARGS lets hold
+# repair pad only the ends that miss the margin, where the layout tool can: padding the ends that met
+# it added a thousand hold cells.
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-repair_timing_helper
+repair_timing_helper {*}$::env(LAYOUT_HOLD_ARGS)
 detailed_placement
 check_placement
 

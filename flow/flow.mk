@@ -33,6 +33,11 @@ FLOW_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L
 FLOW_CLOCK_GATE := ICGx1_ASAP7_75t_L
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
 
+# The same list with the kit's hold buffers (HB*xp67) freed, for the repair after global routing.
+# The repair after the tree frees them in its own script.
+FLOW_WEAK_CELLS := A*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7*
+FLOW_DONT_USE_HOLD := $(filter-out *xp*_ASAP7*,$(FLOW_DONT_USE)) $(FLOW_WEAK_CELLS)
+
 # The stock flow, run on the netlist of synthesis
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
        PROJECT_DIR=$(FLOW_ROOT) FLOW_DIR=$(FLOW_OUT) DESIGN_NAME=$(FLOW_TOP) NUM_CORES=$(FLOW_THREADS) \
@@ -135,7 +140,7 @@ ORFS_LOGS := $(FLOW_DIR)/orfs/logs
 # Clock tree, its memory pins and small gated clocks, and repair at both corners
 CTS_DONE := $(FLOW_DIR)/cts/report.txt
 $(FLOW_STAMPS)/cts: STAMP_INPUTS = $(FLOW_DIR)/place/$(FLOW_TOP).def $(FLOW_SDC) flow/config.mk flow/parasitics.tcl \
-  flow/cts_prepare.tcl flow/cts_memories.tcl flow/scan_reorder.tcl flow/cts_finish.tcl flow/report_stage.tcl
+  flow/cts_prepare.tcl flow/cts_memories.tcl flow/scan_reorder.tcl flow/cts_finish.tcl flow/report_stage.tcl tools/tools.mk
 $(FLOW_STAMPS)/cts: $(PLACE_DONE)
 $(CTS_DONE): $(FLOW_STAMPS)/cts
 	@echo "flow: clock tree"
@@ -152,11 +157,13 @@ cts: $(CTS_DONE)
 
 # Global routing with repair on its parasitics, and its congestion
 GRT_DONE := $(FLOW_DIR)/grt/report.txt
-$(FLOW_STAMPS)/grt: STAMP_INPUTS = $(FLOW_DIR)/cts/$(FLOW_TOP).def $(FLOW_SDC) flow/config.mk flow/parasitics.tcl flow/global_route.tcl
+$(FLOW_STAMPS)/grt: STAMP_SETTINGS = $(FLOW_DONT_USE_HOLD)
+$(FLOW_STAMPS)/grt: STAMP_INPUTS = $(FLOW_DIR)/cts/$(FLOW_TOP).def $(FLOW_SDC) flow/config.mk flow/parasitics.tcl flow/global_route.tcl \
+  tools/tools.mk
 $(FLOW_STAMPS)/grt: $(CTS_DONE)
 $(GRT_DONE): $(FLOW_STAMPS)/grt
 	@echo "flow: global routing"
-	$(ORFS) do-5_1_grt
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE_HOLD) SDF* ICG*" do-5_1_grt
 	$(call flow_save,grt,5_1_grt.odb)
 	grep -A14 'Final congestion report' $(ORFS_LOGS)/5_1_grt.log | tail -13 > $@.new
 	grep -h 'Total wirelength\|overflow\|GRT-0018' $(ORFS_LOGS)/5_1_grt.log | tail -4 >> $@.new
