@@ -196,5 +196,15 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - 
      - 
      - Global route overflow cleared
+   * - power-6
+     - fa0d40f
+     - routed, three workloads, eleven variants of the tree and hold repair
+     - +31.0
+     - 0
+     - +1.8 (fast)
+     - 2 tracks (M2, M4)
+     - 0 (router)
+     - 5,569 (cells, variant g4)
+     - Clock tree and hold repair for power
 
 Hold at placement is with ideal clocks and says little before the clock tree. Slacks after routing are on extracted parasitics, and sign-off's own figures are those of signoff-1.
