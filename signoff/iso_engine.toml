@@ -4,10 +4,14 @@ include = "signoff/iso_engine.limits.toml"
 design = "design.json"
 patience = 2
 
+# The flow's results; -D results=FOLDER judges a layout built elsewhere
+[vars]
+results = "build/flow/results"
+
 [files]
-synth = "build/flow/results/synth.v"
-def = "build/flow/results/final.def"
-gds = "build/flow/results/final.gds"
+synth = "$results/synth.v"
+def = "$results/final.def"
+gds = "$results/final.gds"
 
 # Behavioural models of the memory macros
 [[macro]]
