@@ -71,7 +71,10 @@ export POST_CTS_TCL = $(FLOW_HOOKS)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
 export FLOW_HOLD_CELLS = */HB*xp67_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 5
+# Hold repair aims 10 ps past the constraints, because it pads only the ends that miss and detailed
+# routing moves them by up to 5 ps; at the memories' clock pins it aims 10 ps further still.
+export HOLD_SLACK_MARGIN = 10
+export FLOW_MEMORY_HOLD_UNCERTAINTY = 18
 export SETUP_SLACK_MARGIN = 0
 
 # Routing

@@ -11,6 +11,18 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Aim hold repair further at the memories' clock pins than at the registers'. Their timing views are
+# typical only, and on the layout of power-6 sign-off found two memory inputs 3.4 ps short where this
+# flow read +1.8 ps. The added uncertainty is the repair's and is written into no hand-off constraints.
+set memory_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[get_property $pin is_register_clock]} { lappend memory_clock_pins $pin }
+  }
+}
+set_clock_uncertainty -hold $::env(FLOW_MEMORY_HOLD_UNCERTAINTY) $memory_clock_pins
+
 # Free the hold buffers of the kit for hold repair, which the platform bars with its other weak cells
 unset_dont_use [get_lib_cells $::env(FLOW_HOLD_CELLS)]
 
