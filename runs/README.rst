@@ -206,5 +206,15 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - 0 (router)
      - 5,569 (cells, variant g4)
      - Clock tree and hold repair for power
+   * - signoff-5
+     - fa0d40f
+     - whole sign-off, SIGNOFF FAIL (slack, record)
+     - +37.2
+     - 0
+     - -3.4
+     - 2 tracks (M2, M4)
+     - 0
+     - 5,472 (cells)
+     - Clock tree and hold repair for power
 
 Hold at placement is with ideal clocks and says little before the clock tree. Slacks after routing are on extracted parasitics, and sign-off's own figures are those of signoff-1.

@@ -117,4 +117,48 @@ Together the changes cut typical load by 0.63 mW and full load by 1.00 mW. The r
 
 Global routing of g4 ends with 2 tracks of overflow (one edge each on M2 and M4), and detailed routing then leaves no violation.
 
-What was left unchecked in this run: the variants were judged on the flow's own timing reports and the project's power script, not on the sign-off command, and their fast-corner hold at the memory inputs ended at +1.8 ps, which leaves little margin. The whole sign-off of the committed flow is recorded with the release.
+The whole sign-off of g4's layout, rebuilt from commit fa0d40f (signoff-5), failed two checks. The slack check found hold at the fast corner 3.4 ps short at two inputs of line buffer 0, where the flow's own report read +1.8 ps:
+
+.. code-block:: text
+
+   FAIL  slack        34 of 36 items passed
+         fail hold/func/FF: -0.003445 ns (at least 0), u_mask.masked_odd[26]$_DFF_P_/QN to
+         u_line_ctrl.g_buffer[0].u_buffer.u_line/wd_in[156]; 2 of 18305 endpoints miss
+
+The record check failed only because the cell area moved from the recorded 5,786 um2 to 5,472 um2. Every other check passed, among them clocks, electrical (with the new clock-path limit), routing, DRC, LVS, IR drop and the bench on the final netlist.
+
+Padding only the ends that miss leaves every repaired end at the margin, and detailed routing then moves some of them by a few ps. Two more variants, each judged by sign-off's slack check alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Hold margin
+     - Memory clock pins
+     - Hold cells
+     - Sign-off hold
+     - Sign-off setup
+     - Ratio
+   * - g4
+     - 5 ps
+     - as registers
+     - 1,723
+     - -3.4 ps, two memory inputs
+     - +37.2 ps
+     - 46.0%
+   * - h1
+     - 5 ps
+     - 10 ps more
+     - 2,085
+     - -0.02 ps, one shift path
+     - +35.7 ps
+     - 46.0%
+   * - h2
+     - 10 ps
+     - 10 ps more
+     - 2,596
+     - +6.1 ps
+     - +37.5 ps
+     - 45.9%
+
+h2 is what the flow now does (commit 8032cae): typical load at 5.35 mW and full load at 11.66 mW, 45.9% of full. The branches that run for every event word still hold typical load above its limit, which the change of the line buffers takes up next.
