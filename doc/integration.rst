@@ -270,9 +270,9 @@ The seven macros are the placeholders ``fakeram7_64x256`` and ``fakeram_256x64``
    * - after a write to the address of the preceding read
      - holds the word that the read returned, until the next enabled access
    * - earliest change after an enabled rising edge
-     - 120 ps or later at each corner
+     - 138 ps or later after the early derate of 0.90 in the constraints, about 155 ps as the memory's timing view quotes it at the fast corner
 
-A memory that holds its output through a write meets the first requirement, and so does one whose write returns the old word. A memory that puts the written word on its output does not. The second requirement gives the hold of the data inputs of the next line buffer, which the planned change drives from ``rd_out`` without hold buffers. The view of the kit gives 218 ps.
+A memory that holds its output through a write meets the first requirement, and so does one whose write returns the old word. A memory that puts the written word on its output does not. The second requirement gives the hold of the data inputs of the next line buffer, which the planned change drives from ``rd_out``. It covers the 50 ps hold of those inputs, 8 ps of hold uncertainty and the 80 ps skew limit of the clock tree. The view of the kit gives 218 ps, which leaves 58 ps of margin.
 
 Supply
 ------

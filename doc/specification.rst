@@ -128,7 +128,7 @@ Each macro sits behind a wrapper (``sram_status``, ``sram_line``). The kit ships
 
 The status memory is read once for every tower word, at the same stage at which a configuration word makes its access. One word enters per cycle, so the two never collide. After reset a sweep writes every word to 0 in 256 cycles, and tower and configuration words are dropped and counted until it ends.
 
-The line buffers form a cascade. Address p holds words 2p and 2p+1 of a row. The read address runs one pair ahead of the write address: in each pair of cycles a buffer reads address p+1 (row r-1-k) and then writes address p with the pair that buffer k-1 read, or with the masked incoming pair for buffer 0. Every address is read before it is overwritten, and the read data arrives early enough that every segment finds its six earlier rows in the window registers at T+4. Each word is registered once: the lower word of a pair goes to one register and the upper word to one of two registers chosen by the pair's parity, so that an odd segment finds the upper word of the previous pair still held. Reads and writes alternate on a phase taken from the word counter, which is the same in every row because a row has an even number of words. Each buffer uses 5 of its 64 words.
+The line buffers form a cascade. Address p holds words 2p and 2p+1 of a row. The read address runs one pair ahead of the write address: in each pair of cycles a buffer reads address p+1 (row r-1-k) and then writes address p with the pair that buffer k-1 read, or with the masked incoming pair for buffer 0. Every address is read before it is overwritten, and the read data arrives early enough that every segment finds its six earlier rows in the window registers at T+4. Each word is registered once: the lower word of a pair goes to one register and the upper word to one of two registers chosen by the pair's parity, so that a segment completed by an even word (odd s) finds the upper word of the previous pair still held. Reads and writes alternate on a phase taken from the word counter, which is the same in every row because a row has an even number of words. Each buffer uses 5 of its 64 words.
 
 A change of this schedule, which takes the outer rows from the macro outputs, is planned under Planned change: outer rows from the macro outputs.
 
@@ -289,9 +289,9 @@ Each outer row has a lower-word and an upper-word register of 88 flip-flops each
      - a seeded segment
      - in the cycle after T+3, from the seed rule, as today
    * - upper-word registers of the outer rows
-     - T+4 of an even segment, T+5 of an odd segment
+     - T+4 of a segment completed by an even word (odd s), T+5 of one completed by an odd word (even s)
      - a seeded segment
-     - in the cycle after T+3 for an even segment, at T+4 from the seed flags for an odd one
+     - in the cycle after T+3 from the seed rule when an even word completes the segment, at T+4 from the seed flags when an odd word does
    * - lower-word registers of the outer rows
      - T+5
      - a seeded segment
@@ -313,20 +313,20 @@ Window of a segment
 .. list-table::
    :header-rows: 1
 
-   * - Segment completed by
+   * - Segment s completed by
      - Rows r-2 to r-4 and row r
      - Outer rows, upper word
      - Outer rows, lower word
-   * - odd word 2q+1
+   * - odd word 2q+1 (s = 2q)
      - words 2q and 2q+1 at T+4, as today
      - word 2q+1 at T+5, from pair q, which rd_out holds after the write at T+4
      - word 2q at T+5, from the same pair
-   * - even word 2q
+   * - even word 2q (s = 2q-1)
      - words 2q-1 and 2q at T+4, as today
      - word 2q-1 at T+4, from pair q-1, which rd_out holds after the write at word 2q-1
      - word 2q at T+5, from pair q, read at T+4
 
-The upper-word register loads only at the edge after an even word. That edge is T+4 of the even segment and T+5 of the odd segment before it, and both take the same word, so its enable is the seed rule of the even segment or the seed flags of the odd one. The lower-word register loads only at T+5. With two seeded segments in a row, neither register loads again before the sums of the first segment have read it at T+6. The window keeps today's slot order, with the lower word of a pair in slots 0 to 7 and the upper word in slots 8 to 15. The four-row sums are aligned to the segment when they are registered at T+5, as today's column sums are, and the outer words pass the same swap on their way into the sums at T+6.
+The upper-word register loads only at the access edge (W+4) of an even word. That edge is T+4 of the segment that the even word completes (odd s) and T+5 of the segment before it, which an odd word completes (even s). Both take the same word, so its enable is the seed rule of the first segment or the seed flags of the second. The lower-word register loads only at T+5. With two seeded segments in a row, neither register loads again before the sums of the first segment have read it at T+6. The window keeps today's slot order, with the lower word of a pair in slots 0 to 7 and the upper word in slots 8 to 15. The four-row sums are aligned to the segment when they are registered at T+5, as today's column sums are, and the outer words pass the same swap on their way into the sums at T+6.
 
 Pipeline with the change
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -342,7 +342,7 @@ Pipeline with the change
      - as today
    * - T+4
      - ``window``, ``seed_find``
-     - seed flags registered, rows r-2 to r-4 and row r (16 towers each) for a seeded segment, and the upper word of the outer rows for a seeded even segment
+     - seed flags registered, rows r-2 to r-4 and row r (16 towers each) for a seeded segment, and the upper word of the outer rows for a seeded segment that an even word completes (odd s)
    * - T+5
      - ``window``
      - words of the outer rows from the macro outputs, sums of the four earlier rows for 14 columns and 3x3 column sums, aligned to the segment
@@ -412,7 +412,7 @@ Hold at the macro inputs
      - as today, 176 hold buffers in route-2
    * - data of buffers 1, 2, 3 and 5
      - rd_out of buffers 0, 1, 2 and 4
-     - at least 76 ps of margin without hold buffers
+     - 58 ps of margin against the skew limit with the kit's figure, and hold buffers wherever the timer asks for them
    * - data of buffer 4
      - read registers of buffer 3
      - as today, no hold buffers in route-2
@@ -420,7 +420,7 @@ Hold at the macro inputs
      - the word index and word valid registers, through the address selects
      - as today, 2 hold buffers in route-2
 
-In the view of the kit, rd_out changes 218 ps after an enabled edge, or 196 ps with the early derate of 0.90 in the constraints. Against the 50 ps hold of wd_in, the 8 ps hold uncertainty and, as a bound, the whole clock-tree skew of 61.7 ps (signoff-4), a path from one macro to the next keeps at least 76 ps of hold margin. The macros hang on the tree through the same kind of early branch, so the real skew between two neighbours is smaller. Of the 758 hold buffers at the data inputs of the line buffers in route-2, about 180 stay. Setup is not at risk. The paths from a read register to a macro have 540 ps of slack in route-2, and a macro output is about 170 ps slower than a register.
+In the view of the kit, rd_out changes 218 ps after an enabled edge, or 196 ps with the early derate of 0.90 in the constraints. A path from one macro to the next must cover the 50 ps hold of wd_in, the 8 ps hold uncertainty and the skew between the two clock pins, which is bounded by the tree's limit of 80 ps rather than by the 61.7 ps measured in signoff-4. That leaves 196 - 50 - 8 - 80 = 58 ps of margin with the kit's figure. A memory whose output changes 120 ps after the edge (108 ps after the derate) would miss by 30 ps, which is why the memory requirement below asks for 138 ps. The macros hang on the tree through the same kind of early branch, so the real skew between two neighbours is smaller. Hold repair still keeps buffers on these inputs wherever the timer asks for them, so a faster memory or a worse tree costs buffers and never a hold failure. Of the 758 hold buffers at the data inputs of the line buffers in route-2, about 180 stay if the timer asks for none on the inputs that the macro outputs drive. Setup is not at risk. The paths from a read register to a macro have 540 ps of slack in route-2, and a macro output is about 170 ps slower than a register.
 
 Memory requirements
 ~~~~~~~~~~~~~~~~~~~
@@ -435,10 +435,10 @@ The change relies on two properties of the line-buffer memory, which the Integra
      - Used by
    * - rd_out after a write to the address of the preceding read
      - the word that the read returned, until the next enabled access
-     - the registers of the outer rows at T+5 of an odd segment and at T+4 of an even one
+     - the registers of the outer rows at T+5 of a segment completed by an odd word (even s) and at T+4 of one completed by an even word (odd s)
    * - earliest change of rd_out after an enabled rising edge
-     - 120 ps or later at each corner
-     - hold at the data inputs of buffers 1, 2, 3 and 5
+     - 138 ps or later after the early derate of 0.90, which is 50 ps of macro hold, 8 ps of hold uncertainty and the 80 ps skew limit (about 155 ps as the macro's timing view quotes it at the fast corner)
+     - hold at the data inputs of buffers 1, 2, 3 and 5, at the registers of the outer rows and at the read registers of buffers 1 to 3
 
 A memory that holds its output through a write meets the first requirement, and so does one whose write returns the old word. A memory that puts the written word on its output does not. The model of the macro in the testbench returns the old word on a write. With the change, the model will also drive rd_out unknown after a write to an address other than the one just read, in the four-state runs, so that a use of rd_out that the requirement does not cover shows as an unknown.
 
