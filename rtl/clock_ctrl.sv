@@ -23,7 +23,7 @@ module clock_ctrl #(
   output logic             reset,
   output logic             word_valid3,
   output logic             complete3,
-  output logic [LANES-1:0] lane_valid8,
+  output logic [LANES-1:0] lane_valid9,
   output logic [LANES-1:0] lane_valid13,
   output logic             read_valid2,
 
@@ -41,8 +41,8 @@ module clock_ctrl #(
   logic                   force_on;
   logic                   word_valid2;
   logic [3:2]             complete;
-  logic [6:4]             seeded;
-  logic [13:8][LANES-1:0] lane_valid;
+  logic [7:4]             seeded;
+  logic [13:9][LANES-1:0] lane_valid;
   logic                   enable_stage;
   logic                   enable_line;
   logic                   enable_window;
@@ -76,26 +76,25 @@ module clock_ctrl #(
       word_valid2 <= word_valid1;
       word_valid3 <= word_valid2;
       complete <= {complete[2], complete1};
-      seeded <= {seeded[5:4], seed_found};
-      lane_valid <= {lane_valid[12:8], lane_assign};
+      seeded <= {seeded[6:4], seed_found};
+      lane_valid <= {lane_valid[12:9], lane_assign};
       read_valid2 <= read_valid1;
     end
   end
 
   assign complete3 = complete[3];
-  assign lane_valid8 = lane_valid[8];
+  assign lane_valid9 = lane_valid[9];
   assign lane_valid13 = lane_valid[13];
 
   // Compute enables one cycle ahead
-  // A seed found at T+3 opens the window clock for T+5 to T+8, and gives the
-  // line clock one more edge so that the seed flags at T+4 clear after the
-  // last word of an event.
+  // A seed found at T+3 opens the window clock for T+5 to T+9, and gives the
+  // line clock one more edge, which loads the outer rows at T+5 and clears
+  // the seed flags after the last word of an event.
   always_ff @(posedge clk) begin
     enable_stage <= force_on || port_valid || input_valid || word_valid1 || sweep_next;
     enable_line <= force_on || word_valid2 || seed_found;
     enable_window <= force_on || seed_found || (|seeded);
-    enable_lane <= {LANES{force_on}} | lane_assign | lane_valid[8] | lane_valid[9]
-                   | lane_valid[10] | lane_valid[11];
+    enable_lane <= {LANES{force_on}} | lane_assign | lane_valid[9] | lane_valid[10] | lane_valid[11];
     enable_out <= force_on || (|lane_valid[12]) || (|lane_valid[13]) || trailer_due
                   || read_valid1 || read_valid2 || queue_busy;
     enable_config <= force_on || config_load;
@@ -150,12 +149,12 @@ module clock_ctrl #(
   // rst_n, since the state before the first reset is arbitrary.
   a_stage_enable: assert property (@(posedge clk) disable iff (!rst_n) enable_stage |-> reset || $past(reset) || $past(port_valid) || $past(port_valid, 2) || $past(port_valid, 3) || $past(sweep_next));
   a_line_enable: assert property (@(posedge clk) disable iff (!rst_n) enable_line |-> reset || $past(reset) || $past(word_valid1, 2) || $past(seed_found));
-  a_window_enable: assert property (@(posedge clk) disable iff (!rst_n) enable_window |-> reset || $past(reset) || $past(seed_found) || $past(seed_found, 2) || $past(seed_found, 3) || $past(seed_found, 4));
-  a_out_enable: assert property (@(posedge clk) disable iff (!rst_n) enable_out |-> reset || $past(reset) || $past(|lane_assign, 6) || $past(|lane_assign, 7) || $past(trailer_due) || $past(read_valid1) || $past(read_valid1, 2) || $past(queue_busy));
+  a_window_enable: assert property (@(posedge clk) disable iff (!rst_n) enable_window |-> reset || $past(reset) || $past(seed_found) || $past(seed_found, 2) || $past(seed_found, 3) || $past(seed_found, 4) || $past(seed_found, 5));
+  a_out_enable: assert property (@(posedge clk) disable iff (!rst_n) enable_out |-> reset || $past(reset) || $past(|lane_assign, 5) || $past(|lane_assign, 6) || $past(trailer_due) || $past(read_valid1) || $past(read_valid1, 2) || $past(queue_busy));
   a_config_enable: assert property (@(posedge clk) disable iff (!rst_n) enable_config |-> reset || $past(reset) || $past(config_load));
 
   for (genvar i = 0; i < LANES; i++) begin : g_check_lane
-    a_lane_enable: assert property (@(posedge clk) disable iff (!rst_n) enable_lane[i] |-> reset || $past(reset) || $past(lane_assign[i]) || $past(lane_assign[i], 2) || $past(lane_assign[i], 3) || $past(lane_assign[i], 4) || $past(lane_assign[i], 5));
+    a_lane_enable: assert property (@(posedge clk) disable iff (!rst_n) enable_lane[i] |-> reset || $past(reset) || $past(lane_assign[i]) || $past(lane_assign[i], 2) || $past(lane_assign[i], 3) || $past(lane_assign[i], 4));
   end
 
   // Check the line-buffer chip enable

@@ -36,7 +36,7 @@ module iso_engine #(
   logic                   read_register1;
   logic                   word_valid3;
   logic                   complete3;
-  logic [LANES-1:0]       lane_valid8;
+  logic [LANES-1:0]       lane_valid9;
   logic [LANES-1:0]       lane_valid13;
   logic                   read_valid2;
   logic                   trailer_due;
@@ -67,12 +67,13 @@ module iso_engine #(
   logic [4:0]             masked_row;
   logic [3:0]             masked_index;
   logic                   masked_tag;
-  logic [5:0][111:0]      read_low;
-  logic [5:0][111:0]      read_even;
-  logic [5:0][111:0]      read_odd;
-  logic [5:0][111:0]      read_high;
+  logic [3:1][111:0]      read_low;
+  logic [3:1][111:0]      read_even;
+  logic [3:1][111:0]      read_odd;
+  logic [3:1][111:0]      read_high;
   logic [2:0][2:0]        lower_select;
   logic [2:0][2:0]        upper_select;
+  logic [2:0][255:0]      outer_data;
 
   // Window and seeds
   logic [2:0][9:0][9:0]   center_energy;
@@ -93,15 +94,15 @@ module iso_engine #(
   logic                   seed_tag;
 
   // Sums and lanes
-  logic [7:0]             seed7;
-  logic [7:0]             keep7;
-  logic [7:0][13:0]       cluster7;
-  logic [7:0][15:0]       annulus7;
-  logic [7:0][5:0]        count7;
-  logic [7:0][2:0]        he7;
-  logic [4:0]             row7;
-  logic [3:0]             segment7;
-  logic                   tag7;
+  logic [7:0]             seed8;
+  logic [7:0]             keep8;
+  logic [7:0][13:0]       cluster8;
+  logic [7:0][15:0]       annulus8;
+  logic [7:0][5:0]        count8;
+  logic [7:0][2:0]        he8;
+  logic [4:0]             row8;
+  logic [3:0]             segment8;
+  logic                   tag8;
   logic [LANES-1:0]       lane_assign;
   logic                   seed_drop;
   logic [LANES-1:0][13:0] lane_cluster;
@@ -138,7 +139,7 @@ module iso_engine #(
     .reset        (reset),
     .word_valid3  (word_valid3),
     .complete3    (complete3),
-    .lane_valid8  (lane_valid8),
+    .lane_valid9  (lane_valid9),
     .lane_valid13 (lane_valid13),
     .read_valid2  (read_valid2),
     .clk_stage    (clk_stage),
@@ -231,7 +232,8 @@ module iso_engine #(
     .read_odd      (read_odd),
     .read_high     (read_high),
     .lower_select  (lower_select),
-    .upper_select  (upper_select)
+    .upper_select  (upper_select),
+    .outer_data    (outer_data)
   );
 
   window u_window (
@@ -249,6 +251,7 @@ module iso_engine #(
     .read_high      (read_high),
     .lower_select   (lower_select),
     .upper_select   (upper_select),
+    .outer_data     (outer_data),
     .load           (window_load),
     .center_energy  (center_energy),
     .center_he      (center_he),
@@ -295,30 +298,30 @@ module iso_engine #(
     .seed_row       (seed_row),
     .seed_segment   (seed_segment),
     .seed_tag       (seed_tag),
-    .seed7          (seed7),
-    .keep7          (keep7),
-    .cluster7       (cluster7),
-    .annulus7       (annulus7),
-    .count7         (count7),
-    .he7            (he7),
-    .row7           (row7),
-    .segment7       (segment7),
-    .tag7           (tag7)
+    .seed8          (seed8),
+    .keep8          (keep8),
+    .cluster8       (cluster8),
+    .annulus8       (annulus8),
+    .count8         (count8),
+    .he8            (he8),
+    .row8           (row8),
+    .segment8       (segment8),
+    .tag8           (tag8)
   );
 
   lane_select #(
     .LANES (LANES)
   ) u_lane_select (
     .clk          (clk_window),
-    .seed7        (seed7),
-    .keep7        (keep7),
-    .cluster7     (cluster7),
-    .annulus7     (annulus7),
-    .count7       (count7),
-    .he7          (he7),
-    .row7         (row7),
-    .segment7     (segment7),
-    .tag7         (tag7),
+    .seed8        (seed8),
+    .keep8        (keep8),
+    .cluster8     (cluster8),
+    .annulus8     (annulus8),
+    .count8       (count8),
+    .he8          (he8),
+    .row8         (row8),
+    .segment8     (segment8),
+    .tag8         (tag8),
     .lane_assign  (lane_assign),
     .seed_drop    (seed_drop),
     .lane_cluster (lane_cluster),
@@ -333,7 +336,7 @@ module iso_engine #(
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     iso_lane u_iso_lane (
       .clk        (clk_lane[i]),
-      .load       (lane_valid8[i]),
+      .load       (lane_valid9[i]),
       .cluster    (lane_cluster[i]),
       .annulus    (lane_annulus[i]),
       .count      (lane_count[i]),

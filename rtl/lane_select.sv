@@ -4,22 +4,22 @@ module lane_select #(
 ) (
   input  logic                  clk,
 
-  // Sums at T+7
-  input  logic [7:0]            seed7,
-  input  logic [7:0]            keep7,
-  input  logic [7:0][13:0]      cluster7,
-  input  logic [7:0][15:0]      annulus7,
-  input  logic [7:0][5:0]       count7,
-  input  logic [7:0][2:0]       he7,
-  input  logic [4:0]            row7,
-  input  logic [3:0]            segment7,
-  input  logic                  tag7,
+  // Sums at T+8
+  input  logic [7:0]            seed8,
+  input  logic [7:0]            keep8,
+  input  logic [7:0][13:0]      cluster8,
+  input  logic [7:0][15:0]      annulus8,
+  input  logic [7:0][5:0]       count8,
+  input  logic [7:0][2:0]       he8,
+  input  logic [4:0]            row8,
+  input  logic [3:0]            segment8,
+  input  logic                  tag8,
 
   // Work for the lanes and the drop counters
   output logic [LANES-1:0]      lane_assign,
   output logic                  seed_drop,
 
-  // Lane operands at T+8
+  // Lane operands at T+9
   output logic [LANES-1:0][13:0] lane_cluster,
   output logic [LANES-1:0][15:0] lane_annulus,
   output logic [LANES-1:0][5:0]  lane_count,
@@ -38,11 +38,11 @@ module lane_select #(
     rank = '0;
     for (int j = 0; j < 8; j++) begin
       for (int i = 0; i < LANES; i++) begin
-        if (keep7[j] && (rank == 3'(i))) begin
+        if (keep8[j] && (rank == 3'(i))) begin
           select[i][j] = 1'b1;
         end
       end
-      rank = rank + 3'(keep7[j]);
+      rank = rank + 3'(keep8[j]);
     end
   end
 
@@ -52,7 +52,7 @@ module lane_select #(
     end
   end
 
-  assign seed_drop = |(seed7 & ~keep7);
+  assign seed_drop = |(seed8 & ~keep8);
 
   // Register the operands of each assigned lane
   always_ff @(posedge clk) begin
@@ -70,10 +70,10 @@ module lane_select #(
         position = '0;
         for (int j = 0; j < 8; j++) begin
           if (select[i][j]) begin
-            cluster = cluster | cluster7[j];
-            annulus = annulus | annulus7[j];
-            count = count | count7[j];
-            he = he | he7[j];
+            cluster = cluster | cluster8[j];
+            annulus = annulus | annulus8[j];
+            count = count | count8[j];
+            he = he | he8[j];
             position = position | 3'(j);
           end
         end
@@ -81,9 +81,9 @@ module lane_select #(
         lane_annulus[i] <= annulus;
         lane_count[i] <= count;
         lane_he[i] <= he;
-        lane_row[i] <= row7;
-        lane_phi[i] <= {segment7[3:0], position};
-        lane_tag[i] <= tag7;
+        lane_row[i] <= row8;
+        lane_phi[i] <= {segment8[3:0], position};
+        lane_tag[i] <= tag8;
       end
     end
   end

@@ -9,23 +9,27 @@ module line_ctrl (
   input  logic [111:0]          masked_even,
   input  logic [111:0]          masked_odd,
 
-  // Read registers beside the macro pins
-  output logic [5:0][111:0]     read_low,
-  output logic [5:0][111:0]     read_even,
-  output logic [5:0][111:0]     read_odd,
+  // Read registers of buffers 1 to 3, beside the macro pins
+  output logic [3:1][111:0]     read_low,
+  output logic [3:1][111:0]     read_even,
+  output logic [3:1][111:0]     read_odd,
 
   // Upper word of pair (w-1)/2, and the sources of words w-1 and w for each
   // middle row of the window
-  output logic [5:0][111:0]     read_high,
+  output logic [3:1][111:0]     read_high,
   output logic [2:0][2:0]       lower_select,
-  output logic [2:0][2:0]       upper_select
+  output logic [2:0][2:0]       upper_select,
+
+  // Macro outputs of buffers 0, 4 and 5, the outer rows of the window
+  output logic [2:0][255:0]     outer_data
 );
 
-  localparam int HE_BUFFERS = 3;
+  localparam int HE_BUFFER = 2;
 
   logic                  write_phase;
-  logic [2:0]            read_address;
-  logic [2:0]            address;
+  logic [2:0]            pair;
+  logic [2:0]            next_pair;
+  logic [5:0][2:0]       address;
   logic                  load_low;
   logic                  load_odd;
   logic                  load_even;
@@ -37,36 +41,46 @@ module line_ctrl (
   logic                  odd_pair;
   logic [5:0][255:0]     write_data;
   logic [5:0][255:0]     read_data;
-  logic [5:0][7:0][10:0] low_tower;
-  logic [5:0][7:0][10:0] odd_tower;
-  logic [5:0][7:0][10:0] even_tower;
-  logic [HE_BUFFERS-1:0][7:0][2:0] low_he;
-  logic [HE_BUFFERS-1:0][7:0][2:0] odd_he;
-  logic [HE_BUFFERS-1:0][7:0][2:0] even_he;
+  logic [3:1][7:0][10:0] low_tower;
+  logic [3:1][7:0][10:0] odd_tower;
+  logic [3:1][7:0][10:0] even_tower;
+  logic [7:0][2:0]       low_he;
+  logic [7:0][2:0]       odd_he;
+  logic [7:0][2:0]       even_he;
 
   // Schedule the pair accesses
-  // An even word reads pair w/2+1 and the odd word after it writes pair w/2,
-  // so every address is read one pair before its write and pair 0 of the
-  // next row is read in the slot of pair 4.
+  // Buffers 0, 4 and 5 read the pair of an even word and write that pair on
+  // the odd word after it, so their outputs keep it until the next read.
+  // Buffers 1 to 3 read one pair ahead, with pair 0 of the next row in the
+  // slot of pair 4. Buffer 1 writes the pair of the word, and buffers 2 and 3
+  // the pair that they have just read.
   assign write_phase = masked_index[0];
-  assign read_address = (masked_index[3:1] == 3'd4) ? 3'd0 : masked_index[3:1] + 3'd1;
-  assign address = write_phase ? masked_index[3:1] : read_address;
+  assign pair = masked_index[3:1];
+  assign next_pair = (pair == 3'd4) ? 3'd0 : pair + 3'd1;
+
+  assign address[0] = pair;
+  assign address[1] = write_phase ? pair : next_pair;
+  assign address[2] = next_pair;
+  assign address[3] = next_pair;
+  assign address[4] = pair;
+  assign address[5] = pair;
 
   // Cascade the write data, with bits 15:14 of every tower at 0
+  // Buffers 1, 2, 3 and 5 take the word that the buffer before them has just
+  // read straight from its macro outputs. Buffer 4 takes the read registers of
+  // buffer 3, which are the only copy of its pair when the write comes.
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       write_data[0][16*i +: 16] = {2'b00, masked_even[14*i +: 14]};
       write_data[0][16*(i+8) +: 16] = {2'b00, masked_odd[14*i +: 14]};
+      write_data[4][16*i +: 16] = {2'b00, read_low[3][14*i+13], 3'b000, read_low[3][14*i +: 10]};
+      write_data[4][16*(i+8) +: 16] = {2'b00, read_high[3][14*i+13], 3'b000, read_high[3][14*i +: 10]};
     end
-    for (int k = 1; k < 6; k++) begin
-      for (int i = 0; i < 8; i++) begin
-        write_data[k][16*i +: 16] = {2'b00, read_low[k-1][14*i +: 14]};
-        write_data[k][16*(i+8) +: 16] = {2'b00, read_high[k-1][14*i +: 14]};
-        if (k >= HE_BUFFERS) begin
-          write_data[k][16*i+10 +: 3] = 3'b000;
-          write_data[k][16*(i+8)+10 +: 3] = 3'b000;
-        end
-      end
+    for (int t = 0; t < 16; t++) begin
+      write_data[1][16*t +: 16] = {2'b00, read_data[0][16*t +: 14]};
+      write_data[2][16*t +: 16] = {2'b00, read_data[1][16*t +: 14]};
+      write_data[3][16*t +: 16] = {2'b00, read_data[2][16*t+13], 3'b000, read_data[2][16*t +: 10]};
+      write_data[5][16*t +: 16] = {2'b00, read_data[4][16*t+13], 3'b000, read_data[4][16*t +: 10]};
     end
   end
 
@@ -76,7 +90,7 @@ module line_ctrl (
       .scan_en    (scan_en),
       .enable     (word_valid3),
       .write      (write_phase),
-      .address    (address),
+      .address    (address[k]),
       .write_data (write_data[k]),
       .read_data  (read_data[k])
     );
@@ -85,7 +99,12 @@ module line_ctrl (
     a_buffer_enable: assert property (@(posedge clk) u_buffer.u_line.ce_in |-> word_valid3 && !scan_en);
   end
 
-  // Register the read data after its read cycle
+  // Pass the outer rows to the window
+  assign outer_data[0] = read_data[0];
+  assign outer_data[1] = read_data[4];
+  assign outer_data[2] = read_data[5];
+
+  // Register the read data of buffers 1 to 3 after its read cycle
   // The upper word of a pair is still needed one cycle after the next pair
   // arrives, so upper words go to two registers by pair parity. Pairs 1 and 3
   // arrive after words 1 and 5, the others after words 3, 7 and 9.
@@ -115,59 +134,53 @@ module line_ctrl (
     .gated_clk   (clk_even)
   );
 
-  // Keep the H/E codes only of rows that still reach the centre row
-  // Buffer 2 holds the centre row of the window, so buffers 3 to 5 are written
-  // with codes of 0 and their codes are never registered.
+  // Keep the H/E codes of the seed row only
+  // Buffer 2 holds the seed row of the window. Buffers 0 and 1 pass the codes
+  // on through their macro outputs, and buffers 3 to 5 are written with 0.
   always_ff @(posedge clk_low) begin
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 1; k < 4; k++) begin
       for (int i = 0; i < 8; i++) begin
         low_tower[k][i] <= {read_data[k][16*i+13], read_data[k][16*i +: 10]};
       end
     end
-    for (int k = 0; k < HE_BUFFERS; k++) begin
-      for (int i = 0; i < 8; i++) begin
-        low_he[k][i] <= read_data[k][16*i+10 +: 3];
-      end
+    for (int i = 0; i < 8; i++) begin
+      low_he[i] <= read_data[HE_BUFFER][16*i+10 +: 3];
     end
   end
 
   always_ff @(posedge clk_odd) begin
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 1; k < 4; k++) begin
       for (int i = 0; i < 8; i++) begin
         odd_tower[k][i] <= {read_data[k][16*(i+8)+13], read_data[k][16*(i+8) +: 10]};
       end
     end
-    for (int k = 0; k < HE_BUFFERS; k++) begin
-      for (int i = 0; i < 8; i++) begin
-        odd_he[k][i] <= read_data[k][16*(i+8)+10 +: 3];
-      end
+    for (int i = 0; i < 8; i++) begin
+      odd_he[i] <= read_data[HE_BUFFER][16*(i+8)+10 +: 3];
     end
   end
 
   always_ff @(posedge clk_even) begin
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 1; k < 4; k++) begin
       for (int i = 0; i < 8; i++) begin
         even_tower[k][i] <= {read_data[k][16*(i+8)+13], read_data[k][16*(i+8) +: 10]};
       end
     end
-    for (int k = 0; k < HE_BUFFERS; k++) begin
-      for (int i = 0; i < 8; i++) begin
-        even_he[k][i] <= read_data[k][16*(i+8)+10 +: 3];
-      end
+    for (int i = 0; i < 8; i++) begin
+      even_he[i] <= read_data[HE_BUFFER][16*(i+8)+10 +: 3];
     end
   end
 
   // Assemble the stored towers
   always_comb begin
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 1; k < 4; k++) begin
       for (int i = 0; i < 8; i++) begin
         read_low[k][14*i +: 14] = {low_tower[k][i][10], 3'b000, low_tower[k][i][9:0]};
         read_odd[k][14*i +: 14] = {odd_tower[k][i][10], 3'b000, odd_tower[k][i][9:0]};
         read_even[k][14*i +: 14] = {even_tower[k][i][10], 3'b000, even_tower[k][i][9:0]};
-        if (k < HE_BUFFERS) begin
-          read_low[k][14*i+10 +: 3] = low_he[k][i];
-          read_odd[k][14*i+10 +: 3] = odd_he[k][i];
-          read_even[k][14*i+10 +: 3] = even_he[k][i];
+        if (k == HE_BUFFER) begin
+          read_low[k][14*i+10 +: 3] = low_he[i];
+          read_odd[k][14*i+10 +: 3] = odd_he[i];
+          read_even[k][14*i+10 +: 3] = even_he[i];
         end
       end
     end

@@ -4,7 +4,7 @@ module ring_sum #(
 ) (
   input  logic              clk,
 
-  // Column sums and seeds at T+5
+  // Column sums and seeds at T+6
   input  logic [13:0][12:0] column_energy7,
   input  logic [13:0][2:0]  column_count7,
   input  logic [9:0][11:0]  column_all3,
@@ -16,28 +16,28 @@ module ring_sum #(
   input  logic [3:0]        seed_segment,
   input  logic              seed_tag,
 
-  // Sums at T+7
-  output logic [7:0]        seed7,
-  output logic [7:0]        keep7,
-  output logic [7:0][13:0]  cluster7,
-  output logic [7:0][15:0]  annulus7,
-  output logic [7:0][5:0]   count7,
-  output logic [7:0][2:0]   he7,
-  output logic [4:0]        row7,
-  output logic [3:0]        segment7,
-  output logic              tag7
+  // Sums at T+8
+  output logic [7:0]        seed8,
+  output logic [7:0]        keep8,
+  output logic [7:0][13:0]  cluster8,
+  output logic [7:0][15:0]  annulus8,
+  output logic [7:0][5:0]   count8,
+  output logic [7:0][2:0]   he8,
+  output logic [4:0]        row8,
+  output logic [3:0]        segment8,
+  output logic              tag8
 );
 
-  logic [7:0]        seed6;
-  logic [7:0][15:0]  energy6;
-  logic [7:0][5:0]   total6;
-  logic [7:0][13:0]  cluster6;
-  logic [7:0][13:0]  inner6;
-  logic [7:0][3:0]   inner_count6;
-  logic [7:0][2:0]   he6;
-  logic [4:0]        row6;
-  logic [3:0]        segment6;
-  logic              tag6;
+  logic [7:0]        seed7;
+  logic [7:0][15:0]  energy7;
+  logic [7:0][5:0]   total7;
+  logic [7:0][13:0]  cluster7;
+  logic [7:0][13:0]  inner7;
+  logic [7:0][3:0]   inner_count7;
+  logic [7:0][2:0]   he7;
+  logic [4:0]        row7;
+  logic [3:0]        segment7;
+  logic              tag7;
 
   // Sum 7x7 and 3x3 around each seed
   always_ff @(posedge clk) begin
@@ -62,29 +62,29 @@ module ring_sum #(
           inner_sum = inner_sum + 14'(column_energy3[j+c]);
           inner_count = inner_count + 4'(column_count3[j+c]);
         end
-        energy6[j] <= energy_sum;
-        total6[j] <= total_sum;
-        cluster6[j] <= cluster_sum;
-        inner6[j] <= inner_sum;
-        inner_count6[j] <= inner_count;
-        he6[j] <= seed_he[j];
+        energy7[j] <= energy_sum;
+        total7[j] <= total_sum;
+        cluster7[j] <= cluster_sum;
+        inner7[j] <= inner_sum;
+        inner_count7[j] <= inner_count;
+        he7[j] <= seed_he[j];
       end
     end
-    seed6 <= seed;
+    seed7 <= seed;
   end
 
   always_ff @(posedge clk) begin
     if (|seed) begin
-      row6 <= seed_row;
-      segment6 <= seed_segment;
-      tag6 <= seed_tag;
+      row7 <= seed_row;
+      segment7 <= seed_segment;
+      tag7 <= seed_tag;
     end
   end
 
   // Rank the seeds for three lanes
   if (LANES < 4) begin : g_rank
     logic [7:0] drop;
-    logic [7:0] drop7;
+    logic [7:0] drop8;
     logic [3:0] seeds;
 
     // A full segment holds four seeds and loses the one that every other seed
@@ -92,15 +92,15 @@ module ring_sum #(
     always_comb begin
       seeds = '0;
       for (int j = 0; j < 8; j++) begin
-        seeds = seeds + 4'(seed6[j]);
+        seeds = seeds + 4'(seed7[j]);
       end
       for (int j = 0; j < 8; j++) begin
-        drop[j] = seed6[j] && (seeds == 4'd4);
+        drop[j] = seed7[j] && (seeds == 4'd4);
         for (int k = 0; k < 8; k++) begin
-          if ((k < j - 1) && seed6[k] && (cluster6[k] < cluster6[j])) begin
+          if ((k < j - 1) && seed7[k] && (cluster7[k] < cluster7[j])) begin
             drop[j] = 1'b0;
           end
-          if ((k > j + 1) && seed6[k] && (cluster6[k] <= cluster6[j])) begin
+          if ((k > j + 1) && seed7[k] && (cluster7[k] <= cluster7[j])) begin
             drop[j] = 1'b0;
           end
         end
@@ -108,32 +108,32 @@ module ring_sum #(
     end
 
     always_ff @(posedge clk) begin
-      drop7 <= drop;
+      drop8 <= drop;
     end
 
-    assign keep7 = seed7 & ~drop7;
+    assign keep8 = seed8 & ~drop8;
   end else begin : g_all
-    assign keep7 = seed7;
+    assign keep8 = seed8;
   end
 
   // Form the annulus and its good tower count
   always_ff @(posedge clk) begin
     for (int j = 0; j < 8; j++) begin
-      if (seed6[j]) begin
-        cluster7[j] <= cluster6[j];
-        annulus7[j] <= energy6[j] - 16'(inner6[j]);
-        count7[j] <= total6[j] - 6'(inner_count6[j]);
-        he7[j] <= he6[j];
+      if (seed7[j]) begin
+        cluster8[j] <= cluster7[j];
+        annulus8[j] <= energy7[j] - 16'(inner7[j]);
+        count8[j] <= total7[j] - 6'(inner_count7[j]);
+        he8[j] <= he7[j];
       end
     end
-    seed7 <= seed6;
+    seed8 <= seed7;
   end
 
   always_ff @(posedge clk) begin
-    if (|seed6) begin
-      row7 <= row6;
-      segment7 <= segment6;
-      tag7 <= tag6;
+    if (|seed7) begin
+      row8 <= row7;
+      segment8 <= segment7;
+      tag8 <= tag7;
     end
   end
 

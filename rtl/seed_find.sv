@@ -18,7 +18,7 @@ module seed_find (
   // Load for the window of a seeded segment
   output logic                 window_load,
 
-  // Seeds at T+5
+  // Seeds at T+6
   output logic [7:0]           seed,
   output logic [7:0][2:0]      seed_he,
   output logic [4:0]           seed_row,
@@ -26,9 +26,14 @@ module seed_find (
   output logic                 seed_tag
 );
 
-  logic [9:0] threshold;
-  logic [7:0] found;
-  logic [7:0] seed4;
+  logic [9:0]      threshold;
+  logic [7:0]      found;
+  logic [7:0]      seed4;
+  logic [7:0]      seed5;
+  logic [7:0][2:0] seed_he5;
+  logic [4:0]      seed_row5;
+  logic [3:0]      seed_segment5;
+  logic            seed_tag5;
 
   // Apply the seed rule at positions 8s+4 to 8s+11
   // Neighbors below in eta and below in phi must be strictly lower, the
@@ -61,16 +66,28 @@ module seed_find (
     seed4 <= found;
   end
 
+  // Take the seed fields before the window registers load again, and carry
+  // them while the outer rows are added to the column sums
   always_ff @(posedge clk_window) begin
-    seed <= seed4;
+    seed5 <= seed4;
+    seed <= seed5;
   end
 
   always_ff @(posedge clk_window) begin
     if (|seed4) begin
-      seed_he <= center_he;
-      seed_row <= core_row;
-      seed_segment <= segment;
-      seed_tag <= tag;
+      seed_he5 <= center_he;
+      seed_row5 <= core_row;
+      seed_segment5 <= segment;
+      seed_tag5 <= tag;
+    end
+  end
+
+  always_ff @(posedge clk_window) begin
+    if (|seed5) begin
+      seed_he <= seed_he5;
+      seed_row <= seed_row5;
+      seed_segment <= seed_segment5;
+      seed_tag <= seed_tag5;
     end
   end
 
