@@ -9,15 +9,26 @@ module fakeram7_64x256 (
 );
 
   logic [255:0] memory [64];
+  logic [5:0]   read_address;
+  logic         read_last;
 
   // Access the word on an enabled edge
-  // A write also returns the old word at that address on rd_out.
+  // A write to the address of the access just before, when that access was a
+  // read, leaves rd_out holding the word that the read returned. Any other
+  // write drives rd_out unknown until the next read, so that a four-state run
+  // fails on a use of rd_out that the memory requirements do not promise.
   always_ff @(posedge clk) begin
     if (ce_in) begin
-      rd_out <= memory[addr_in];
+      if (!we_in) begin
+        rd_out <= memory[addr_in];
+      end else if (!(read_last && (addr_in == read_address))) begin
+        rd_out <= 'x;
+      end
       if (we_in) begin
         memory[addr_in] <= wd_in;
       end
+      read_last <= !we_in;
+      read_address <= addr_in;
     end
   end
 
