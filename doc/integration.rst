@@ -260,7 +260,7 @@ The function-mode timing holds ``scan_en`` at 0, so you must change it only whil
 Memories
 --------
 
-The seven macros are the placeholders ``fakeram7_64x256`` and ``fakeram_256x64`` of the kit, whose views carry timing and no circuit. If you replace the line-buffer macro ``fakeram7_64x256`` with a real memory, the memory must have the two properties below once the planned change of the Isolation engine specification, section Planned change: outer rows from the macro outputs, is in the RTL. The RTL of commit fe8fe32 does not rely on them.
+The seven macros are the placeholders ``fakeram7_64x256`` and ``fakeram_256x64`` of the kit, whose views carry timing and no circuit. If you replace the line-buffer macro ``fakeram7_64x256`` with a real memory, the memory must have the two properties below, on which the RTL relies from commit 4d654d6 (Isolation engine specification, section Memories).
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +272,7 @@ The seven macros are the placeholders ``fakeram7_64x256`` and ``fakeram_256x64``
    * - earliest change after an enabled rising edge
      - 138 ps or later after the early derate of 0.90 in the constraints, about 155 ps as the memory's timing view quotes it at the fast corner
 
-A memory that holds its output through a write meets the first requirement, and so does one whose write returns the old word. A memory that puts the written word on its output does not. The second requirement gives the hold of the data inputs of the next line buffer, which the planned change drives from ``rd_out``. It covers the 50 ps hold of those inputs, 8 ps of hold uncertainty and the 80 ps skew limit of the clock tree. The view of the kit gives 218 ps, which leaves 58 ps of margin.
+A memory that holds its output through a write meets the first requirement, and so does one whose write returns the old word. A memory that puts the written word on its output does not. The second requirement gives the hold of the data inputs of the next line buffer, which the RTL drives from ``rd_out``. It covers the 50 ps hold of those inputs, 8 ps of hold uncertainty and the 80 ps skew limit of the clock tree. The view of the kit gives 218 ps, which leaves 58 ps of margin.
 
 Supply
 ------

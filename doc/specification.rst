@@ -60,41 +60,41 @@ T is the edge that registers the completing input word.
      - zero suppression registered
    * - T+3
      - ``mask``, ``seed_find``
-     - dead and hot towers replaced, one tower behind the input word, write data for buffer 0; seed rule for 8 positions from the read registers and the masked word
+     - dead and hot towers replaced, one tower behind the input word, write data for buffer 0; seed rule for 8 positions from the read registers of buffers 1 to 3 and the masked word
    * - T+4
      - ``window``, ``seed_find``
-     - seed flags registered; 7 rows x 16 towers registered in pair order, only for a segment that holds a seed
+     - seed flags registered; rows r-2 to r-4 and row r (16 towers each) registered in pair order for a segment that holds a seed, and the upper word of the outer rows when an even word completes that segment (odd s)
    * - T+5
      - ``window``
-     - column sums for 14 columns, aligned to the segment after the adders
+     - words of the outer rows from the macro outputs; sums of the four registered rows for 14 columns and 3x3 column sums, aligned to the segment
    * - T+6
-     - ``ring_sum``
-     - 3x3 and 7x7 sums and good-tower counts for 8 positions
+     - ``window``
+     - seven-row column sums, with the 3x3 sums and the seed fields carried
    * - T+7
      - ``ring_sum``
-     - annulus, n and cluster ET
+     - 3x3 and 7x7 sums and good-tower counts for 8 positions
    * - T+8
+     - ``ring_sum``
+     - annulus, n and cluster ET
+   * - T+9
      - ``lane_select``
      - seeds packed onto lanes, top three by cluster ET with 3 lanes, drops counted
-   * - T+9
+   * - T+10
      - ``iso_lane``
      - R[n] from the fixed table, operands registered
-   * - T+10, T+11
+   * - T+11, T+12
      - ``iso_lane``
-     - annulus x R[n] (16 x 20 bits) in two stages, T x ET alongside
-   * - T+12
-     - ``iso_lane``
-     - round, shift by 14, saturate to 12 bits
+     - annulus x R[n] (16 x 20 bits) in two stages with the rounding constant, T x ET alongside
    * - T+13
      - ``iso_lane``
-     - 64 x iso against T x ET, candidate word
+     - shift by 14, saturate to 12 bits, 64 x iso against T x ET, candidate word
    * - T+14
      - ``egress``
      - output register
 
-The seed latency is 14 cycles against the limit of 18. The four spare cycles are kept for stages that placement may show are needed. Every seed takes the same path, so the latency spread is 0. Each line-buffer macro output is registered beside its pins before any adder, so the 218 ps access and the wire to the column sums fall in different cycles.
+The seed latency is 14 cycles against the limit of 18. The four spare cycles are kept for stages that placement may show are needed. Every seed takes the same path, so the latency spread is 0. The outputs of line buffers 1 to 3 are registered beside their pins before any adder, so the 218 ps access and the wire to the column sums fall in different cycles. The outer rows have no read registers. Their window registers take the macro outputs directly and can sit near the column adders, since the path from a macro to a register beside it had 660 ps of slack in route-2.
 
-The planned change of the line buffers moves one stage from the lanes to the window and keeps the latency at 14. Its pipeline is given under Planned change: outer rows from the macro outputs.
+The outer rows reach the window one cycle after the seed decision, so the column sums take two stages. The seven-row sum, whose path had 61 ps of slack in route-2 as one stage, is split into a four-row sum at T+5 and a four-operand sum at T+6. The lane gives the stage back. Its saturation is a 10-bit OR and a 12-bit select, and it shares the compare stage. In route-2 at the slow corner the two had 648 ps and 455 ps of slack as separate stages, and their logic adds up to about 700 ps, which leaves about 230 ps. A latency of 15 would change the INFO value that the reference model and its test cases expect.
 
 Event framing and tags
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -128,44 +128,9 @@ Each macro sits behind a wrapper (``sram_status``, ``sram_line``). The kit ships
 
 The status memory is read once for every tower word, at the same stage at which a configuration word makes its access. One word enters per cycle, so the two never collide. After reset a sweep writes every word to 0 in 256 cycles, and tower and configuration words are dropped and counted until it ends.
 
-The line buffers form a cascade. Address p holds words 2p and 2p+1 of a row. The read address runs one pair ahead of the write address: in each pair of cycles a buffer reads address p+1 (row r-1-k) and then writes address p with the pair that buffer k-1 read, or with the masked incoming pair for buffer 0. Every address is read before it is overwritten, and the read data arrives early enough that every segment finds its six earlier rows in the window registers at T+4. Each word is registered once: the lower word of a pair goes to one register and the upper word to one of two registers chosen by the pair's parity, so that a segment completed by an even word (odd s) finds the upper word of the previous pair still held. Reads and writes alternate on a phase taken from the word counter, which is the same in every row because a row has an even number of words. Each buffer uses 5 of its 64 words.
+The line buffers form a cascade. Address p holds words 2p and 2p+1 of a row, and buffer k holds row r-1-k, where r is the row of the masked word at T+3. Each buffer makes its access at W+4 of an accepted word, where W is the edge that registers the word, a read for an even word and a write for an odd word. Reads and writes alternate on a phase taken from the word counter, which is the same in every row because a row has an even number of words. Each buffer uses 5 of its 64 words.
 
-A change of this schedule, which takes the outer rows from the macro outputs, is planned under Planned change: outer rows from the macro outputs.
-
-A stored tower is 16 bits: masked ET in bits 9:0, H/E code in bits 12:10, the good bit in bit 13, and bits 15:14 written as 0. The H/E code of a seed is read from buffer 2 only, so buffers 3 to 5 store it as 0.
-
-A memory is enabled only for the accesses in the table below, and every chip enable is low while ``scan_en`` is high. W is the edge that registers a word, and R is the first edge at which ``rst_n`` is sampled high after a reset, as in the Reset section of the Isolation engine interface document. An enable is high in the cycle before the edge of its access.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Enable
-     - High only for
-     - Access edges
-   * - status memory chip enable
-     - a tower or configuration word in the input register
-     - W+1
-   * -
-     - the status sweep, one write for each of the 256 words
-     - R+3 to R+258
-   * - line-buffer chip enable
-     - a tower word accepted into an event
-     - W+4
-   * - line-buffer write enable, with the chip enable
-     - the odd word of a pair, on the edge after the buffers are read for its even word
-     - W+4 of the odd word
-
-Planned change: outer rows from the macro outputs
--------------------------------------------------
-
-This section is a plan and is not yet in the RTL. The rest of this page describes the RTL of commit fe8fe32. Its reason is the typical power of power-5, 47.4% of full load, in which the read registers of all six line buffers load on each read phase of each event word.
-
-The seed rule needs only the middle rows of the window, rows r-2 to r-4 in buffers 1 to 3. The outer rows, row r-1 in buffer 0 and rows r-5 and r-6 in buffers 4 and 5, feed only the annulus of a seeded segment, and in typical load about 15% of segments hold a seed. Their read registers load for each pair today because the cascade copies each buffer from the read registers of the buffer before it, and the window takes its rows from them. With the change, the cascade is written from the macro outputs, buffers 0, 4 and 5 read each pair one pair later, and their words go from the macro outputs into the window one cycle after the seed decision. The read registers of the outer rows are removed.
-
-Buffer schedule
-~~~~~~~~~~~~~~~
-
-Row r is the row of the masked word at T+3, and buffer k holds row r-1-k as today. Each buffer makes its access at W+4 of an accepted word, a read for an even word and a write for an odd word, so the chip and write enables keep the rules of the memory enable table above. Buffers 1 to 3 keep today's read address, one pair ahead of the word. Buffers 0, 4 and 5 read the pair of the word itself.
+The seed rule needs only the middle rows of the window, rows r-2 to r-4 in buffers 1 to 3. These buffers read one pair ahead of the word, so that every segment finds the middle rows in the window registers at T+4. Each of their words is registered once: the lower word of a pair goes to one register and the upper word to one of two registers chosen by the pair's parity, so that a segment completed by an even word (odd s) finds the upper word of the previous pair still held. The outer rows, row r-1 in buffer 0 and rows r-5 and r-6 in buffers 4 and 5, feed only the annulus of a seeded segment, and in typical load about 15% of segments hold a seed. Buffers 0, 4 and 5 therefore read the pair of the word itself, and their words go from the macro outputs into the window one cycle after the seed decision, only for a seeded segment.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +202,7 @@ Row r is the row of the masked word at T+3, and buffer k holds row r-1-k as toda
      - write pair 0 for the next row
      - pair 0 for the next row, not used in buffer 1
 
-A read puts the pair on rd_out. All buffers but buffer 1 then write the pair that they have just read, and the pair stays on rd_out until the next read. That is the first of the memory requirements below. Buffer 1 writes a pair other than the one it read, and nothing uses its rd_out after a write.
+A read puts the pair on rd_out. Every buffer but buffer 1 then writes the pair that it has just read, and the pair stays on rd_out until the next read, which is the first of the memory requirements below. Buffer 1 writes a pair other than the one it read, and nothing uses its rd_out after a write.
 
 .. list-table::
    :header-rows: 1
@@ -247,7 +212,7 @@ A read puts the pair on rd_out. All buffers but buffer 1 then write the pair tha
      - Write data
    * - 0
      - q
-     - masked words 2q and 2q+1 of row r, from the mask registers as today
+     - masked words 2q and 2q+1 of row r, from the mask registers
    * - 1
      - q
      - rd_out of buffer 0, pair q of row r-1 read at word 2q
@@ -259,19 +224,40 @@ A read puts the pair on rd_out. All buffers but buffer 1 then write the pair tha
      - rd_out of buffer 2, the pair that it read at word 2q, with the H/E codes written as 0
    * - 4
      - q
-     - read registers of buffer 3, pair q of row r-4, as today
+     - read registers of buffer 3, pair q of row r-4
    * - 5
      - q
      - rd_out of buffer 4, pair q of row r-5 read at word 2q
 
-Each address is still read before it is overwritten. At word 9, buffers 2 and 3 write pair 0 with the pair that the buffer before them read at word 8, which already belongs to the next row. Pair 0 of these two buffers therefore runs one row ahead of their other pairs, and each read still returns the row that the buffer serves. Buffer 1 now passes the H/E codes on through the macro outputs, so the read registers of buffer 1 no longer keep them. Buffers 3 to 5 store the code as 0, as today.
+Each address is read before it is overwritten. At word 9, buffers 2 and 3 write pair 0 with the pair that the buffer before them read at word 8, which already belongs to the next row. Pair 0 of these two buffers therefore runs one row ahead of their other pairs, and each read still returns the row that the buffer serves. Buffers 0, 4 and 5 read and then write the same pair, the order that finding R1 of the Design review rejected for rows needed at T+4. It works for the outer rows because their words enter the window at T+5.
 
-Buffers 0, 4 and 5 read and then write the same pair, the order that finding R1 of the Design review rejected. It works here because their words enter the window at T+5, not at T+4.
+A stored tower is 16 bits: masked ET in bits 9:0, H/E code in bits 12:10, the good bit in bit 13, and bits 15:14 written as 0. The H/E code of a seed is read from buffer 2 only. Buffers 0 and 1 pass it on through their macro outputs, and buffers 3 to 5 store it as 0.
 
-Registers and their enables
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+A memory is enabled only for the accesses in the table below, and every chip enable is low while ``scan_en`` is high. W is the edge that registers a word, as above, and R is the first edge at which ``rst_n`` is sampled high after a reset, as in the Reset section of the Isolation engine interface document. An enable is high in the cycle before the edge of its access.
 
-Each outer row has a lower-word and an upper-word register of 88 flip-flops each, which take rd_out directly. They take the place of today's window registers of these rows and keep their count of 528 flip-flops. They can sit near the column adders, since the path from a macro to its read register has 660 ps of slack in route-2.
+.. list-table::
+   :header-rows: 1
+
+   * - Enable
+     - High only for
+     - Access edges
+   * - status memory chip enable
+     - a tower or configuration word in the input register
+     - W+1
+   * -
+     - the status sweep, one write for each of the 256 words
+     - R+3 to R+258
+   * - line-buffer chip enable
+     - a tower word accepted into an event
+     - W+4
+   * - line-buffer write enable, with the chip enable
+     - the odd word of a pair, on the edge after the buffers are read for its even word
+     - W+4 of the odd word
+
+Line-buffer registers
+~~~~~~~~~~~~~~~~~~~~~
+
+Each outer row has a lower-word and an upper-word register of 88 flip-flops each, which take rd_out directly, 528 flip-flops in all. The seed flags load at every edge of ``cg_line``.
 
 .. list-table::
    :header-rows: 1
@@ -280,16 +266,16 @@ Each outer row has a lower-word and an upper-word register of 88 flip-flops each
      - Load at
      - Load for
      - Enable known
-   * - read registers of buffers 1 to 3, a lower word and two upper words by pair parity (864 flip-flops)
-     - T+4 of each odd word
+   * - read registers of buffers 1 to 3, a lower word and two upper words chosen by pair parity, with the H/E codes of buffer 2 (864 flip-flops)
+     - W+4 of each odd word
      - each read phase
-     - at T+3, from the word index, as today
-   * - window registers of rows r-2 to r-4 and row r, the H/E codes of the seed row and the seed flags
+     - at W+3, from the word index
+   * - window registers of rows r-2 to r-4 and row r, with the H/E codes of the seed row
      - T+4
      - a seeded segment
-     - in the cycle after T+3, from the seed rule, as today
+     - in the cycle after T+3, from the seed rule
    * - upper-word registers of the outer rows
-     - T+4 of a segment completed by an even word (odd s), T+5 of one completed by an odd word (even s)
+     - the access edge (W+4) of an even word, which is T+4 of a segment completed by an even word (odd s) and T+5 of one completed by an odd word (even s)
      - a seeded segment
      - in the cycle after T+3 from the seed rule when an even word completes the segment, at T+4 from the seed flags when an odd word does
    * - lower-word registers of the outer rows
@@ -305,7 +291,7 @@ Each outer row has a lower-word and an upper-word register of 88 flip-flops each
      - a seeded segment
      - at T+5
 
-An enable that comes from the seed rule is the path of today's window load, which ends at a clock gate and has 117 ps of slack in route-2. The other enables are registered.
+The enables of the window registers and of the upper words come from the seed rule, on a path that ends at a clock gate and had 117 ps of slack in route-2, before the upper-word term was added. The other enables are registered.
 
 Window of a segment
 ~~~~~~~~~~~~~~~~~~~
@@ -318,65 +304,18 @@ Window of a segment
      - Outer rows, upper word
      - Outer rows, lower word
    * - odd word 2q+1 (s = 2q)
-     - words 2q and 2q+1 at T+4, as today
+     - words 2q and 2q+1 at T+4
      - word 2q+1 at T+5, from pair q, which rd_out holds after the write at T+4
      - word 2q at T+5, from the same pair
    * - even word 2q (s = 2q-1)
-     - words 2q-1 and 2q at T+4, as today
+     - words 2q-1 and 2q at T+4
      - word 2q-1 at T+4, from pair q-1, which rd_out holds after the write at word 2q-1
      - word 2q at T+5, from pair q, read at T+4
 
-The upper-word register loads only at the access edge (W+4) of an even word. That edge is T+4 of the segment that the even word completes (odd s) and T+5 of the segment before it, which an odd word completes (even s). Both take the same word, so its enable is the seed rule of the first segment or the seed flags of the second. The lower-word register loads only at T+5. With two seeded segments in a row, neither register loads again before the sums of the first segment have read it at T+6. The window keeps today's slot order, with the lower word of a pair in slots 0 to 7 and the upper word in slots 8 to 15. The four-row sums are aligned to the segment when they are registered at T+5, as today's column sums are, and the outer words pass the same swap on their way into the sums at T+6.
+The upper-word register loads only at the access edge (W+4) of an even word. That edge is T+4 of the segment that the even word completes (odd s) and T+5 of the segment before it, which an odd word completes (even s). Both take the same word, so its enable is the seed rule of the first segment or the seed flags of the second. The lower-word register loads only at T+5. With two seeded segments in a row, neither register loads again before the sums of the first segment have read it at T+6. The window keeps the slot order of the read registers, with the lower word of a pair in slots 0 to 7 and the upper word in slots 8 to 15. The four-row sums are aligned to the segment when they are registered at T+5, and the outer words pass the same swap on their way into the sums at T+6.
 
-Pipeline with the change
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Unit
-     - Work
-   * - T to T+3
-     - ``ingress``, ``status_mem``, ``mask``, ``seed_find``
-     - as today
-   * - T+4
-     - ``window``, ``seed_find``
-     - seed flags registered, rows r-2 to r-4 and row r (16 towers each) for a seeded segment, and the upper word of the outer rows for a seeded segment that an even word completes (odd s)
-   * - T+5
-     - ``window``
-     - words of the outer rows from the macro outputs, sums of the four earlier rows for 14 columns and 3x3 column sums, aligned to the segment
-   * - T+6
-     - ``window``
-     - seven-row column sums, with the 3x3 sums and the seed fields carried
-   * - T+7
-     - ``ring_sum``
-     - 3x3 and 7x7 sums and good-tower counts for 8 positions
-   * - T+8
-     - ``ring_sum``
-     - annulus, n and cluster ET
-   * - T+9
-     - ``lane_select``
-     - seeds packed onto lanes
-   * - T+10
-     - ``iso_lane``
-     - R[n] from the fixed table, operands registered
-   * - T+11, T+12
-     - ``iso_lane``
-     - annulus x R[n] in two stages with the rounding constant, T x ET alongside
-   * - T+13
-     - ``iso_lane``
-     - shift by 14, saturate to 12 bits, 64 x iso against T x ET, candidate word
-   * - T+14
-     - ``egress``
-     - output register
-
-The window gains a stage because the outer rows arrive one cycle after the seed decision. The seven-row sum of today, whose path has 61 ps of slack in route-2, is split into a four-row sum at T+5 and a four-operand sum at T+6. The lane gives a stage back. Its saturation is a 10-bit OR and a 12-bit select, and it joins the compare stage. In route-2 at the slow corner the saturation stage has 648 ps of slack and the compare stage 455 ps, and their logic adds up to about 700 ps, which leaves about 230 ps. The seed latency therefore stays at 14 edges for every seed, and INFO keeps its value. A latency of 15 would change the INFO value that the reference model and its test cases expect.
-
-In the root gate table, ``cg_window`` then passes T+5 to T+9 and ``cg_lane[i]`` passes T+10 to T+13. The other rows do not change. ``cg_line`` keeps its edge at T+5 after a seeded segment, which now also loads the registers of the outer rows.
-
-Special cases
-~~~~~~~~~~~~~
+Special cases of the line buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -388,11 +327,11 @@ Special cases
    * - first rows of an event
      - Rows 0 to 5 fill the chain one buffer a row, so buffer 5 holds row 0 after row 5. No segment completes before word 1 of row 6, and each outer enable includes the completion flag, so words left from an earlier event or from power-up do not reach the window.
    * - event tail
-     - Word 239 writes pair 4 at its T+4. Segment 8 of core row 20 takes its outer words at T+5, while no word is at T+3, the macros are idle and rd_out holds pair 4. ``cg_line`` passes T+5 through its seed term and ``cg_window`` passes T+5 to T+9.
+     - Word 239 writes pair 4 at its W+4. Segment 8 of core row 20 takes its outer words at T+5, while no word is at T+3, the macros are idle and rd_out holds pair 4. ``cg_line`` passes T+5 through its seed term and ``cg_window`` passes T+5 to T+9.
    * - abort in mid-row
-     - Accesses stop after the last accepted word, so an access can be missing but none is wrong. The last complete segment already has its pairs. After an odd word the write was made at its T+4 and rd_out holds the pair, and after an even word the read was made at its T+4. The missing write leaves the rows of the aborted event half copied, and the next event overwrites them in its rows 0 to 5.
+     - Accesses stop after the last accepted word, so an access can be missing but none is wrong. The last complete segment already has its pairs. After an odd word the write was made at its W+4 and rd_out holds the pair, and after an even word the read was made at its W+4. The missing write leaves the rows of the aborted event half copied, and the next event overwrites them in its rows 0 to 5.
    * - early start of event
-     - Word 0 of the new event follows on the next edge and reads at its T+4, which is T+5 of the last segment of the old event. That segment takes rd_out before the read changes it. Two reads in a row touch only the data of the aborted event.
+     - Word 0 of the new event follows on the next edge and reads at its W+4, which is T+5 of the last segment of the old event. That segment takes rd_out before the read changes it. Two reads in a row touch only the data of the aborted event.
    * - reset and status sweep
      - The word valid bits are cleared, so the line buffers see no access during the sweep. The seed flags clear at the first forced edge of ``cg_line``, so the registers of the outer rows do not load. The first event after the sweep fills the buffers as above.
    * - back-to-back events
@@ -400,6 +339,8 @@ Special cases
 
 Hold at the macro inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~
+
+The counts of hold buffers in this table are from route-2, whose RTL still had read registers on all six buffers.
 
 .. list-table::
    :header-rows: 1
@@ -409,23 +350,23 @@ Hold at the macro inputs
      - Hold
    * - data of buffer 0
      - mask registers
-     - as today, 176 hold buffers in route-2
+     - 176 hold buffers in route-2
    * - data of buffers 1, 2, 3 and 5
      - rd_out of buffers 0, 1, 2 and 4
      - 58 ps of margin against the skew limit with the kit's figure, and hold buffers wherever the timer asks for them
    * - data of buffer 4
      - read registers of buffer 3
-     - as today, no hold buffers in route-2
+     - no hold buffers in route-2
    * - address, write and chip enables of all six
      - the word index and word valid registers, through the address selects
-     - as today, 2 hold buffers in route-2
+     - 2 hold buffers in route-2
 
-In the view of the kit, rd_out changes 218 ps after an enabled edge, or 196 ps with the early derate of 0.90 in the constraints. A path from one macro to the next must cover the 50 ps hold of wd_in, the 8 ps hold uncertainty and the skew between the two clock pins, which is bounded by the tree's limit of 80 ps rather than by the 61.7 ps measured in signoff-4. That leaves 196 - 50 - 8 - 80 = 58 ps of margin with the kit's figure. A memory whose output changes 120 ps after the edge (108 ps after the derate) would miss by 30 ps, which is why the memory requirement below asks for 138 ps. The macros hang on the tree through the same kind of early branch, so the real skew between two neighbours is smaller. Hold repair still keeps buffers on these inputs wherever the timer asks for them, so a faster memory or a worse tree costs buffers and never a hold failure. Of the 758 hold buffers at the data inputs of the line buffers in route-2, about 180 stay if the timer asks for none on the inputs that the macro outputs drive. Setup is not at risk. The paths from a read register to a macro have 540 ps of slack in route-2, and a macro output is about 170 ps slower than a register.
+In the view of the kit, rd_out changes 218 ps after an enabled edge, or 196 ps with the early derate of 0.90 in the constraints. A path from one macro to the next must cover the 50 ps hold of wd_in, the 8 ps hold uncertainty and the skew between the two clock pins, which is bounded by the tree's limit of 80 ps rather than by the 61.7 ps measured in signoff-4. That leaves 196 - 50 - 8 - 80 = 58 ps of margin with the kit's figure. A memory whose output changes 120 ps after the edge (108 ps after the derate) would miss by 30 ps, which is why the memory requirement below asks for 138 ps. The macros hang on the tree through the same kind of early branch, so the real skew between two neighbours is smaller. Hold repair still keeps buffers on these inputs wherever the timer asks for them, so a faster memory or a worse tree costs buffers and never a hold failure. Of the 758 hold buffers at the data inputs of the line buffers in route-2, about 180 stay if the timer asks for none on the inputs that the macro outputs drive. Setup is not at risk. The paths from a read register to a macro had 540 ps of slack in route-2, and a macro output is about 170 ps slower than a register.
 
 Memory requirements
 ~~~~~~~~~~~~~~~~~~~
 
-The change relies on two properties of the line-buffer memory, which the Integration notes repeat for a memory that replaces the macro of the kit.
+The RTL relies on two properties of the line-buffer memory, which the Integration notes repeat for a memory that replaces the macro of the kit.
 
 .. list-table::
    :header-rows: 1
@@ -440,85 +381,7 @@ The change relies on two properties of the line-buffer memory, which the Integra
      - 138 ps or later after the early derate of 0.90, which is 50 ps of macro hold, 8 ps of hold uncertainty and the 80 ps skew limit (about 155 ps as the macro's timing view quotes it at the fast corner)
      - hold at the data inputs of buffers 1, 2, 3 and 5, at the registers of the outer rows and at the read registers of buffers 1 to 3
 
-A memory that holds its output through a write meets the first requirement, and so does one whose write returns the old word. A memory that puts the written word on its output does not. The model of the macro in the testbench returns the old word on a write. With the change, the model will also drive rd_out unknown after a write to an address other than the one just read, in the four-state runs, so that a use of rd_out that the requirement does not cover shows as an unknown.
-
-Expected saving
-~~~~~~~~~~~~~~~
-
-The figures are from power-5 (routed, typical corner, commit 4e5ec4d). A register group that is added is priced like the group that it resembles, so the added lines are estimates.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Cells
-     - Typical (mW)
-     - Full (mW)
-   * - read registers of buffers 0, 4 and 5, loaded on each read phase
-     - -864 flip-flops
-     - -0.400
-     - -0.536
-   * - H/E read registers of buffer 1, loaded on each read phase
-     - -72 flip-flops
-     - -0.037
-     - -0.053
-   * - trees below the three read-register gates, 936 of their 1,800 clock pins
-     - about -45 buffers
-     - -0.21
-     - -0.21
-   * - upper-word selects of the outer rows and the H/E codes of buffer 1
-     - about -300 cells
-     - -0.01
-     - -0.01
-   * - hold buffers at the data inputs of buffers 1, 2, 3 and 5
-     - -580 cells
-     - -0.054
-     - -0.203
-   * - saturation stage of the lanes, joined to the compare stage
-     - -248 flip-flops
-     - -0.04
-     - -0.21
-   * - four-row and 3x3 column sums at T+5, sums and seed fields carried to T+6, priced like today's column sums
-     - +510 flip-flops, seeded segments only
-     - +0.09
-     - +0.38
-   * - one more window-branch edge for each run of seeded segments
-     - 
-     - +0.03
-     - +0.02
-   * - address selects and the enables of the outer rows, switching on each word
-     - about +10 cells
-     - +0.005
-     - +0.005
-   * - total
-     - -674 flip-flops, -580 hold buffers
-     - -0.63
-     - -0.82
-
-Typical load falls by about 0.63 mW, and 936 flip-flops stop loading on each read phase. Full load falls by about 0.82 mW, because the removed registers and hold buffers carry more data toggles there. Typical load is therefore expected at about 5.35 mW against 11.78 mW, or 45.4% of full with an uncertainty of about 0.3 point, so the change alone is not expected to meet the limit of 45%. The only added cells that switch on each word are the address selects and the enables of the outer rows, about 10 cells. The wires from a macro output to the data inputs of the next macro still switch on each read, but a macro drives them, so the standard-cell figures stop counting them. That is 0.046 mW typical and 0.171 mW full of the hold-buffer line, a transfer rather than a saving.
-
-Units and checks that change
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - Change
-   * - ``line_ctrl``
-     - three address groups, the cascade from the macro outputs, read registers for buffers 1 to 3 only and no H/E codes in buffer 1
-   * - ``window``
-     - registers of the outer rows on the macro outputs, four-row sums at T+5 and seven-row sums at T+6
-   * - ``seed_find``, ``ring_sum``
-     - the seed flags and seed fields carried one stage, ring sums from the column sums of T+6
-   * - ``lane_select``, ``iso_lane``
-     - lane select and lane operands one edge later, saturation joined to the compare stage
-   * - ``clock_ctrl``
-     - window drain one edge longer and lane drain one edge shorter, with the assertions of the root gate table
-   * - testbench macro model
-     - rd_out unknown after a write to an address other than the one just read, in the four-state runs
-
-The interface, the reference model, the test cases, INFO, the outline and the pins do not change. The scan chains hold about 7,750 flip-flops, which the stitching balances again. The change is done when the testbench passes all eleven runs on the RTL and on the netlists with latency 14 and spread 0, hold at the macro inputs is met at both corners with the remaining hold buffers, and the three workloads are measured again on the routed database.
+A memory that holds its output through a write meets the first requirement, and so does one whose write returns the old word. A memory that puts the written word on its output does not. The testbench's model of the macro keeps rd_out after a write to the address that the access just before read, and drives rd_out unknown after any other write until the next read. A four-state run therefore fails if the design takes rd_out where the first requirement does not promise it. The second requirement is a timing property, which the timer checks against the macro's view.
 
 Clocking, gating and reset
 --------------------------
@@ -537,7 +400,7 @@ Idle power must stay under 14% of full load, so every large branch stops at a ga
      - status macro clock, mask pipeline
      - a word at the input register, the status sweep
    * - ``cg_line``
-     - six line-buffer clocks, their read and write registers, the window registers and seed flags at T+4
+     - six line-buffer clocks, the read registers of buffers 1 to 3, the window registers and seed flags at T+4, the registers of the outer rows
      - event words, and one more edge after a segment that holds a seed
    * - ``cg_window``
      - column sums, ring sums, lane select
@@ -576,10 +439,10 @@ The next table gives the only edges at which each gate may pass the clock, with 
      - T+5
    * - ``cg_window``
      - a segment that holds a seed
-     - T+5 to T+8
+     - T+5 to T+9
    * - ``cg_lane[i]``
      - a seed given to lane i
-     - T+9 to T+13
+     - T+10 to T+13
    * - ``cg_out``
      - a candidate
      - T+14 and T+15
@@ -597,7 +460,7 @@ The input words are registered at the port with no logic in between. Only the en
 
 A gate near the root sees its clock about 300 ps before the leaf registers, and it loses that time from its enable path. The enables are therefore computed a cycle ahead and launched from flip-flops placed beside the gates.
 
-Only the input register, the framer, the enable and valid registers and the reset pipeline are ungated, about 3% of the flip-flops. The line-buffer read registers load only on their read phase, in three groups behind gates of their own. The window registers, the column sums and the ring-sum, annulus and lane-select stages load only for a segment that holds a seed, because in typical load about 85% of segments hold none. The seed rule is therefore applied at T+3, straight from the read registers and the masked word, ahead of the window register. A lane's operand register loads only when a seed is assigned to it, so an idle lane's multiplier inputs stay still and the multiply paths need no isolation gates.
+Only the input register, the framer, the enable and valid registers and the reset pipeline are ungated, about 3% of the flip-flops. The read registers of buffers 1 to 3 load only on their read phase, in three groups behind gates of their own, and the outer rows have no read registers. The window registers, the registers of the outer rows, the column sums and the ring-sum, annulus and lane-select stages load only for a segment that holds a seed, because in typical load about 85% of segments hold none. The seed rule is therefore applied at T+3, straight from the read registers and the masked word, ahead of the window register. A lane's operand register loads only when a seed is assigned to it, so an idle lane's multiplier inputs stay still and the multiply paths need no isolation gates.
 
 ``rst_n`` passes through a two-stage reset pipeline. While the internal reset is asserted every gate enable is forced on, so that the synchronous reset reaches every gated register. The minimum reset length of 8 cycles covers the two pipeline stages, the enable registers and the deepest valid shift register that the reset must clear. Data registers that are qualified by a valid bit carry no reset.
 
@@ -626,10 +489,12 @@ Timing budgets
      - 218 ps access, then a 6-bit compare and a mux, about 500 ps left
    * - line-buffer macro to its read register
      - 218 ps access and the wire to a register beside the pins
+   * - line-buffer macro to the registers of the outer rows and to the data inputs of the next buffer
+     - 218 ps access and the wire, with no logic
    * - root gate enables
      - one cycle from a flip-flop beside the gate, less about 300 ps of early clock
 
-Macro inputs need 50 ps of hold at every corner, and a register that drives one directly falls about 31 ps short at the fast corner. That is 1,658 inputs, for which 1,700 to 6,600 hold buffers are budgeted in the pin bands. The count at the first clock tree chooses the remedy.
+Macro inputs need 50 ps of hold at every corner, and a register that drives one directly falls about 31 ps short at the fast corner. That is 1,658 inputs, for which 1,700 to 6,600 hold buffers are budgeted in the pin bands. The count at the first clock tree chooses the remedy. The data inputs of buffers 1, 2, 3 and 5 are driven by macro outputs instead, and their hold is given under Hold at the macro inputs.
 
 Floorplan
 ---------
@@ -699,6 +564,61 @@ Power counts standard cells only, from the routed database with extracted parasi
 
 At least 90% of the flip-flops must sit behind clock gates. The mask and line-buffer branches and the input register clock the same in typical and full load. That fixed share was estimated at 43 to 47% of full before the seed-qualified loads above, and was measured at about 38% of full after them. The three workloads are therefore measured at the first synthesis and at every placement.
 
+Outer rows and typical load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outer rows were taken from the macro outputs for typical load. In power-5, typical load was 47.4% of full, and the read registers of all six line buffers loaded on each read phase of each event word. The figures below are estimates from power-5 (routed, typical corner, commit 4e5ec4d). A register group that is added is priced like the group that it resembles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cells
+     - Typical (mW)
+     - Full (mW)
+   * - read registers of buffers 0, 4 and 5, loaded on each read phase
+     - -864 flip-flops
+     - -0.400
+     - -0.536
+   * - H/E read registers of buffer 1, loaded on each read phase
+     - -72 flip-flops
+     - -0.037
+     - -0.053
+   * - trees below the three read-register gates, 936 of their 1,800 clock pins
+     - about -45 buffers
+     - -0.21
+     - -0.21
+   * - upper-word selects of the outer rows and the H/E codes of buffer 1
+     - about -300 cells
+     - -0.01
+     - -0.01
+   * - hold buffers at the data inputs of buffers 1, 2, 3 and 5, if the timer asks for none
+     - -580 cells
+     - -0.054
+     - -0.203
+   * - saturation stage of the lanes, joined to the compare stage
+     - -248 flip-flops
+     - -0.04
+     - -0.21
+   * - four-row and 3x3 column sums at T+5, sums and seed fields carried to T+6, priced like the column sums before them
+     - +510 flip-flops, seeded segments only
+     - +0.09
+     - +0.38
+   * - one more window-branch edge for each run of seeded segments
+     - 
+     - +0.03
+     - +0.02
+   * - address selects and the enables of the outer rows, switching on each word
+     - about +10 cells
+     - +0.005
+     - +0.005
+   * - total
+     - -674 flip-flops, -580 hold buffers
+     - -0.63
+     - -0.82
+
+Typical load is expected to fall by about 0.63 mW and full load by about 0.82 mW, since the removed registers and hold buffers carry more data toggles in full load. That puts typical load at about 5.35 mW against 11.78 mW, or 45.4% of full with an uncertainty of about 0.3 point, so this change alone is not expected to meet the limit of 45%. The wires from a macro output to the data inputs of the next macro still switch on each read, but a macro drives them and the standard-cell figures no longer count them. That is 0.046 mW typical and 0.171 mW full of the hold-buffer line, a transfer rather than a saving.
+
 Targets
 -------
 
@@ -736,4 +656,6 @@ A Python reference model (``model/iso_model.py``) implements the interface docum
 RTL status
 ----------
 
-The RTL is frozen at commit fe8fe32. The outline above, the macro positions and the pin positions are fixed with it, and a later RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit fe8fe32. The outline above, the macro positions and the pin positions are fixed with it, and a later RTL change needs a reason from a report, a review or a failing test.
+
+The RTL changed at commit 4d654d6, which takes the outer rows of the window from the macro outputs. Its reason is typical power. power-5 measured typical load at 47.4% of full against the limit of 45%, and in it the read registers of all six line buffers loaded on each read phase of each event word. The interface, INFO, the reference model and the test cases did not change, and the outline, the macro positions and the pins stay as frozen at fe8fe32. The change is complete when hold at the data inputs of buffers 1, 2, 3 and 5 and at the registers of the outer rows is met at both corners after its first clock tree, and the three workloads are measured again on its routed database.
