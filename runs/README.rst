@@ -216,5 +216,15 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - 0
      - 5,472 (cells)
      - Clock tree and hold repair for power
+   * - power-7
+     - 4455db1
+     - routed, three workloads, bench, coverage, mutants, proof
+     - +29.8
+     - 0
+     - -2.3 (fast)
+     - 2 tracks
+     - 0 (router)
+     - 5,214 (cells)
+     - Outer line-buffer rows from the macro outputs
 
 Hold at placement is with ideal clocks and says little before the clock tree. Slacks after routing are on extracted parasitics, and sign-off's own figures are those of signoff-1.
