@@ -460,6 +460,8 @@ The input words are registered at the port with no logic in between. Only the en
 
 A gate near the root sees its clock about 300 ps before the leaf registers, and it loses that time from its enable path. The enables are therefore computed a cycle ahead and launched from flip-flops placed beside the gates.
 
+The tree is built for power. A leaf drives up to 30 registers within 30 um, from the smallest of BUFx4, BUFx6f, BUFx8 and BUFx12 that meets the slew, and the tree aims at 60 ps at the register clock pins. Both modes' constraints limit every clock-path transition to 80 ps, which is a tenth of the period less margin and keeps the register clock pins well inside 60 ps at the typical corner. The memories are taken off the tree while it is built and hung back on it 40 ps ahead of the registers' mean, which gives their inputs hold and keeps the skew over registers and memories under 80 ps.
+
 Only the input register, the framer, the enable and valid registers and the reset pipeline are ungated, about 3% of the flip-flops. The read registers of buffers 1 to 3 load only on their read phase, in three groups behind gates of their own, and the outer rows have no read registers. The window registers, the registers of the outer rows, the column sums and the ring-sum, annulus and lane-select stages load only for a segment that holds a seed, because in typical load about 85% of segments hold none. The seed rule is therefore applied at T+3, straight from the read registers and the masked word, ahead of the window register. A lane's operand register loads only when a seed is assigned to it, so an idle lane's multiplier inputs stay still and the multiply paths need no isolation gates.
 
 ``rst_n`` passes through a two-stage reset pipeline. While the internal reset is asserted every gate enable is forced on, so that the synchronous reset reaches every gated register. The minimum reset length of 8 cycles covers the two pipeline stages, the enable registers and the deepest valid shift register that the reset must clear. Data registers that are qualified by a valid bit carry no reset.
@@ -467,7 +469,7 @@ Only the input register, the framer, the enable and valid registers and the rese
 Scan
 ----
 
-Full scan with eight chains, balanced to within one flip-flop and stitched by placement. Flip-flops are swapped to scan flip-flops after the floorplan. Every clock gate's test enable is ``scan_en``, so a shift clocks every register, and the macros are disabled while ``scan_en`` is high. A scan shift simulation through every chain is a check of the project's own.
+Full scan with eight chains, balanced to within one flip-flop. The chains are stitched by location after global placement and restitched once the tree is built, so that each chain runs through whole leaf groups of the tree. A shift path inside a leaf has no skew, and the chains then cross between leaves about 700 times instead of at almost every step, which saves most of the hold buffers that shift paths would need. Flip-flops are swapped to scan flip-flops after the floorplan. Every clock gate's test enable is ``scan_en``, so a shift clocks every register, and the macros are disabled while ``scan_en`` is high. A scan shift simulation through every chain is a check of the project's own.
 
 Timing budgets
 --------------
