@@ -187,7 +187,7 @@ if {$step eq "top"} {
       set move [expr {$command eq "set_input_delay" ? ($side eq "max" ? $late : $early) : ($side eq "max" ? -$early : -$late)}]
       lappend sdc "$command [format %.4f [expr {$delay + $move}]] $clock -$side -add_delay $ports"
       incr shifted
-    } elseif {[regexp {^(create_clock|set_clock_uncertainty|set_propagated_clock|set_case_analysis|set_timing_derate|set_load|set_driving_cell) } $line]} {
+    } elseif {[regexp {^(create_clock|set_clock_uncertainty|set_propagated_clock|set_case_analysis|set_timing_derate|set_load|set_driving_cell|set_max_transition) } $line]} {
       lappend sdc $line
     } else {
       fail "unread line in $views/$top.sdc: $line"
