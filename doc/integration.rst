@@ -116,7 +116,7 @@ The block is timed at 1.0 GHz at the slow corner with 30 ps of setup and 8 ps of
      - 400 / 0 ps
      - 4,000 / 0 ps
 
-The timing models count from the clock pin instead, so you must move each budget by the reference register's clock arrival before you time the chip with them. Add the late arrival to a maximum input delay and the early arrival to a minimum one, and subtract the early arrival from a maximum output delay and the late arrival from a minimum one. That gives these function-mode budgets at the clock pin (route-2, read back with ``make views-readback``).
+The timing models count from the clock pin instead, so you must move each budget by the reference register's clock arrival before you time the chip with them. Add the late arrival to a maximum input delay and the early arrival to a minimum one, and subtract the early arrival from a maximum output delay and the late arrival from a minimum one. That gives these function-mode budgets at the clock pin (signoff-6, read back with ``make views-readback``).
 
 .. list-table::
    :header-rows: 1
@@ -125,23 +125,23 @@ The timing models count from the clock pin instead, so you must move each budget
      - SS (max / min)
      - FF (max / min)
    * - reference register clock arrival (late / early)
-     - 332.8 / 286.3 ps
-     - 194.7 / 169.2 ps
+     - 297.7 / 254.8 ps
+     - 170.6 / 146.8 ps
    * - ``in_*`` input delay
-     - 782.8 / 286.3 ps
-     - 644.7 / 169.2 ps
+     - 747.7 / 254.8 ps
+     - 620.6 / 146.8 ps
    * - ``rst_n`` input delay
-     - 832.8 / 286.3 ps
-     - 694.7 / 169.2 ps
+     - 797.7 / 254.8 ps
+     - 670.6 / 146.8 ps
    * - ``scan_in`` input delay
-     - 732.8 / 286.3 ps
-     - 594.7 / 169.2 ps
+     - 697.7 / 254.8 ps
+     - 570.6 / 146.8 ps
    * - ``out_*`` output delay
-     - 213.7 / -332.8 ps
-     - 330.8 / -194.7 ps
+     - 245.2 / -297.7 ps
+     - 353.2 / -170.6 ps
    * - ``scan_out`` output delay
-     - 113.7 / -332.8 ps
-     - 230.8 / -194.7 ps
+     - 145.2 / -297.7 ps
+     - 253.2 / -170.6 ps
 
 Keep the block's derates on the model's arcs at the chip. The models' clock-to-output arcs carry no derate, while their setup and hold arcs already include it.
 
@@ -150,21 +150,21 @@ With these budgets the models match the block's own flat timing. The read-back c
 .. list-table::
    :header-rows: 1
 
-   * - Largest difference, model against block (route-2)
+   * - Largest difference, model against block (signoff-6)
      - SS
      - FF
    * - inputs, setup and hold
-     - 0.36 ps
-     - 0.45 ps
+     - 1.76 ps (``scan_in`` hold)
+     - 1.81 ps (``scan_in`` hold)
    * - outputs, setup and hold
-     - 0.81 ps
-     - 0.46 ps
+     - 0.28 ps
+     - 0.44 ps
    * - clock, minimum period
      - 0.00 ps
      - 0.00 ps
-   * - reconvergence credit of the block at ``out_*``, which the models do not give
-     - 6.8 ps
-     - 16.3 ps
+   * - reconvergence credit of the block at ``scan_out``, which the models do not give
+     - 21.0 ps
+     - 10.7 ps
 
 The read-back times the top with ideal wires from its ports to the block's pins and an ideal clock at ``clk``. It does not check paths inside the block beyond the minimum period, hold inside the block, crosstalk, the chip's clock tree and wiring, the scan shift mode, the typical corner, or the models' limits on transition and capacitance.
 
@@ -189,25 +189,29 @@ Clock
      - 10 ns
      - 
    * - insertion delay to the latest clock pin
-     - 329.0 ps
-     - 195.4 ps
-     - route-2
+     - 301.6 ps
+     - 175.1 ps
+     - signoff-6
    * - skew over the register and macro clock pins
-     - 61.7 ps
-     - 42.6 ps
-     - route-2
+     - 70.2 ps
+     - 44.5 ps
+     - signoff-6
+   * - largest transition at a pin of the tree (limit 80 ps)
+     - 66.1 ps
+     - 59.0 ps
+     - signoff-6
    * - minimum period of the timing model
-     - 959.2 ps
-     - 564.1 ps
-     - route-2
+     - 968.0 ps
+     - 559.9 ps
+     - signoff-6
    * - minimum pulse width at ``clk``, high / low
-     - 81 / 118 ps
-     - 
-     - route-2
+     - 96 / 119 ps
+     - 54 / 60 ps
+     - signoff-6
    * - capacitance of ``clk``
-     - 3.94 fF
-     - 4.17 fF
-     - route-2
+     - 4.54 fF
+     - 5.05 fF
+     - signoff-6
 
 The chip's clock tree must deliver the rising edge at ``clk`` ahead of the chip's registers that drive ``in_*`` and take ``out_*``, by the reference register's clock arrival given under Timing at the boundary. If your tree balances ``clk`` with those registers instead, the outputs lose that time from their setup budget and the inputs from their hold budget. The models were written with an ideal edge at ``clk``. A slower edge adds insertion delay, which the models account for up to 317 ps of transition.
 
@@ -247,7 +251,7 @@ Scan
    * - chains
      - 8, from ``scan_in[i]`` to ``scan_out[i]``
    * - chain length
-     - 1,052 or 1,053 flip-flops, 8,422 in all (signoff-4)
+     - 968 or 969 flip-flops, 7,749 in all (signoff-6)
    * - shift clock
      - 100 MHz on ``clk``
    * - ``scan_en``
@@ -304,20 +308,20 @@ The chip's grid must reach the straps from above, with straps on Pad across the 
      - Value
      - Run
    * - static IR drop inside the block, fed at its own pins
-     - 1.74% on VDD, 1.58% on VSS
-     - signoff-4
+     - 1.26% on VDD, 1.17% on VSS
+     - signoff-6
    * - limit from the chip's bump points to the cells
      - 3% on each rail
      - 
    * - left for the chip's grid up to the block's straps
-     - 1.26% on VDD, 1.42% on VSS
-     - signoff-4
-   * - full-load power at the slow corner, with the macro estimates
-     - 52.8 mW
-     - signoff-4
+     - 1.74% on VDD, 1.83% on VSS
+     - signoff-6
+   * - full-load power at the typical corner, with the macro estimates
+     - 51.1 mW
+     - signoff-6
    * - full-load power of the standard cells at the typical corner
-     - 12.6 mW
-     - power-5
+     - 10.4 mW
+     - signoff-6
 
 The macros carry no measured power. The IR drop and the full-load figure rest on these estimates from the specification.
 

@@ -569,7 +569,7 @@ At least 90% of the flip-flops must sit behind clock gates. The mask and line-bu
 Outer rows and typical load
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The outer rows were taken from the macro outputs for typical load. In power-5, typical load was 47.4% of full, and the read registers of all six line buffers loaded on each read phase of each event word. The figures below are estimates from power-5 (routed, typical corner, commit 4e5ec4d). A register group that is added is priced like the group that it resembles.
+The outer rows were taken from the macro outputs for typical load. In power-5, typical load was 47.4% of full, and the read registers of all six line buffers loaded on each read phase of each event word. The figures below are estimates from power-5 (routed, typical corner, commit 4e5ec4d), made before the change. A register group that is added is priced like the group that it resembles. The change measured 0.82 mW less typical load and 1.23 mW less full load than the same flow without it (power-7).
 
 .. list-table::
    :header-rows: 1
@@ -660,4 +660,4 @@ RTL status
 
 The RTL was frozen at commit fe8fe32. The outline above, the macro positions and the pin positions are fixed with it, and a later RTL change needs a reason from a report, a review or a failing test.
 
-The RTL changed at commit 4d654d6, which takes the outer rows of the window from the macro outputs. Its reason is typical power. power-5 measured typical load at 47.4% of full against the limit of 45%, and in it the read registers of all six line buffers loaded on each read phase of each event word. The interface, INFO, the reference model and the test cases did not change, and the outline, the macro positions and the pins stay as frozen at fe8fe32. The change is complete when hold at the data inputs of buffers 1, 2, 3 and 5 and at the registers of the outer rows is met at both corners after its first clock tree, and the three workloads are measured again on its routed database.
+The RTL changed at commit 4d654d6, which takes the outer rows of the window from the macro outputs. Its reason is typical power. power-5 measured typical load at 47.4% of full against the limit of 45%, and in it the read registers of all six line buffers loaded on each read phase of each event word. The interface, INFO, the reference model and the test cases did not change, and the outline, the macro positions and the pins stay as frozen at fe8fe32. Both conditions that the change set itself were met. After its first clock tree the data inputs of buffers 1, 2, 3 and 5 met hold at the fast corner by 113 to 156 ps with no hold buffer, and the outer-row registers by 160 ps (power-7). On its routed database typical load is 43.5% of full and idle load 5.4% (signoff-6, commit 7742528).

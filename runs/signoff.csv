@@ -2,15 +2,15 @@ name,figure,value
 iso_engine,bench_event_cycles,250
 iso_engine,bench_latency_cycles,14
 iso_engine,bench_latency_spread_cycles,0
-iso_engine,cell_area_um2,5785.69
+iso_engine,cell_area_um2,5148.68
 iso_engine,core_area_um2,27217.4
 iso_engine,die_area_um2,28665.8
 iso_engine,excepted_endpoints,0
 iso_engine,exceptions,2
-iso_engine,hold_slack_ns,0.005296
+iso_engine,hold_slack_ns,0.00348
 iso_engine,period_ns,1
-iso_engine,power_mw,52.8096
-iso_engine,setup_slack_ns,0.045303
-iso_engine,synth_cells,25772
-iso_engine,timed_endpoints,37015
-iso_engine,wire_length_um,338595
+iso_engine,power_mw,51.0513
+iso_engine,setup_slack_ns,0.040399
+iso_engine,synth_cells,24836
+iso_engine,timed_endpoints,34361
+iso_engine,wire_length_um,319350
