@@ -236,5 +236,15 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - 0
      - 5,149 (cells)
      - Release 1.0
+   * - release-1.0
+     - 60793aa
+     - ``make signoff`` on a clean clone, SIGNOFF PASS, own checks passed; ``--release`` SIGNOFF PASS; views, read-back and manifest
+     - +40.4
+     - 0
+     - +3.5
+     - 24 tracks
+     - 0
+     - 5,149 (cells)
+     - Release 1.0
 
 Hold at placement is with ideal clocks and says little before the clock tree. Slacks after routing are on extracted parasitics, and sign-off's own figures are those of signoff-1.

@@ -1,5 +1,5 @@
-Release 1.0 (signoff-6)
-=======================
+Release 1.0 (signoff-6, release-1.0)
+====================================
 
 signoff-6 is ``make signoff`` on a clean clone of commit 7742528 with an empty build folder: every stage from synthesis to GDS, the whole sign-off with ``--record``, and the project's own checks. Its design is that of release 1.0. It gave SIGNOFF PASS with 28 checks passed and five not applicable (frozen, antenna, rebuilt, levels and faults, which this configuration does not use, and record, whose figures the run wrote into ``runs/signoff.csv``):
 
@@ -64,3 +64,12 @@ Every own check passed:
 Global routing ended with 24 tracks of overflow on 24 gcell edges, and detailed routing then left no violation; the DRC deck and LVS passed. The hold slack of +3.5 ps at the fast corner is close to the limit; it rests on the repair margins of commit 8032cae, which aim 10 ps past the constraints.
 
 What this run does not cover: IR drop is fed at the block's own M9 pins, not at the chip's bumps, and the macros' power is the specification's estimate. The hand-off views were built from the same layout and read back in a small top of this project (``make views-readback``, largest difference 1.8 ps against the block's own timing), not in the chip's top level.
+
+The release run, release-1.0, repeated this on a clean clone of commit 60793aa, which differs from 7742528 only in documents and in ``runs/signoff.csv``. ``make signoff`` rebuilt every stage from an empty build folder, gave the same figures and SIGNOFF PASS with 29 checks (the record check now compares them with ``runs/signoff.csv``), and passed every own check. Then ``signoff run signoff/iso_engine.toml --release`` gave:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS iso_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make views views-readback release-manifest`` in the same clone passed the views check (every pin on its frozen edge and layer, M1 to M7 obstructed, supply pins on M9) and the read-back (largest difference 1.8 ps, at the ``scan_in`` hold), and wrote ``release/manifest.rst``.
