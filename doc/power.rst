@@ -89,7 +89,7 @@ Each register and tree cell belongs to the root clock gate above it, and every o
      - 0.023
      - 0.072
 
-The branches that every event word passes through (ungated, ``cg_stage`` and ``cg_line``) take 3.58 of the 4.52 mW of typical load. Two steps brought typical load under its limit after the layout of route-2 measured it at 47.4% (power-5). A tree built for power, chains restitched by clock leaf and hold repair that pads only the ends that miss took it to 45.9% (power-6, ``runs/clock_tree_power.rst``). Taking the outer rows of the window from the line-buffer outputs removed 936 flip-flops from every event word and took it to 43.5% (power-7 and signoff-6, ``runs/line_buffer_outer_rows.rst``).
+The branches that every event word passes through (ungated, ``cg_stage`` and ``cg_line``) take 3.58 of the 4.52 mW of typical load. Two steps brought typical load under its limit after the layout of route-2 measured it at 47.4% (power-5). A tree built for power, chains restitched by clock leaf and hold repair that pads only the ends that miss took it to 45.9% (power-6, run record Clock tree and hold repair for power). Taking the outer rows of the window from the line-buffer outputs removed 936 flip-flops from every event word and took it to 43.5% (power-7 and signoff-6, run record Outer line-buffer rows from the macro outputs).
 
 Macros and what is left out
 ---------------------------
