@@ -81,7 +81,7 @@ The plan was reviewed against the customer's requirements before design work, by
      - The data inputs of buffers 1, 2, 3 and 5, which the change drives from the outputs of buffers 0, 1, 2 and 4, were given 76 ps of hold margin against the measured skew of 61.7 ps. A memory whose output changes 120 ps after the edge (108 ps after the early derate of 0.90) met the stated requirement, yet against the skew limit of 80 ps it leaves 108 - 50 - 8 - 80 = -30 ps.
      - serious
      - The memory's output must change no earlier than 50 + 8 + 80 = 138 ps after the edge, after the early derate, or about 155 ps in its fast-corner view. The kit's 218 ps leaves 58 ps against the skew limit. Hold repair keeps buffers on these inputs wherever the timer asks for them, and the requirement also covers hold at the registers of the outer rows and at the read registers of buffers 1 to 3.
-     - fast-corner hold at the data inputs of buffers 1, 2, 3 and 5 and at the registers of the outer rows after the first clock tree of the change, in the run records
+     - fast-corner hold at the data inputs of buffers 1, 2, 3 and 5 and at the registers of the outer rows after the first clock tree of the change (power-7: 113 to 160 ps with no hold buffer)
    * - R15
      - The plan called a segment even when an even word completes it, which is an odd s in the interface's numbering, and said that the upper-word register of the outer rows loads at the edge after an even word. The right edge is the even word's own access edge (W+4). Read as the edge after that access, the register takes the upper word of the next pair.
      - minor
