@@ -61,7 +61,7 @@ Every own check passed:
      - 47.4%, 6.0%
      - 43.5%, 5.4%
 
-Global routing ended with 24 tracks of overflow on 24 gcell edges, and detailed routing then left no violation; the DRC deck and LVS passed. The hold slack of +3.5 ps at the fast corner is close to the limit; it rests on the repair margins of commit 8032cae, which aim 10 ps past the constraints.
+Global routing ended with 24 tracks of overflow on 24 gcell edges, 20 of them on M6, and detailed routing then left no violation; the DRC deck and LVS passed. The congested edges lie at x 110 to 112 um, y 58 to 67 um, where the lane selection's wires to the lanes leave the channel to cross line buffer 4 on M6, the only horizontal layer over a macro. Two tries at global routing did not clear it and were not kept: M6 derated by 10% in place of 15% left 15 tracks, and a placement density of 0.50 in place of 0.55 left 14. The hold slack of +3.5 ps at the fast corner is close to the limit; it rests on the repair margins of commit 8032cae, which aim 10 ps past the constraints.
 
 What this run does not cover: IR drop is fed at the block's own M9 pins, not at the chip's bumps, and the macros' power is the specification's estimate. The hand-off views were built from the same layout and read back in a small top of this project (``make views-readback``, largest difference 1.8 ps against the block's own timing), not in the chip's top level.
 
