@@ -36,8 +36,25 @@ estimate_parasitics -placement
 check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -multiple_clock -loops \
   > $::env(CHECK_DIR)/setup_$mode.txt
 set report [open $::env(CHECK_DIR)/setup_$mode.txt]
-set lines [split [string trim [read $report]] "\n"]
+set report_lines [split [string trim [read $report]] "\n"]
 close $report
+
+# Take out the warning on unclocked clock pins where it lists only spare flip-flops, whose clocks are tied low
+set lines {}
+set spare_clocks 0
+for {set index 0} {$index < [llength $report_lines]} {incr index} {
+  set line [lindex $report_lines $index]
+  if {[regexp {^Warning: There (?:are|is) (\d+) unclocked register/latch pins?\.$} $line -> count]} {
+    set pins [lmap pin [lrange $report_lines [expr {$index + 1}] [expr {$index + $count}]] { string trim $pin }]
+    if {[llength $pins] == $count && ![llength [lsearch -all -not -glob $pins spare_*/CLK]]} {
+      set spare_clocks $count
+      incr index $count
+      continue
+    }
+  }
+  lappend lines $line
+}
+puts "check: $mode: $spare_clocks spare flip-flops with their clock tied low"
 foreach line $lines {
   if {[regexp -nocase {warning|error|unconstrained|no (input|output) delay|no clock|loop} $line]} { fail "timing setup: $line" }
 }

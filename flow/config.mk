@@ -49,7 +49,7 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.55
 export GLOBAL_PLACEMENT_ARGS = -random_seed 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_HOOKS)/place_prepare.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_HOOKS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_HOOKS)/place_finish.tcl
 export PRE_RESIZE_TCL = $(FLOW_HOOKS)/scan_enable_free.tcl
 export TNS_END_PERCENT = 100
 

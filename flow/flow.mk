@@ -95,10 +95,10 @@ $(FLOORPLAN_DONE): $(FLOW_STAMPS)/floorplan
 	$(call flow_save,floorplan,2_floorplan.odb)
 floorplan: $(FLOORPLAN_DONE)
 
-# Global placement with the scan chains stitched
+# Global placement with the scan chains stitched and the spare cells added
 GPLACE_DONE := $(FLOW_DIR)/gplace/$(FLOW_TOP).def
 $(FLOW_STAMPS)/gplace: STAMP_INPUTS = $(FLOORPLAN_DONE) $(FLOW_SDC) flow/config.mk flow/parasitics.tcl flow/scan_stitch.tcl \
-  flow/scan_enable_free.tcl flow/place_prepare.tcl flow/root_gates.tcl
+  flow/scan_enable_free.tcl flow/place_prepare.tcl flow/root_gates.tcl flow/place_finish.tcl flow/spares.tcl
 $(FLOW_STAMPS)/gplace: $(FLOORPLAN_DONE)
 $(GPLACE_DONE): $(FLOW_STAMPS)/gplace
 	@echo "flow: global placement"

@@ -57,6 +57,8 @@ unset_timing_derate
 set registers {}
 set memories {}
 foreach pin [all_registers -clock_pins] {
+  # Skip the spare flip-flops, whose clock pins are tied low
+  if {[string match spare_* [get_full_name [get_property $pin instance]]]} continue
   set latency [get_property $pin arrival_max_rise]
   set cell [$block findInst [get_full_name [get_property $pin instance]]]
   if {$cell ne "NULL" && [[$cell getMaster] isBlock]} {

@@ -98,9 +98,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set members($chain) [chain_flops $block $chain]
   lappend flops {*}$members($chain)
 }
+# Leave out the spare flip-flops, which stay off the chains with their shift inputs tied
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr scan_flops }
 }
 if {[llength $flops] != $scan_flops} {
   error "scan: the chains hold [llength $flops] of $scan_flops scan flip-flops"

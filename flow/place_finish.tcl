@@ -1,0 +1,4 @@
+# Global placement completion
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] spares.tcl]
