@@ -11,6 +11,7 @@ STATUS_MACRO = "fakeram_256x64"
 POWER_LAYERS = {"M1", "M2", "M8", "M9"}
 SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
 SOUTH_PORTS = re.compile(r"^(clk|rst_n|scan_\w+)(\[\d+\])?$")
+SPARE_PREFIX = "spare_"
 DEF_ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "E": "R270", "W": "R90", "FE": "MYR90", "FW": "MXR90"}
 
 failures = []
@@ -274,7 +275,9 @@ def check_layers(design, settings):
 
 def check_scan(design, args):
     components = design["components"]
-    flops = {name for name, entry in components.items() if entry["master"].startswith("SDFH")}
+    # Spare flip-flops stay off the chains, with their shift inputs tied
+    flops = {name for name, entry in components.items()
+             if entry["master"].startswith("SDFH") and not name.startswith(SPARE_PREFIX)}
     plain = [name for name, entry in components.items() if re.match(r"^(DFF|DHL|DLL)", entry["master"])]
     check(not plain, f"every flip-flop is a scan flip-flop ({len(plain)} are not) {plain[:3]}")
     if not flops:

@@ -101,7 +101,16 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} { incr blocks }
 }
 set orphans [dict create]
-foreach pin [all_registers -clock_pins] { dict set orphans [get_full_name $pin] $pin }
+set spares 0
+foreach pin [all_registers -clock_pins] {
+  # Leave out the spare flip-flops, whose clock pins are tied low
+  if {[string match spare_* [get_full_name [$pin instance]]]} {
+    incr spares
+    continue
+  }
+  dict set orphans [get_full_name $pin] $pin
+}
+puts "$tag $spares spare flip-flops left out"
 foreach clock $clocks {
   foreach pin [all_registers -clock [get_name $clock] -clock_pins] { dict unset orphans [get_full_name $pin] }
 }

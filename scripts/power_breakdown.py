@@ -13,6 +13,7 @@ GROUPS = ("tree", "flip-flops", "logic", "hold", "repair", "ports")
 ROOT_GATE = re.compile(r"^u_clock_ctrl\.(cg_\w+(?:\\?\[\d+\\?\])?)\.u_icg$")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ASYNC|DHL|DLL|ICG)")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN"}
+SPARE_PREFIX = "spare_"
 
 
 def log(message):
@@ -200,7 +201,10 @@ def main():
             if master.startswith("fakeram"):
                 continue
             kind = group(name)
-            if kind in ("tree", "flip-flops"):
+            # Spare cells, tied and unread, form a branch of their own
+            if name.startswith(SPARE_PREFIX):
+                where = "spare"
+            elif kind in ("tree", "flip-flops"):
                 where = branch.get(name, "unclocked")
             else:
                 if name not in branch:

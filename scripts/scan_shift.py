@@ -15,6 +15,7 @@ BENCH = "scan_shift_tb"
 GENERATOR = "scripts/scan_shift.py"
 MARGIN = 16
 SHOWN = 20
+SPARE_PREFIX = "spare_"
 
 RESPONSE = re.compile(r"^[01xXzZ]+$")
 
@@ -185,8 +186,11 @@ def main():
         # Trace the chains in the netlist
         log(f"tracing {args.chains} chains from scan_in to scan_out")
         chains, placed = trace_chains(netlist, cells, args.chains)
-        storage = sorted(instance for instance, (master, _) in netlist.instances.items()
-                         if master in cells and cells[master].is_sequential())
+        sequential = [instance for instance, (master, _) in netlist.instances.items()
+                      if master in cells and cells[master].is_sequential()]
+        # Spare flip-flops stay off the chains, with their clock and shift inputs tied
+        storage = sorted(instance for instance in sequential if not instance.startswith(SPARE_PREFIX))
+        log(f"{len(sequential) - len(storage)} spare flip-flops left out")
         for index, chain in enumerate(chains):
             log(f"chain {index}: {len(chain['flops'])} flip-flops, "
                 + ("inverting" if chain["parity"] else "not inverting") + " from scan_in to scan_out")
