@@ -13,7 +13,7 @@ checks_libs = $(foreach vt,$(FLOW_VT),$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt
 CHECKS_CELL_LIBS = $(filter-out $(addprefix %/,$(addsuffix .lib,$(FLOW_MACROS))),$(call checks_libs,SS))
 CHECKS_MODELS = tb/models/*.sv
 
-.PHONY: clock-tree scan-shift reset-xcheck
+.PHONY: clock-tree scan-shift reset-xcheck check-spares
 
 # Measure insertion delay and skew over the register and macro clock pins, and hold the slew at every
 # pin of the clock network to the clock-path limit of each mode's constraints, at every corner and mode.
@@ -58,3 +58,11 @@ reset-xcheck: $(if $(RESET_XCHECK_DEF),,$(RESET_XCHECK_NETLIST))
 	  $(if $(RESET_XCHECK_DEF),--def $(RESET_XCHECK_DEF) $(addprefix --lef ,$(FLOW_LEFS)) --writer "$(CHECKS_NETLIST_WRITER)",--netlist $(RESET_XCHECK_NETLIST)) \
 	  $(addprefix --liberty ,$(CHECKS_CELL_LIBS)) --models '$(CHECKS_MODELS)' --sdc constraints/func.sdc \
 	  --simulator "$(CHECKS_SIM)" --out $(CHECKS_OUT)/reset_xcheck
+
+# Hold the spare cells of the final layout to the specification's plan, in its DEF and its netlist
+SPARES_DEF ?= $(FLOW_RESULTS)/final.def
+SPARES_NETLIST ?= $(FLOW_RESULTS)/final.v
+check-spares:
+	@echo "make: spare cells of $(SPARES_DEF) and $(SPARES_NETLIST)"
+	$(PYTHON) scripts/check_spares.py --def $(SPARES_DEF) --netlist $(SPARES_NETLIST) \
+	  --floorplan $(FLOW_DIR)/floorplan/floorplan.json $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(FLOW_LEFS)))
