@@ -313,7 +313,7 @@ def check_connections(source, masters, nets, cells, failures):
             source_pin = driver(net) if net else None
             if net is None:
                 problems.append(f"{name}/{pin} is not connected")
-            elif source_pin is not None and source_pin[0] != "ASSIGN" and masters[source_pin[0]] in TIES:
+            elif source_pin is not None and source_pin[0].startswith(PREFIX) and masters[source_pin[0]] in TIES:
                 tie_nets.add(net)
             elif master.startswith("SDF") and pin == "CLK" and net in tree:
                 problems.append(f"spare flip-flop {name} has its clock pin on {net}, a net of the clock tree")
@@ -321,7 +321,7 @@ def check_connections(source, masters, nets, cells, failures):
                 problems.append(f"spare flip-flop {name} reached a scan chain at {pin} (net {net})")
             else:
                 held = "nothing" if source_pin is None else "/".join(source_pin)
-                problems.append(f"{name}/{pin} is on net {net}, driven by {held}, not by a tie cell")
+                problems.append(f"{name}/{pin} is on net {net}, driven by {held}, not by a tie cell of the spares")
 
     # Outputs of gates, flip-flops and ties drive nothing but spare inputs
     for name in spares:
