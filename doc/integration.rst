@@ -342,3 +342,124 @@ The macros carry no measured power. The IR drop and the full-load figure rest on
      - 2 mW
 
 The power note gives the workloads' figures.
+
+Spare cells
+-----------
+
+The block carries 24 clusters of spare cells, so that a logic fix that you find at chip integration changes only metal and vias. Each cluster holds 16 LVT gates and flip-flops, a TIELO cell that holds all their inputs low, and a TIEHI cell whose output is open for the fix to use. Every spare output is open. The table counts the spares of the final layout of spares-1 by region, and the Isolation engine specification, section Spare cells, gives the reasons for the cells and the count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - West
+     - Channel
+     - East
+     - Total
+   * - ``INVx2_ASAP7_75t_L``
+     - 8
+     - 24
+     - 16
+     - 48
+   * - ``BUFx2_ASAP7_75t_L``
+     - 8
+     - 24
+     - 16
+     - 48
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 8
+     - 24
+     - 16
+     - 48
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 8
+     - 24
+     - 16
+     - 48
+   * - ``AOI21x1_ASAP7_75t_L``
+     - 4
+     - 12
+     - 8
+     - 24
+   * - ``OAI21x1_ASAP7_75t_L``
+     - 4
+     - 12
+     - 8
+     - 24
+   * - ``AOI22x1_ASAP7_75t_L``
+     - 4
+     - 12
+     - 8
+     - 24
+   * - ``OAI22x1_ASAP7_75t_L``
+     - 4
+     - 12
+     - 8
+     - 24
+   * - ``XOR2x1_ASAP7_75t_L``
+     - 4
+     - 12
+     - 8
+     - 24
+   * - ``XNOR2x1_ASAP7_75t_L``
+     - 4
+     - 12
+     - 8
+     - 24
+   * - ``AO22x1_ASAP7_75t_L``, a 2:1 multiplexer with a spare inverter
+     - 4
+     - 12
+     - 8
+     - 24
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 4
+     - 12
+     - 8
+     - 24
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 4
+     - 12
+     - 8
+     - 24
+   * - ``TIEHIx1_ASAP7_75t_L``
+     - 4
+     - 12
+     - 8
+     - 24
+   * - all
+     - 72
+     - 216
+     - 144
+     - 432
+
+The names tell you where a spare lies. ``spare_channel_7_nand2x1_1`` is the second NAND2 of cluster 7 in the channel, and its cluster's tie net is ``spare_channel_7_low``. Clusters are numbered from the south, one column after the other from the west, and each lies within about 4 um of these points (spares-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Clusters
+     - x of each column (um)
+     - y of the clusters in a column (um)
+   * - west
+     - 0 to 3
+     - 12.9
+     - 13.5, 37.3, 66.7, 90.5
+   * - channel
+     - 0 to 5, 6 to 11
+     - 72.8, 96.7
+     - 13.5, 37.0, 66.4, 89.6, 119.1, 142.6
+   * - east
+     - 0 to 3, 4 to 7
+     - 154.6, 171.9
+     - 19.4, 60.5, 95.6, 136.6
+
+A metal-only fix changes the signal wires of the nets that it touches, on M2 to M7, and the vias from V1 to V6. No cell moves, and the rails on M1 and M2 and the straps on M8 and M9 stay as they are. Every cell pin lies on M1 and is reached through V1. To make a fix, you:
+
+1. Pick a spare of the cell that the fix needs in the cluster nearest the logic. A 2:1 multiplexer takes the AO22 and one inverter of the same cluster.
+2. Cut the tie connection of each input that the fix uses. Take the pin off the cluster's tie net and remove that branch of the tie net's wiring. An input that the fix leaves unused stays on the tie net, or moves to the cluster's TIEHI output where the function needs a 1, as the second input of a NAND2 used as an inverter does.
+3. Connect the used inputs to their logic nets, and the output to its loads, which leave their old driver.
+4. For a spare flip-flop, move the clock pin from the tie net to the nearest leaf net of the clock tree. Its scan enable and scan input can stay tied, which leaves the new bit off the scan chains, or join a chain between two neighbours, with the scan enable on ``scan_en``.
+5. Reroute the touched nets alone, extract the parasitics, and time both corners again. A flip-flop added to a leaf changes that leaf's delay, so check hold on its neighbours too.
+
+The spares are marked dont_touch in the layout database, except the flip-flops. After a fix, the own spare check fails on each spare that you used, because its inputs leave the tie net. Rename the used cells without the ``spare_`` prefix and lower the plan in the specification and in the check by the cells used, so that the check holds the spares that are left.

@@ -543,6 +543,87 @@ The cascade runs down column A and up column B, so every buffer sits next to the
 
 Signals route on M1 to M7. The power grid has the M1 and M2 rails and straps on M8 and M9 only, joined by via stacks, and the macros' power pins on M4 reach the straps the same way. M8 runs parallel to the rails, so an M8 strap over the rows would block the via stacks of every rail under it. The M8 straps therefore run in two row-free bands at the gaps between the stacked line buffers, and the M9 straps feed the rails everywhere else. Static IR drop must stay at or below 3% on each rail, fed from the chip's bump points, with 4 mW for each line-buffer macro and 2 mW for the status macro as estimates.
 
+Spare cells
+~~~~~~~~~~~
+
+The layout carries spare cells, so that a logic fix found at chip integration changes only metal and vias. They stand in clusters of 16 gates and flip-flops with two tie cells. The cluster's TIELO cell holds every input of its spares low, and every spare output is left open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a cluster
+     - Use in a fix
+   * - ``INVx2_ASAP7_75t_L``
+     - 2
+     - an inversion, or the select of the multiplexer below
+   * - ``BUFx2_ASAP7_75t_L``
+     - 2
+     - a buffer on a long new wire, or a delay for hold
+   * - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 2 each
+     - two-input AND and OR terms, with the inverters any two-input gate
+   * - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``
+     - 1 each
+     - three-input terms
+   * - ``AOI22x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``
+     - 1 each
+     - four-input terms
+   * - ``XOR2x1_ASAP7_75t_L``, ``XNOR2x1_ASAP7_75t_L``
+     - 1 each
+     - a sum or compare bit beside the adders
+   * - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - a 2:1 multiplexer with one spare inverter on its select, since the kit has no multiplexer cell
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - a register bit, in the scan flip-flop that holds most of the design's registers
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - holds the inputs of the cluster's spares low
+   * - ``TIEHIx1_ASAP7_75t_L``
+     - 1
+     - a logic 1 for the fix, with its output open
+
+Every spare is LVT, so the spares do not raise the SLVT share. The gates are the smallest sizes that the flow does not bar, except the inverters, which are one size up so that they can drive a new wire across the cluster's reach.
+
+The count follows from that reach. The rows of the west region, the channel and the east strip cover 13,613 um2. One cluster for every 570 um2 of rows, a square of about 24 um, gives 24 clusters. Half of the row area then lies within about 12 um of a cluster's centre and 95% within 22 um, counted along x and y (spares-1), so that a fix adds only short wires. The 24 clusters hold 384 gates and flip-flops and 48 tie cells. The 384 are 1.3% of the 29,524 placed cells of signoff-6, or 1.5% with the ties, which is inside the usual 1 to 2%. Their 49.7 um2 raise the starting utilization from 52.2% to 52.4%, still within a point of the 53% target.
+
+The clusters are shared out by row area and rounded so that each region's clusters form whole columns of equal length. The macro columns hold no rows and get no cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Rows (um2)
+     - Share of the rows
+     - Clusters (by row area)
+     - Columns of clusters
+   * - west, south of the status memory
+     - 2,021
+     - 14.8%
+     - 4 (3.6)
+     - 1 of 4
+   * - channel
+     - 6,715
+     - 49.3%
+     - 12 (11.8)
+     - 2 of 6
+   * - east
+     - 4,877
+     - 35.8%
+     - 8 (8.6)
+     - 2 of 4
+   * - total
+     - 13,613
+     - 100%
+     - 24
+     - 
+
+The spares are added right after the scan chains are stitched at global placement. Each region is cut into its columns, the rows of each column into as many bands of equal count as the column has clusters, and each cluster is set on the middle rows of its band, at most 4 um wide in a row. Detailed placement then legalizes the spares with the rest. The farthest rows from any spare are the six rows north of the status memory, about 74 um from the nearest cluster (spares-1).
+
+Every spare's name starts with ``spare_``, followed by its region, its cluster's number and its cell (for example ``spare_channel_7_nand2x1_1``). The tie cells are ``spare_REGION_N_tielo`` and ``spare_REGION_N_tiehi``, and the tie net is ``spare_REGION_N_low``. The gates, the tie cells and the tie nets are marked dont_touch, so that no repair resizes, buffers or removes them. The flip-flops are not marked, because the tree builder stops on a dont_touch flip-flop. Their clock, data, scan enable and scan input are on the tie net, so no clock reaches them and no chain takes them. The restitch after the clock tree, the stage reports and the own checks of the scan plan, the scan shift and the clock tree leave out every flip-flop whose name starts with ``spare_``. The own spare check holds the final DEF and netlist to this plan, with every region's spares by cell, every spare input on a tie net that feeds only spares, every spare output open, and no spare flip-flop on a scan chain or a net of the clock tree.
+
 Power
 -----
 
