@@ -156,7 +156,7 @@ dict for {region layout} $plan {
 global_connect
 
 # Keep the optimizers off the gates, the ties and their nets. The flip-flops stay free, because the tree
-# builder stops on a dont_touch flip-flop (ODB-0370), and nothing clocks or reads them.
+# builder stops on a dont_touch flip-flop, and nothing clocks or reads them.
 set fixed {}
 foreach inst $kept {
   if {![string match SDF* [[$inst getMaster] getName]]} { lappend fixed [$inst getName] }
