@@ -15,6 +15,9 @@ LAYOUT_ORFS_VARS = OPENROAD_EXE=$(LAYOUT_TOOL)
 # register clock pins. Hold repair with -hold_missed_only pads only the ends that miss the margin.
 export LAYOUT_CTS_ARGS = -max_skew 20 -max_slew 60
 export LAYOUT_HOLD_ARGS = -hold_missed_only
+# Repair on the routed database moves no placed cell and does not place the die again, so that only the
+# cells that it adds or resizes move.
+export LAYOUT_ECO_ARGS = -skip_cell_moves -skip_placing_again
 
 # Equivalence
 EQUIV_TOOL ?= eqcheck
