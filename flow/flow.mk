@@ -55,7 +55,7 @@ define flow_save
 	  $(LAYOUT_RUN) flow/write_def.tcl > $(FLOW_DIR)/$(1)/write_def.log 2>&1
 endef
 
-.PHONY: synth floorplan gplace place cts global-route route final views views-readback signoff-run ci-flow check-floorplan equiv flow-clean
+.PHONY: synth floorplan gplace place cts global-route route eco final views views-readback signoff-run ci-flow check-floorplan equiv flow-clean
 FORCE:
 
 # Stamps hold the hash of a stage's inputs and change only when it does
@@ -183,13 +183,41 @@ $(ROUTE_DONE): $(FLOW_STAMPS)/route
 route: $(ROUTE_DONE)
 	@grep -h 'violations\|DRT-0199\|Total wire length =' $(ORFS_LOGS)/5_2_route.log | tail -4
 
-# Final database, netlist, DEF, parasitics and GDS, with timing at each corner on the extracted parasitics
+# Timing repair on the routed database, timed on its own extraction at the slow and fast corners.
+# Only new and resized cells move, and only their nets are routed again. Hold is aimed 15 ps past the
+# constraints, because sign-off's extraction put three scan ends of lane 0 4.4 to 4.7 ps below the
+# flow's in eco-1, which had aimed at 10 ps.
+ECO_DONE := $(FLOW_DIR)/eco/$(FLOW_TOP).def
+ECO_HOLD_MARGIN := 15
+ECO_SETUP_MARGIN := 0
+ECO_ROUNDS := 3
+# The settings are private, since the route stamp would inherit them as a prerequisite.
+$(FLOW_STAMPS)/eco: private STAMP_SETTINGS = $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUNDS) $(FLOW_DONT_USE_HOLD)
+$(FLOW_STAMPS)/eco: STAMP_INPUTS = $(ROUTE_DONE) $(FLOW_SDC) flow/eco.tcl tools/tools.mk
+$(FLOW_STAMPS)/eco: $(ROUTE_DONE)
+$(ECO_DONE): $(FLOW_STAMPS)/eco
+	@echo "flow: timing repair on the routed database"
+	rm -rf $(FLOW_DIR)/eco && mkdir -p $(FLOW_DIR)/eco
+	ECO_ODB=$(FLOW_DIR)/route/$(FLOW_TOP).odb ECO_OUT=$(FLOW_DIR)/eco/$(FLOW_TOP).odb ECO_DIR=$(FLOW_DIR)/eco \
+	  ECO_SLOW_LIBS="$(call flow_libs,SS)" ECO_FAST_LIBS="$(call flow_libs,FF)" ECO_SDC=$(FLOW_SDC) \
+	  ECO_RCX_RULES=$(ASAP7)/rcx_patterns.rules ECO_DONT_USE="$(FLOW_DONT_USE_HOLD) SDF* ICG*" \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS) \
+	  $(LAYOUT_RUN) flow/eco.tcl > $(FLOW_DIR)/eco/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco/eco.log; exit 1; }
+	STAGE_ODB=$(FLOW_DIR)/eco/$(FLOW_TOP).odb STAGE_DEF=$@.new $(LAYOUT_RUN) flow/write_def.tcl > $(FLOW_DIR)/eco/write_def.log 2>&1
+	grep -h '^eco:' $(FLOW_DIR)/eco/eco.log > $(FLOW_DIR)/eco/report.txt
+	mv $@.new $@
+eco: $(ECO_DONE)
+	@cat $(FLOW_DIR)/eco/report.txt
+
+# Final database, netlist, DEF, parasitics and GDS, with timing at each corner on the extracted parasitics.
+# The stock final steps read the routed database from 5_route.odb, so the repaired one takes its place.
 FINAL_DONE := $(FLOW_DIR)/final/report.txt
 FLOW_RESULTS := $(FLOW_DIR)/results
-$(FLOW_STAMPS)/final: STAMP_INPUTS = $(ROUTE_DONE) $(FLOW_SDC) flow/config.mk flow/report_stage.tcl flow/save_image.tcl
-$(FLOW_STAMPS)/final: $(ROUTE_DONE)
+$(FLOW_STAMPS)/final: STAMP_INPUTS = $(ECO_DONE) $(FLOW_SDC) flow/config.mk flow/report_stage.tcl flow/save_image.tcl
+$(FLOW_STAMPS)/final: $(ECO_DONE)
 $(FINAL_DONE): $(FLOW_STAMPS)/final
 	@echo "flow: final database and GDS"
+	cp $(FLOW_DIR)/eco/$(FLOW_TOP).odb $(ORFS_RESULTS)/5_route.odb
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 	mkdir -p $(FLOW_DIR)/final $(FLOW_RESULTS)
