@@ -4,15 +4,16 @@ set corner $::env(REPORT_CORNER)
 foreach lib $::env(REPORT_LIBS) { read_liberty $lib }
 read_db $::env(REPORT_ODB)
 
-# Read the constraints against the built tree
+# Read the extracted parasitics ahead of the constraints, whose port budgets follow the clock arrival of
+# the tree with its wires. Estimates need the clocks first, to price the clock wires.
 set ::clock_tree_built 1
-read_sdc $::env(REPORT_SDC)
-set_propagated_clock [all_clocks]
-
-# Read the extracted parasitics, or estimate them from the placement
 if {$::env(REPORT_SPEF) ne ""} {
   read_spef $::env(REPORT_SPEF)
+  read_sdc $::env(REPORT_SDC)
+  set_propagated_clock [all_clocks]
 } else {
+  read_sdc $::env(REPORT_SDC)
+  set_propagated_clock [all_clocks]
   source [file join [file dirname [info script]] parasitics.tcl]
   estimate_parasitics -placement
 }
