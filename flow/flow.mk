@@ -185,8 +185,8 @@ route: $(ROUTE_DONE)
 
 # Timing repair on the routed database, timed on its own extraction at the slow and fast corners.
 # Only new and resized cells move, and only their nets are routed again. Hold is aimed 15 ps past the
-# constraints, because sign-off's extraction put three scan ends of lane 0 4.4 to 4.7 ps below the
-# flow's in eco-1, which had aimed at 10 ps.
+# constraints, because sign-off's extraction read the hold of lane 0's ends up to 6 ps under the flow's
+# in eco-1 and eco-2, and sign-off is to keep the 8 ps hold uncertainty again in hand.
 ECO_DONE := $(FLOW_DIR)/eco/$(FLOW_TOP).def
 ECO_HOLD_MARGIN := 15
 ECO_SETUP_MARGIN := 0
