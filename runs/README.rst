@@ -246,5 +246,45 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - 0
      - 5,149 (cells)
      - Release 1.0
+   * - eco-0
+     - 99c321a
+     - GDS without the repair stage, sign-off of slack and electrical
+     - +32.0
+     - 0
+     - +1.2 (fast), +3.5 in sign-off
+     - 24 tracks
+     - 0 (router)
+     - 5,149 (cells)
+     - Timing repair on the routed database
+   * - eco-2
+     - 6844406
+     - GDS with the repair stage at a 15 ps hold aim, sign-off of slack and electrical, own checks
+     - +32.0
+     - 0
+     - +15.0 (fast), +11.5 in sign-off
+     - 24 tracks
+     - 0 (router)
+     - 5,196 (cells)
+     - Timing repair on the routed database
+   * - eco-3
+     - 6844406
+     - repair stage alone on the database of eco-2, which it left unchanged
+     - +32.0
+     - 0
+     - +15.0 (fast)
+     - 
+     - 
+     - 
+     - Timing repair on the routed database
+   * - signoff-7
+     - 6844406
+     - ``make signoff`` with ``--record`` on the layout of eco-2, SIGNOFF PASS, every own check passed
+     - +40.4
+     - 0
+     - +11.5
+     - 24 tracks
+     - 0
+     - 5,196 (cells)
+     - Timing repair on the routed database
 
 Hold at placement is with ideal clocks and says little before the clock tree. Slacks after routing are on extracted parasitics, and sign-off's own figures are those of signoff-1.
