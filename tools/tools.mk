@@ -18,6 +18,8 @@ export LAYOUT_HOLD_ARGS = -hold_missed_only
 # Repair on the routed database moves no placed cell and does not place the die again, so that only the
 # cells that it adds or resizes move.
 export LAYOUT_ECO_ARGS = -skip_cell_moves -skip_placing_again
+# The repair stage checks its result with the layout tool's own wiring and rule checks, in this hook.
+export LAYOUT_ROUTE_CHECK = $(abspath tools/route_check.tcl)
 
 # Equivalence
 EQUIV_TOOL ?= eqcheck
