@@ -175,13 +175,13 @@ puts "eco: [llength $added] cells added, [llength $resized] resized, [dict size 
 if {$misses > 0} { puts "eco: $misses ends or pins still miss after $round rounds" }
 
 # Check the wiring and the rules on the filled result
-set faults [check_wiring]
-detailed_route -check_only -output_drc $out/drc.rpt
-set report [open $out/drc.rpt]
+set route_check_report $out/drc.rpt
+source $::env(LAYOUT_ROUTE_CHECK)
+set report [open $route_check_report]
 set text [string trim [read $report]]
 close $report
-if {$faults > 0 || $text ne ""} {
-  puts "eco: $faults wiring faults, [regexp -all -line {^violation type:} $text] router violations in $out/drc.rpt"
+if {$route_faults > 0 || $text ne ""} {
+  puts "eco: $route_faults wiring faults, [regexp -all -line {^violation type:} $text] router violations in $route_check_report"
   exit 1
 }
 puts "eco: 0 wiring faults, 0 router violations"

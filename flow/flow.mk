@@ -193,7 +193,7 @@ ECO_SETUP_MARGIN := 0
 ECO_ROUNDS := 3
 # The settings are private, since the route stamp would inherit them as a prerequisite.
 $(FLOW_STAMPS)/eco: private STAMP_SETTINGS = $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUNDS) $(FLOW_DONT_USE_HOLD)
-$(FLOW_STAMPS)/eco: STAMP_INPUTS = $(ROUTE_DONE) $(FLOW_SDC) flow/eco.tcl tools/tools.mk
+$(FLOW_STAMPS)/eco: STAMP_INPUTS = $(ROUTE_DONE) $(FLOW_SDC) flow/eco.tcl tools/tools.mk tools/route_check.tcl
 $(FLOW_STAMPS)/eco: $(ROUTE_DONE)
 $(ECO_DONE): $(FLOW_STAMPS)/eco
 	@echo "flow: timing repair on the routed database"
