@@ -39,22 +39,44 @@ set report [open $::env(CHECK_DIR)/setup_$mode.txt]
 set report_lines [split [string trim [read $report]] "\n"]
 close $report
 
-# Take out the warning on unclocked clock pins where it lists only spare flip-flops, whose clocks are tied low
+# Find the unused spare flip-flops by their connections
+source [file join [file dirname [info script]] spare_use.tcl]
+set registers [dict create]
+foreach cell [all_registers -cells] { dict set registers [get_full_name $cell] 1 }
+set spare_flops [dict create]
+foreach name [unused_spares [ord::get_db_block]] {
+  if {[dict exists $registers $name]} { dict set spare_flops $name 1 }
+}
+puts "check: $mode: [dict size $spare_flops] unused spare flip-flops"
+
+# Accept an unclocked or unconstrained pin only on an unused spare flip-flop, whose inputs are all tied
+# low. Every other pin of such a list fails.
 set lines {}
-set spare_clocks 0
+set accepted 0
 for {set index 0} {$index < [llength $report_lines]} {incr index} {
   set line [lindex $report_lines $index]
-  if {[regexp {^Warning: There (?:are|is) (\d+) unclocked register/latch pins?\.$} $line -> count]} {
-    set pins [lmap pin [lrange $report_lines [expr {$index + 1}] [expr {$index + $count}]] { string trim $pin }]
-    if {[llength $pins] == $count && ![llength [lsearch -all -not -glob $pins spare_*/CLK]]} {
-      set spare_clocks $count
-      incr index $count
-      continue
+  if {![regexp {^Warning: There (?:are|is) (\d+) (unclocked register/latch pin|unconstrained endpoint)s?\.$} $line -> count kind]} {
+    lappend lines $line
+    continue
+  }
+  set pins [lmap pin [lrange $report_lines [expr {$index + 1}] [expr {$index + $count}]] { string trim $pin }]
+  incr index $count
+  if {[llength $pins] != $count || [lsearch -exact $pins ""] >= 0} {
+    fail "timing setup: cannot read the pins listed under '$line'"
+    continue
+  }
+  set others {}
+  foreach pin $pins {
+    if {[regexp {^(\S+)/[^/\s]+$} $pin -> owner] && [dict exists $spare_flops $owner]} {
+      incr accepted
+    } else {
+      lappend others $pin
     }
   }
-  lappend lines $line
+  foreach pin [lrange $others 0 9] { fail "timing setup: $kind $pin" }
+  if {[llength $others] > 10} { fail "timing setup: [expr {[llength $others] - 10}] more of the ${kind}s" }
 }
-puts "check: $mode: $spare_clocks spare flip-flops with their clock tied low"
+puts "check: $mode: $accepted unclocked or unconstrained pins accepted, all on unused spare flip-flops"
 foreach line $lines {
   if {[regexp -nocase {warning|error|unconstrained|no (input|output) delay|no clock|loop} $line]} { fail "timing setup: $line" }
 }

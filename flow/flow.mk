@@ -140,7 +140,8 @@ ORFS_LOGS := $(FLOW_DIR)/orfs/logs
 # Clock tree, its memory pins and small gated clocks, and repair at both corners
 CTS_DONE := $(FLOW_DIR)/cts/report.txt
 $(FLOW_STAMPS)/cts: STAMP_INPUTS = $(FLOW_DIR)/place/$(FLOW_TOP).def $(FLOW_SDC) flow/config.mk flow/parasitics.tcl \
-  flow/cts_prepare.tcl flow/cts_memories.tcl flow/scan_reorder.tcl flow/cts_finish.tcl flow/report_stage.tcl tools/tools.mk
+  flow/cts_prepare.tcl flow/cts_memories.tcl flow/scan_reorder.tcl flow/cts_finish.tcl flow/report_stage.tcl flow/spare_use.tcl \
+  tools/tools.mk
 $(FLOW_STAMPS)/cts: $(PLACE_DONE)
 $(CTS_DONE): $(FLOW_STAMPS)/cts
 	@echo "flow: clock tree"
@@ -213,7 +214,8 @@ eco: $(ECO_DONE)
 # The stock final steps read the routed database from 5_route.odb, so the repaired one takes its place.
 FINAL_DONE := $(FLOW_DIR)/final/report.txt
 FLOW_RESULTS := $(FLOW_DIR)/results
-$(FLOW_STAMPS)/final: STAMP_INPUTS = $(ECO_DONE) $(FLOW_SDC) flow/config.mk flow/report_stage.tcl flow/save_image.tcl
+$(FLOW_STAMPS)/final: STAMP_INPUTS = $(ECO_DONE) $(FLOW_SDC) flow/config.mk flow/report_stage.tcl flow/spare_use.tcl \
+  flow/save_image.tcl
 $(FLOW_STAMPS)/final: $(ECO_DONE)
 $(FINAL_DONE): $(FLOW_STAMPS)/final
 	@echo "flow: final database and GDS"

@@ -53,14 +53,22 @@ puts "report: $corner hold at [llength $memory_inputs] memory inputs [slack_summ
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 2 -digits 1
 
-# Measure the tree as built, without the derates that are timing margins
+# Measure the tree as built, without the derates that are timing margins.
+# Unused spare flip-flops are left out, because their clock pins are tied low.
+source [file join [file dirname [info script]] spare_use.tcl]
+set unused [dict create]
+foreach name [unused_spares $block] { dict set unused $name 1 }
 unset_timing_derate
 set registers {}
 set memories {}
+set unclocked {}
 foreach pin [all_registers -clock_pins] {
-  # Skip the spare flip-flops, whose clock pins are tied low
-  if {[string match spare_* [get_full_name [get_property $pin instance]]]} continue
+  if {[dict exists $unused [get_full_name [get_property $pin instance]]]} continue
   set latency [get_property $pin arrival_max_rise]
+  if {![string is double -strict $latency] || abs($latency) > 1e6} {
+    lappend unclocked [get_full_name $pin]
+    continue
+  }
   set cell [$block findInst [get_full_name [get_property $pin instance]]]
   if {$cell ne "NULL" && [[$cell getMaster] isBlock]} {
     lappend memories $latency
@@ -68,6 +76,8 @@ foreach pin [all_registers -clock_pins] {
     lappend registers $latency
   }
 }
+foreach pin [lrange $unclocked 0 9] { puts "report: $corner no clock arrives at $pin" }
+if {[llength $unclocked]} { error "report: $corner no clock arrives at [llength $unclocked] register clock pins" }
 set all [concat $registers $memories]
 set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
 puts [format "report: %s clock insertion %.1f ps, skew %.1f ps, from %.1f to %.1f ps over %d registers and %d memories" \

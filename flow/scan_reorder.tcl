@@ -98,10 +98,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set members($chain) [chain_flops $block $chain]
   lappend flops {*}$members($chain)
 }
-# Leave out the spare flip-flops, which stay off the chains with their shift inputs tied
+# Leave out the unused spare flip-flops, which stay off the chains with their inputs tied
+source [file join [file dirname [info script]] spare_use.tcl]
+set unused [dict create]
+foreach name [unused_spares $block] { dict set unused $name 1 }
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr scan_flops }
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $unused [$inst getName]]} { incr scan_flops }
 }
 if {[llength $flops] != $scan_flops} {
   error "scan: the chains hold [llength $flops] of $scan_flops scan flip-flops"

@@ -6,12 +6,13 @@ import json
 import re
 import sys
 
+import spare_use
+
 LINE_MACRO = "fakeram7_64x256"
 STATUS_MACRO = "fakeram_256x64"
 POWER_LAYERS = {"M1", "M2", "M8", "M9"}
 SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
 SOUTH_PORTS = re.compile(r"^(clk|rst_n|scan_\w+)(\[\d+\])?$")
-SPARE_PREFIX = "spare_"
 DEF_ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "E": "R270", "W": "R90", "FE": "MYR90", "FW": "MXR90"}
 
 failures = []
@@ -33,20 +34,32 @@ def unescape(name):
     return name.replace("\\", "")
 
 
+# Sizes of the cells, and the direction of each signal pin
 def read_lef_sizes(paths):
     sizes = {}
+    pins = {}
     for path in paths:
         name = None
+        pin = None
         with open(path) as lef:
             for line in lef:
                 words = line.split()
                 if len(words) >= 2 and words[0] == "MACRO":
                     name = words[1]
-                elif name and len(words) >= 4 and words[0] == "SIZE":
+                    pins[name] = {}
+                elif name and len(words) >= 4 and words[0] == "SIZE" and pin is None:
                     sizes[name] = (float(words[1]), float(words[3]))
+                elif name and len(words) == 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif pin and len(words) >= 2 and words[0] == "DIRECTION":
+                    pins[name][pin] = words[1].rstrip(";").lower()
+                elif pin and len(words) >= 2 and words[0] == "USE" and words[1].rstrip(";") in ("POWER", "GROUND"):
+                    pins[name][pin] = "supply"
+                elif pin and words[:2] == ["END", pin]:
+                    pin = None
                 elif name and words[:2] == ["END", name]:
                     name = None
-    return sizes
+    return sizes, pins
 
 
 def section(text, name):
@@ -273,11 +286,14 @@ def check_layers(design, settings):
     check(supply_pins <= {"M8", "M9"} and supply_pins, f"supply pins on {sorted(supply_pins)}")
 
 
-def check_scan(design, args):
+def check_scan(design, pins, args):
     components = design["components"]
-    # Spare flip-flops stay off the chains, with their shift inputs tied
-    flops = {name for name, entry in components.items()
-             if entry["master"].startswith("SDFH") and not name.startswith(SPARE_PREFIX)}
+    # Unused spare flip-flops stay off the chains, with every input tied
+    unused = spare_use.unused_spares({name: entry["master"] for name, entry in components.items()}, design["nets"],
+                                     lambda master: pins.get(master, {}))
+    flops = {name for name, entry in components.items() if entry["master"].startswith("SDFH") and name not in unused}
+    log(f"{sum(1 for name in unused if components[name]['master'].startswith('SDFH'))} unused spare flip-flops "
+        f"left out of the chains")
     plain = [name for name, entry in components.items() if re.match(r"^(DFF|DHL|DLL)", entry["master"])]
     check(not plain, f"every flip-flop is a scan flip-flop ({len(plain)} are not) {plain[:3]}")
     if not flops:
@@ -361,13 +377,13 @@ def main():
     with open(args.floorplan) as stream:
         floorplan = json.load(stream)
     settings = read_config(args.config)
-    sizes = read_lef_sizes(args.lef)
+    sizes, pins = read_lef_sizes(args.lef)
 
     check_outline(design, floorplan, sizes, args)
     check_macros(design, floorplan, sizes, args)
     check_pins(design, floorplan)
     check_layers(design, settings)
-    check_scan(design, args)
+    check_scan(design, pins, args)
 
     if failures:
         log(f"{len(failures)} checks failed")

@@ -100,17 +100,20 @@ set blocks 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} { incr blocks }
 }
+# Leave out the unused spare flip-flops, whose clock pins are tied low
+source [file join [file dirname [info script]] .. flow spare_use.tcl]
+set unused [dict create]
+foreach name [unused_spares [ord::get_db_block]] { dict set unused $name 1 }
 set orphans [dict create]
 set spares 0
 foreach pin [all_registers -clock_pins] {
-  # Leave out the spare flip-flops, whose clock pins are tied low
-  if {[string match spare_* [get_full_name [$pin instance]]]} {
+  if {[dict exists $unused [get_full_name [$pin instance]]]} {
     incr spares
     continue
   }
   dict set orphans [get_full_name $pin] $pin
 }
-puts "$tag $spares spare flip-flops left out"
+puts "$tag $spares unused spare flip-flops left out"
 foreach clock $clocks {
   foreach pin [all_registers -clock [get_name $clock] -clock_pins] { dict unset orphans [get_full_name $pin] }
 }

@@ -8,12 +8,13 @@ import re
 import sys
 from pathlib import Path
 
+import spare_use
+
 WORKLOADS = ("idle", "typical", "full")
 GROUPS = ("tree", "flip-flops", "logic", "hold", "repair", "ports")
 ROOT_GATE = re.compile(r"^u_clock_ctrl\.(cg_\w+(?:\\?\[\d+\\?\])?)\.u_icg$")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ASYNC|DHL|DLL|ICG)")
-OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN"}
-SPARE_PREFIX = "spare_"
+OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 
 
 def log(message):
@@ -79,6 +80,19 @@ def main():
                 else:
                     loads[net].append((name, pin))
     log(f"{len(cells)} cells")
+
+    # Find the unused spares, with each cell's pins as the netlist connects them anywhere
+    pin_sets = collections.defaultdict(set)
+    members = collections.defaultdict(list)
+    for name, (master, pins) in cells.items():
+        pin_sets[master].update(pins)
+        for pin, nets in pins.items():
+            for net in nets:
+                members[net].append((name, pin))
+    unused = spare_use.unused_spares({name: master for name, (master, _) in cells.items()}, members,
+                                     lambda master: {pin: "output" if is_output(master, pin) else "input"
+                                                     for pin in pin_sets[master]})
+    log(f"{len(unused)} unused spares")
 
     def outputs(name):
         master, pins = cells[name]
@@ -201,8 +215,8 @@ def main():
             if master.startswith("fakeram"):
                 continue
             kind = group(name)
-            # Spare cells, tied and unread, form a branch of their own
-            if name.startswith(SPARE_PREFIX):
+            # Unused spares, tied and unread, form a branch of their own
+            if name in unused:
                 where = "spare"
             elif kind in ("tree", "flip-flops"):
                 where = branch.get(name, "unclocked")

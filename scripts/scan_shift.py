@@ -7,6 +7,7 @@ import re
 import sys
 
 import gate_sim
+import spare_use
 from gate_sim import RunError
 
 ROOT = gate_sim.ROOT
@@ -15,7 +16,6 @@ BENCH = "scan_shift_tb"
 GENERATOR = "scripts/scan_shift.py"
 MARGIN = 16
 SHOWN = 20
-SPARE_PREFIX = "spare_"
 
 RESPONSE = re.compile(r"^[01xXzZ]+$")
 
@@ -143,6 +143,24 @@ def trace_chains(netlist, cells, chains):
     return results, placed
 
 
+# Find the unused spares of the netlist by their connections
+def unused_spares(netlist, cells):
+    members = {}
+    for instance, (master, connections) in netlist.instances.items():
+        for pin, nets in connections.items():
+            for net in nets:
+                members.setdefault(netlist.net(net), []).append((instance, pin))
+    for port, (direction, bits) in netlist.ports.items():
+        for bit in bits:
+            members.setdefault(netlist.net(bit), []).append(("PIN", bit))
+    masters = {instance: master for instance, (master, _) in netlist.instances.items()}
+
+    def pins(master):
+        cell = cells.get(master)
+        return {pin: kind for pin, kind in cell.pins.items() if kind in ("input", "output")} if cell else {}
+    return spare_use.unused_spares(masters, members, pins)
+
+
 # Send alternating bits, a walking one and a walking zero, each longer than the longest chain, then a flush.
 # The walking bits sit at another place on each chain, so that two crossed chains cannot both match.
 def patterns(chains, length):
@@ -188,9 +206,9 @@ def main():
         chains, placed = trace_chains(netlist, cells, args.chains)
         sequential = [instance for instance, (master, _) in netlist.instances.items()
                       if master in cells and cells[master].is_sequential()]
-        # Spare flip-flops stay off the chains, with their clock and shift inputs tied
-        storage = sorted(instance for instance in sequential if not instance.startswith(SPARE_PREFIX))
-        log(f"{len(sequential) - len(storage)} spare flip-flops left out")
+        # Unused spare flip-flops stay off the chains, with every input tied
+        storage = sorted(set(sequential) - unused_spares(netlist, cells))
+        log(f"{len(sequential) - len(storage)} unused spare flip-flops left out")
         for index, chain in enumerate(chains):
             log(f"chain {index}: {len(chain['flops'])} flip-flops, "
                 + ("inverting" if chain["parity"] else "not inverting") + " from scan_in to scan_out")
