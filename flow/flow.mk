@@ -158,7 +158,9 @@ cts: $(CTS_DONE)
 
 # Global routing with repair on its parasitics, and its congestion
 GRT_DONE := $(FLOW_DIR)/grt/report.txt
-$(FLOW_STAMPS)/grt: STAMP_SETTINGS = $(FLOW_DONT_USE_HOLD)
+# The settings are private, or the stamps of placement and the clock tree would take them in as
+# prerequisites and change with the target that builds them.
+$(FLOW_STAMPS)/grt: private STAMP_SETTINGS = $(FLOW_DONT_USE_HOLD)
 $(FLOW_STAMPS)/grt: STAMP_INPUTS = $(FLOW_DIR)/cts/$(FLOW_TOP).def $(FLOW_SDC) flow/config.mk flow/parasitics.tcl flow/global_route.tcl \
   tools/tools.mk
 $(FLOW_STAMPS)/grt: $(CTS_DONE)
