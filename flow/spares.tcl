@@ -17,17 +17,22 @@ set cluster {
   XOR2x1_ASAP7_75t_L 1
   XNOR2x1_ASAP7_75t_L 1
   AO22x1_ASAP7_75t_L 1
+  HB4xp67_ASAP7_75t_L 1
   SDFHx1_ASAP7_75t_L 1
 }
 set tie_low TIELOx1_ASAP7_75t_L
 set tie_high TIEHIx1_ASAP7_75t_L
 
-# Clusters of each standard-cell region, as columns and clusters in each column
-set plan {west {1 4} channel {2 6} east {2 4}}
+# Clusters of each standard-cell region, as columns and clusters in each column. The west column
+# takes the rows south of the status memory, and the last west cluster stands beside its read pins.
+set plan {west {1 3} channel {2 6} east {2 4}}
+set status_macro fakeram_256x64
+set status_pins rd_out*
 
 # Widest stretch of a cluster's cells in one row
 set cluster_width [expr {4 * $dbu}]
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # Read the regions' spans in x from the floorplan
 proc floorplan_regions {path} {
@@ -43,6 +48,24 @@ proc floorplan_regions {path} {
 }
 set regions [floorplan_regions $::env(FLOW_DIR)/floorplan/floorplan.json]
 
+# Find the status memory and the middle of its read pins
+set status ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $status_macro} { lappend status $inst }
+}
+if {[llength $status] != 1} { error "spares: the design holds [llength $status] instances of $status_macro" }
+set pin_boxes {}
+foreach term [$status getITerms] {
+  if {[string match $status_pins [[$term getMTerm] getName]]} { lappend pin_boxes [$term getBBox] }
+}
+if {![llength $pin_boxes]} { error "spares: $status_macro has no pins $status_pins" }
+set read_x [expr {([tcl::mathfunc::min {*}[lmap box $pin_boxes { $box xMin }]] \
+  + [tcl::mathfunc::max {*}[lmap box $pin_boxes { $box xMax }]]) / 2}]
+set read_y [expr {([tcl::mathfunc::min {*}[lmap box $pin_boxes { $box yMin }]] \
+  + [tcl::mathfunc::max {*}[lmap box $pin_boxes { $box yMax }]]) / 2}]
+set status_box [$status getBBox]
+set status_skip [list [$status_box xMin] [$status_box yMin] [$status_box xMax]]
+
 # Check the masters before anything is created
 foreach {name -} [concat $cluster [list $tie_low 1 $tie_high 1]] {
   if {[$db findMaster $name] eq "NULL"} { error "spares: the libraries hold no $name" }
@@ -51,14 +74,19 @@ foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} { error "spares: the design already holds [$inst getName]" }
 }
 
-# Collect the row stretches inside a span of x, ordered south to north
-proc rows_within {block low high width} {
+# Collect the row stretches inside a span of x, ordered south to north, without those that lie
+# beside or north of the box given as skip
+proc rows_within {block low high width {skip {}}} {
   set found {}
   foreach row [$block getRows] {
     set box [$row getBBox]
     set left [expr {max([$box xMin], $low)}]
     set right [expr {min([$box xMax], $high)}]
     if {$right - $left < $width} continue
+    if {[llength $skip]} {
+      lassign $skip skip_left skip_bottom skip_right
+      if {$left < $skip_right && $right > $skip_left && [$box yMax] > $skip_bottom} continue
+    }
     lappend found [list [$box yMin] $left $right [$row getOrient]]
   }
   return [lsort -integer -index 0 $found]
@@ -129,7 +157,7 @@ dict for {region layout} $plan {
   set index 0
   for {set column 0} {$column < $columns} {incr column} {
     set left [expr {$low + $column * $step}]
-    set rows [rows_within $block $left [expr {$left + $step}] $cluster_width]
+    set rows [rows_within $block $left [expr {$left + $step}] $cluster_width $status_skip]
     if {[llength $rows] < 3 * $per_column} {
       error "spares: column $column of region $region has [llength $rows] rows for $per_column clusters"
     }
@@ -148,6 +176,27 @@ dict for {region layout} $plan {
       incr index
       incr total [llength $cells]
     }
+  }
+
+  # Set one more west cluster on the rows nearest the status memory's read pins
+  if {$region eq "west"} {
+    set rows [rows_within $block $low $high $cluster_width]
+    set nearest ""
+    for {set line 0} {$line < [llength $rows]} {incr line} {
+      lassign [lindex $rows $line] y left right
+      set distance [expr {abs($y + $row_height / 2 - $read_y) + max(0, $left - $read_x, $read_x - $right)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $line] }
+    }
+    set prefix spare_${region}_$index
+    lassign [make_cluster $block $prefix $cluster [list $tie_low $tie_high]] cells net
+    place_cluster $cells $rows [lindex $nearest 1] $read_x $cluster_width $site
+    lappend kept {*}$cells
+    lappend kept_nets $net
+    puts [format "spares: %s, %d cells at %.2f %.2f, beside the read pins of %s" $prefix [llength $cells] \
+      [expr {double($read_x) / $dbu}] [expr {double([lindex [lindex $rows [lindex $nearest 1]] 0]) / $dbu}] \
+      [$status getName]]
+    incr index
+    incr total [llength $cells]
   }
   puts "spares: region $region holds $index clusters"
 }

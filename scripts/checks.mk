@@ -59,10 +59,12 @@ reset-xcheck: $(if $(RESET_XCHECK_DEF),,$(RESET_XCHECK_NETLIST))
 	  $(addprefix --liberty ,$(CHECKS_CELL_LIBS)) --models '$(CHECKS_MODELS)' --sdc constraints/func.sdc \
 	  --simulator "$(CHECKS_SIM)" --out $(CHECKS_OUT)/reset_xcheck
 
-# Hold the spare cells of the final layout to the specification's plan, in its DEF and its netlist
+# Hold the unused spare cells of the final layout to the specification's plan, in its DEF and its netlist.
+# SPARES_USED names the spares that a metal fix used, separated by commas; no other spare may be used.
 SPARES_DEF ?= $(FLOW_RESULTS)/final.def
 SPARES_NETLIST ?= $(FLOW_RESULTS)/final.v
+SPARES_USED ?=
 check-spares:
 	@echo "make: spare cells of $(SPARES_DEF) and $(SPARES_NETLIST)"
-	$(PYTHON) scripts/check_spares.py --def $(SPARES_DEF) --netlist $(SPARES_NETLIST) \
+	$(PYTHON) scripts/check_spares.py --def $(SPARES_DEF) --netlist $(SPARES_NETLIST) $(if $(SPARES_USED),--used $(SPARES_USED)) \
 	  --floorplan $(FLOW_DIR)/floorplan/floorplan.json $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(FLOW_LEFS)))
