@@ -346,7 +346,7 @@ The power note gives the workloads' figures.
 Spare cells
 -----------
 
-The block carries 24 clusters of spare cells, so that a logic fix that you find at chip integration changes only metal and vias. Each cluster holds 16 LVT gates and flip-flops, a TIELO cell that holds all their inputs low, and a TIEHI cell whose output is open for the fix to use. Every spare output is open. The table counts the spares of the final layout of spares-1 by region, and the Isolation engine specification, section Spare cells, gives the reasons for the cells and the count.
+The block carries 24 clusters of spare cells, so that a logic fix that you find at chip integration changes only metal and vias. Each cluster holds 17 LVT gates and flip-flops, a TIELO cell that holds all their inputs low, and a TIEHI cell whose output is open for the fix to use. Every spare output is open. The table counts the spares of the final layout of spares-4 by region, and the Isolation engine specification, section Spare cells, gives the reasons for the cells and the count.
 
 .. list-table::
    :header-rows: 1
@@ -366,6 +366,11 @@ The block carries 24 clusters of spare cells, so that a logic fix that you find 
      - 24
      - 16
      - 48
+   * - ``HB4xp67_ASAP7_75t_L``, a hold delay of 37.5 ps rising and 42.8 ps falling at FF
+     - 4
+     - 12
+     - 8
+     - 24
    * - ``NAND2x1_ASAP7_75t_L``
      - 8
      - 24
@@ -427,12 +432,12 @@ The block carries 24 clusters of spare cells, so that a logic fix that you find 
      - 8
      - 24
    * - all
-     - 72
-     - 216
-     - 144
-     - 432
+     - 76
+     - 228
+     - 152
+     - 456
 
-The names tell you where a spare lies. ``spare_channel_7_nand2x1_1`` is the second NAND2 of cluster 7 in the channel, and its cluster's tie net is ``spare_channel_7_low``. Clusters are numbered from the south, one column after the other from the west, and each lies within about 4 um of these points (spares-1).
+The names tell you where a spare lies. ``spare_channel_7_nand2x1_1`` is the second NAND2 of cluster 7 in the channel, and its cluster's tie net is ``spare_channel_7_low``. Clusters are numbered from the south, one column after the other from the west. The table gives the centre of each cluster on the die in spares-4. West cluster 3 stands on the rows north of the status memory, beside its read pins.
 
 .. list-table::
    :header-rows: 1
@@ -442,24 +447,29 @@ The names tell you where a spare lies. ``spare_channel_7_nand2x1_1`` is the seco
      - x of each column (um)
      - y of the clusters in a column (um)
    * - west
-     - 0 to 3
-     - 12.9
-     - 13.5, 37.3, 66.7, 90.5
+     - 0 to 2
+     - 12.5
+     - 17.6, 48.5, 85.4
+   * - west
+     - 3
+     - 20.7
+     - 153.6
    * - channel
      - 0 to 5, 6 to 11
-     - 72.8, 96.7
-     - 13.5, 37.0, 66.4, 89.6, 119.1, 142.6
+     - 72.5, 96.6
+     - 13.7, 37.3, 66.6, 89.8, 119.3, 142.8
    * - east
      - 0 to 3, 4 to 7
-     - 154.6, 171.9
-     - 19.4, 60.5, 95.6, 136.6
+     - 154.5, 171.9
+     - 19.7, 60.7, 95.8, 136.9
 
-A metal-only fix changes the signal wires of the nets that it touches, on M2 to M7, and the vias from V1 to V6. No cell moves, and the rails on M1 and M2 and the straps on M8 and M9 stay as they are. Every cell pin lies on M1 and is reached through V1. To make a fix, you:
+A spare counts as unused while all its signal inputs lie on its cluster's tie net and all its outputs are open. The project's checks leave out unused spares only, so every spare that you use is timed, chained and measured like any other cell of the block. A metal-only fix changes the signal wires of the nets that it touches, on M2 to M7, and the vias from V1 to V6. No cell moves, and the rails on M1 and M2 and the straps on M8 and M9 stay as they are. Every cell pin lies on M1 and is reached through V1. To make a fix, you:
 
-1. Pick a spare of the cell that the fix needs in the cluster nearest the logic. A 2:1 multiplexer takes the AO22 and one inverter of the same cluster.
-2. Cut the tie connection of each input that the fix uses. Take the pin off the cluster's tie net and remove that branch of the tie net's wiring. An input that the fix leaves unused stays on the tie net, or moves to the cluster's TIEHI output where the function needs a 1, as the second input of a NAND2 used as an inverter does.
+1. Pick a spare of the cell that the fix needs in the cluster nearest the logic. A 2:1 multiplexer takes the AO22 and one inverter of the same cluster. For hold in front of a macro input, take the HB4xp67, which covers the 31 ps that a register driving the input directly lacks at the fast corner.
+2. Cut the tie connection of each input that the fix uses. Take the pin off the cluster's tie net and remove that branch of the tie net's wiring. An input that the fix leaves unused stays on the tie net, or moves to the cluster's TIEHI output where the function needs a 1, as the second input of a NAND2 used as an inverter does. Connect no pin outside the spares to the tie net, because the check then counts every spare of the cluster as used.
 3. Connect the used inputs to their logic nets, and the output to its loads, which leave their old driver.
-4. For a spare flip-flop, move the clock pin from the tie net to the nearest leaf net of the clock tree. Its scan enable and scan input can stay tied, which leaves the new bit off the scan chains, or join a chain between two neighbours, with the scan enable on ``scan_en``.
+4. For a spare flip-flop, move the clock pin from the tie net to the nearest leaf net of the clock tree, and join it to a scan chain between two neighbours, with its scan enable on ``scan_en``. Choose a chain of 968 flip-flops (chains 5 to 7 in spares-4), so that the chains stay balanced within one flip-flop. A used flip-flop left off the clock tree or the chains fails the own clock tree and scan checks.
 5. Reroute the touched nets alone, extract the parasitics, and time both corners again. A flip-flop added to a leaf changes that leaf's delay, so check hold on its neighbours too.
+6. Name every spare that you used, the TIEHI cells included, when you run the own checks on the new layout, for example ``make own-checks SPARES_USED=spare_east_3_sdfhx1_0,spare_east_3_nand2x1_0``. The list goes to the spare check as ``--used``.
 
-The spares are marked dont_touch in the layout database, except the flip-flops. After a fix, the own spare check fails on each spare that you used, because its inputs leave the tie net. Rename the used cells without the ``spare_`` prefix and lower the plan in the specification and in the check by the cells used, so that the check holds the spares that are left.
+The spare check lists every used spare by name with the pins that left the tie net. It fails on a used spare that the list leaves out, on a listed spare that is still unused and on a listed name that is no spare. The unused spares of each region must match the plan less the spares on the list. The spares keep their names after a fix. The spares are marked dont_touch in the layout database, except the flip-flops.

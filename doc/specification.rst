@@ -546,7 +546,7 @@ Signals route on M1 to M7. The power grid has the M1 and M2 rails and straps on 
 Spare cells
 ~~~~~~~~~~~
 
-The layout carries spare cells, so that a logic fix found at chip integration changes only metal and vias. They stand in clusters of 16 gates and flip-flops with two tie cells. The cluster's TIELO cell holds every input of its spares low, and every spare output is left open.
+The layout carries spare cells, so that a logic fix found at chip integration changes only metal and vias. They stand in clusters of 17 gates and flip-flops with two tie cells. The cluster's TIELO cell holds every input of its spares low, and every spare output is left open.
 
 .. list-table::
    :header-rows: 1
@@ -554,42 +554,59 @@ The layout carries spare cells, so that a logic fix found at chip integration ch
    * - Cell
      - In a cluster
      - Use in a fix
+     - Delay at FF (rise / fall)
    * - ``INVx2_ASAP7_75t_L``
      - 2
      - an inversion, or the select of the multiplexer below
+     - 
    * - ``BUFx2_ASAP7_75t_L``
      - 2
-     - a buffer on a long new wire, or a delay for hold
+     - a buffer on a long new wire
+     - 12.9 / 13.4 ps
+   * - ``HB4xp67_ASAP7_75t_L``
+     - 1
+     - a hold delay in front of a macro input
+     - 37.5 / 42.8 ps
    * - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
      - 2 each
      - two-input AND and OR terms, with the inverters any two-input gate
+     - 
    * - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``
      - 1 each
      - three-input terms
+     - 
    * - ``AOI22x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``
      - 1 each
      - four-input terms
+     - 
    * - ``XOR2x1_ASAP7_75t_L``, ``XNOR2x1_ASAP7_75t_L``
      - 1 each
      - a sum or compare bit beside the adders
+     - 
    * - ``AO22x1_ASAP7_75t_L``
      - 1
      - a 2:1 multiplexer with one spare inverter on its select, since the kit has no multiplexer cell
+     - 
    * - ``SDFHx1_ASAP7_75t_L``
      - 1
      - a register bit, in the scan flip-flop that holds most of the design's registers
+     - 
    * - ``TIELOx1_ASAP7_75t_L``
      - 1
      - holds the inputs of the cluster's spares low
+     - 
    * - ``TIEHIx1_ASAP7_75t_L``
      - 1
      - a logic 1 for the fix, with its output open
+     - 
+
+The delays are those of the kit's LVT Liberty at FF (0.77 V, 0 C) for an input slew of 10 ps and a load of 2 fF. A register that drives a macro input directly falls about 31 ps short of hold at the fast corner (Timing budgets), and a fix that adds a stage just before a macro input, such as a line-buffer chip enable found one cycle early, must make up that shortfall inside the cluster. After the early derate of 0.95 the HB4xp67 gives 35.6 ps rising and 40.7 ps falling, which covers it alone and leaves the buffers and inverters for the logic of the fix. The two BUFx2 in a row give only about 25 ps after the derate. The flow bars the xp cells from synthesis and from the optimizers, but a spare is placed by script, and the hold repair already places HB cells of the same family.
 
 Every spare is LVT, so the spares do not raise the SLVT share. The gates are the smallest sizes that the flow does not bar, except the inverters, which are one size up so that they can drive a new wire across the cluster's reach.
 
-The count follows from that reach. The rows of the west region, the channel and the east strip cover 13,613 um2. One cluster for every 570 um2 of rows, a square of about 24 um, gives 24 clusters. Half of the row area then lies within about 12 um of a cluster's centre and 95% within 22 um, counted along x and y (spares-1), so that a fix adds only short wires. The 24 clusters hold 384 gates and flip-flops and 48 tie cells. The 384 are 1.3% of the 29,524 placed cells of signoff-6, or 1.5% with the ties, which is inside the usual 1 to 2%. Their 49.7 um2 raise the starting utilization from 52.2% to 52.4%, still within a point of the 53% target.
+The count follows from that reach. The rows of the west region, the channel and the east strip cover 13,609 um2 (spares-4). One cluster for every 570 um2 of rows, a square of about 24 um, gives 23.9 clusters, so the layout holds 24. The 24 clusters hold 408 gates and flip-flops and 48 tie cells. The 408 are 1.31% of the 31,080 placed cells of spares-4, or 1.47% with the ties, which is inside the usual 1 to 2%. Their 52.1 um2 raise the starting utilization from 52.2% to 52.4%, still within a point of the 53% target.
 
-The clusters are shared out by row area and rounded so that each region's clusters form whole columns of equal length. The macro columns hold no rows and get no cluster.
+The clusters are shared out by row area and rounded so that each region's clusters form whole columns of equal length. The macro columns hold no rows and get no cluster. The row areas are those of the final DEF of spares-4.
 
 .. list-table::
    :header-rows: 1
@@ -598,31 +615,53 @@ The clusters are shared out by row area and rounded so that each region's cluste
      - Rows (um2)
      - Share of the rows
      - Clusters (by row area)
-     - Columns of clusters
+     - Placement
    * - west, south of the status memory
+     - 1,986
+     - 14.6%
+     - 3
+     - one column of 3
+   * - west, north of the status memory
+     - 35
+     - 0.3%
+     - 1
+     - beside the memory's read pins
+   * - west in all
      - 2,021
-     - 14.8%
+     - 14.9%
      - 4 (3.6)
-     - 1 of 4
+     - 
    * - channel
      - 6,715
      - 49.3%
      - 12 (11.8)
-     - 2 of 6
+     - 2 columns of 6
    * - east
-     - 4,877
+     - 4,873
      - 35.8%
      - 8 (8.6)
-     - 2 of 4
+     - 2 columns of 4
    * - total
-     - 13,613
+     - 13,609
      - 100%
      - 24
      - 
 
-The spares are added right after the scan chains are stitched at global placement. Each region is cut into its columns, the rows of each column into as many bands of equal count as the column has clusters, and each cluster is set on the middle rows of its band, at most 4 um wide in a row. Detailed placement then legalizes the spares with the rest. The farthest rows from any spare are the six rows north of the status memory, about 74 um from the nearest cluster (spares-1).
+The status memory stands at its 2 um halo from the core's west edge, and its east halo ends 0.7 um short of the halo of line buffer 0. No row of the west region therefore lies beside the memory. The six rows north of it hold 35 um2 and were already counted in the west region's total. The west region's share of 3.6 clusters rounds to 4 and the total of 23.9 to 24, so the row area gives no 25th cluster. Three west clusters stand in one column on the rows south of the memory, and the fourth stands on the rows north of it, at its east edge. The memory is turned R180, so its read pins (``rd_out``) span the northern 18.2 um of its pin edge, and they lie 2.8 to 20.9 um from the centre of that cluster (spares-4).
 
-Every spare's name starts with ``spare_``, followed by its region, its cluster's number and its cell (for example ``spare_channel_7_nand2x1_1``). The tie cells are ``spare_REGION_N_tielo`` and ``spare_REGION_N_tiehi``, and the tie net is ``spare_REGION_N_low``. The gates, the tie cells and the tie nets are marked dont_touch, so that no repair resizes, buffers or removes them. The flip-flops are not marked, because the tree builder stops on a dont_touch flip-flop. Their clock, data, scan enable and scan input are on the tie net, so no clock reaches them and no chain takes them. The restitch after the clock tree, the stage reports and the own checks of the scan plan, the scan shift and the clock tree leave out every flip-flop whose name starts with ``spare_``. The own spare check holds the final DEF and netlist to this plan, with every region's spares by cell, every spare input on a tie net that feeds only spares, every spare output open, and no spare flip-flop on a scan chain or a net of the clock tree.
+Over the rows of the three regions, 45% of the area lies within 12 um of a cluster's centre and 94% within 22 um, counted along x and y (spares-4), against about half and 95% in spares-1. The difference is the west column, whose rows south of the memory now share three clusters instead of four. The farthest point of any row lies 32 um from a cluster's centre, at the north-east corner of the rows south of the memory (x 23.4 um, y 106.8 um on the die).
+
+The spares are added right after the scan chains are stitched at global placement. Each region is cut into its columns, the rows of each column into as many bands of equal count as the column has clusters, and each cluster is set on the middle rows of its band, at most 4 um wide in a row. The west column takes only the rows south of the status memory. The fourth west cluster starts on the row nearest the middle of the read pins and is centred on their x. Detailed placement then legalizes the spares with the rest.
+
+Every spare's name starts with ``spare_``, followed by its region, its cluster's number and its cell (for example ``spare_channel_7_nand2x1_1``). The tie cells are ``spare_REGION_N_tielo`` and ``spare_REGION_N_tiehi``, and the tie net is ``spare_REGION_N_low``. The gates, the tie cells and the tie nets are marked dont_touch, so that no repair resizes, buffers or removes them. The flip-flops are not marked, because the tree builder stops on a dont_touch flip-flop. Their clock, data, scan enable and scan input are on the tie net, so no clock reaches them and no chain takes them.
+
+A spare is unused while every signal input lies on its cluster's tie net and every output is open. The tie net is the output net of the cluster's TIELO cell, and it must feed inputs of the cluster's own spares and nothing else. The checks find unused spares by these connections, never by name, and leave out only those:
+
+- the CI timing check accepts the unclocked and unconstrained pins of unused spare flip-flops, and fails on any other such pin
+- the restitch after the clock tree, the stage reports and the own checks of the scan plan, the scan shift and the clock tree leave out unused spare flip-flops
+- the power split puts unused spares in a branch of their own
+
+A spare that a metal fix uses is therefore timed, chained and measured like any other cell, and a used flip-flop must reach a leaf of the clock tree and a scan chain. The own spare check holds the unused spares of the final DEF and netlist to this plan, by region and cell, and lists the used spares by name. In the layout as the flow builds it, every spare must be unused. A metal fix names the spares that it used, as the Integration notes describe in section Spare cells, and the check then lowers the plan by exactly those and fails on any other used spare.
 
 Power
 -----
