@@ -53,7 +53,7 @@ spares-1 was the first layout with 24 clusters of 16 gates and flip-flops. A rev
      - 0.0005 mW
      - 0.0005 mW
 
-spares-1 is ``make final`` at commit 8da96bc, then ``make power``, ``make own-checks`` and ``signoff run signoff/iso_engine.toml --only slack,electrical,lvs``. spares-3 was the whole sign-off on the same layout and gave SIGNOFF PASS with 28 checks. spares-4 is the mended plan with the repair stage on the routed database, judged by ``make own-checks``, the CI targets (``ci-flow``, ``check-floorplan``, ``equiv``, ``early``) and ``signoff run --only slack,electrical,constrained,lvs``, all passing. spares-5 rebuilt spares-4 at commit 62e43f8 and gave a byte-identical DEF, netlist and SPEF. The hold figure of spares-4 includes the repair stage of the routed database (Timing repair on the routed database, the run record).
+spares-1 is ``make final`` at commit 8da96bc, then ``make power``, ``make own-checks`` and ``signoff run signoff/iso_engine.toml --only slack,electrical,lvs``. spares-3 was the whole sign-off on the same layout and gave SIGNOFF PASS with 28 checks. spares-4 is the mended plan with the repair stage on the routed database, judged by ``make own-checks``, the CI targets (``ci-flow``, ``check-floorplan``, ``equiv``, ``early``) and ``signoff run --only slack,electrical,constrained,lvs``, all passing. spares-5 rebuilt the layout at commit 4890fdf, where the spare changes sit on top of the repair stage, and gave a DEF and netlist byte-identical to those of spares-4. The hold figure of spares-4 includes the repair stage of the routed database (Timing repair on the routed database, the run record).
 
 Setup fell from +40.4 to +28.9 ps because placement moved where the spares were legalized. The worst slow-corner path is now a lane 1 multiplier path, away from the spares, with about 50 ps between its launch and capture clocks. The spares' share of the cells and area is too small to explain it, and it was not taken further, since every target holds.
 
