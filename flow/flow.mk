@@ -55,7 +55,7 @@ define flow_save
 	  $(LAYOUT_RUN) flow/write_def.tcl > $(FLOW_DIR)/$(1)/write_def.log 2>&1
 endef
 
-.PHONY: synth floorplan gplace place cts global-route route eco final views views-readback signoff-run ci-flow check-floorplan equiv flow-clean
+.PHONY: synth floorplan gplace place cts global-route route-map route eco final views views-readback signoff-run ci-flow check-floorplan equiv flow-clean
 FORCE:
 
 # Stamps hold the hash of a stage's inputs and change only when it does
@@ -174,6 +174,19 @@ $(GRT_DONE): $(FLOW_STAMPS)/grt
 	mv $@.new $@
 global-route: $(GRT_DONE)
 	@cat $(GRT_DONE)
+
+# Congestion map of global routing over the macros, with the nets on the edges over capacity and those
+# that cross column B. ROUTE_MAP_RUN names the run in the picture.
+ROUTE_MAP_RUN ?= $(FLOW_TOP)
+route-map: $(GRT_DONE)
+	@echo "flow: congestion map of $(FLOW_DIR)/grt"
+	STAGE_ODB=$(FLOW_DIR)/grt/$(FLOW_TOP).odb STAGE_GUIDES=$(FLOW_DIR)/grt/route.guide \
+	  $(LAYOUT_RUN) flow/write_guides.tcl > $(FLOW_DIR)/grt/write_guides.log 2>&1 || { tail -5 $(FLOW_DIR)/grt/write_guides.log; exit 1; }
+	$(PICTURE_PYTHON) scripts/route_map.py --def $(FLOW_DIR)/grt/$(FLOW_TOP).def $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(FLOW_LEFS))) \
+	  --guides $(FLOW_DIR)/grt/route.guide --congestion $(FLOW_DIR)/orfs/reports/congestion.rpt --grt-log $(ORFS_LOGS)/5_1_grt.log \
+	  --floorplan $(FLOW_DIR)/floorplan/floorplan.json --run $(ROUTE_MAP_RUN) \
+	  --text $(FLOW_DIR)/grt/route_map.txt --png $(FLOW_DIR)/grt/route_map.png
+	@grep -h '^Edges over capacity\|^Crossings' $(FLOW_DIR)/grt/route_map.txt
 
 # Detailed routing and filler cells
 ROUTE_DONE := $(FLOW_DIR)/route/$(FLOW_TOP).def
