@@ -37,6 +37,7 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export TAPCELL_TCL = $(FLOW_HOOKS)/tapcell.tcl
 export PDN_TCL = $(FLOW_HOOKS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_HOOKS)/pdn_pin_edges.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_HOOKS)/scan_swap.tcl
 
 # Routing layers

@@ -83,7 +83,7 @@ synth: $(SYNTH_NETLIST)
 FLOORPLAN_DONE := $(FLOW_DIR)/floorplan/$(FLOW_TOP).def
 $(FLOW_STAMPS)/floorplan: STAMP_SETTINGS = $(FLOW_UTILIZATION) $(FLOW_MAX_ASPECT) $(FLOW_HALO) $(FLOW_CORE)
 $(FLOW_STAMPS)/floorplan: STAMP_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) flow/config.mk flow/floorplan.py \
-  flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl tools/tools.mk
+  flow/tapcell.tcl flow/pdn.tcl flow/pdn_pin_edges.tcl flow/scan_swap.tcl tools/tools.mk
 $(FLOW_STAMPS)/floorplan: $(SYNTH_NETLIST)
 $(FLOORPLAN_DONE): $(FLOW_STAMPS)/floorplan
 	@echo "flow: floorplan"
