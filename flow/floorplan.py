@@ -15,6 +15,12 @@ LINE_COUNT = 6
 # Share of the width left beside the two macro columns: west, channel, east
 REGION_SHARES = (26.0, 58.0, 42.0)
 
+# Span of column B's pin edge beside which each lane's output registers stand, as a line buffer and the
+# gap between its pin buses: between the read and the write pins, or above the write pins
+LANE_SPANS = {0: (5, "between"), 1: (4, "above"), 2: (3, "above"), 3: (3, "between")}
+LANE_SPAN_HEIGHT = 9.0
+LANE_SETBACK = 4.6
+
 NOT_CELLS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"}
 
 
@@ -39,18 +45,23 @@ def read_lefs(paths):
                     site = words[1]
                 elif words[0] == "MACRO" and len(words) == 2:
                     name = words[1]
-                    cells[name] = {"class": None, "size": None, "pin_layer": None, "pin_y": None}
+                    cells[name] = {"class": None, "size": None, "pin_layer": None, "pin_y": None, "buses": {}}
                 elif words[0] == "PIN" and name is not None:
                     signal = True
+                    bus = words[1].split("[")[0]
                 elif words[0] == "OBS" and name is not None:
                     signal = False
                 elif words[0] == "USE" and name is not None:
                     signal = words[1].rstrip(";") in ("SIGNAL", "CLOCK")
                 elif words[0] == "LAYER" and name is not None:
                     layer = words[1]
-                elif words[0] == "RECT" and name is not None and signal and cells[name]["pin_y"] is None and len(words) >= 5:
-                    cells[name]["pin_layer"] = layer
-                    cells[name]["pin_y"] = (float(words[2]) + float(words[4])) / 2
+                elif words[0] == "RECT" and name is not None and signal and len(words) >= 5:
+                    low, high = sorted((float(words[2]), float(words[4])))
+                    extent = cells[name]["buses"].setdefault(bus, [low, high])
+                    extent[0], extent[1] = min(extent[0], low), max(extent[1], high)
+                    if cells[name]["pin_y"] is None:
+                        cells[name]["pin_layer"] = layer
+                        cells[name]["pin_y"] = (low + high) / 2
                 elif words[0] == "SIZE" and len(words) >= 4:
                     size = (float(words[1]), float(words[3]))
                     if name is not None:
@@ -206,6 +217,32 @@ def plan(args):
         middle = snap((lower["y"] + line_height + upper["y"]) / 2, row_height)
         bands.append([round(middle - band_half, 4), round(middle + band_half, 4)])
 
+    # Put each lane's output registers west of column B beside a span of its pin edge that holds no pins,
+    # so that the wires to the lanes cross the column away from the read and write pins. They stand back
+    # from the pins to leave the rows beside them to the read registers and the memories' hold buffers.
+    buses = cells[LINE_MACRO]["buses"]
+    lane_spans = {}
+    for lane, (index, gap) in LANE_SPANS.items():
+        slot = slots[index]
+        if slot["orientation"] in ("MX", "R180"):
+            sys.exit(f"floorplan: lane spans expect line buffer {index} upright, not {slot['orientation']}")
+        if gap == "between":
+            low, high = buses["rd_out"][1], buses["wd_in"][0]
+        else:
+            low, high = buses["wd_in"][1], line_height
+        low, high = slot["y"] + low, slot["y"] + high
+        for band_low, band_high in bands:
+            if band_low < high and band_high > low:
+                if band_low > low:
+                    high = band_low
+                else:
+                    low = band_high
+        centre = (low + high) / 2
+        reach = min(high - low, LANE_SPAN_HEIGHT) / 2
+        east = margin + column_b - LANE_SETBACK
+        lane_spans[lane] = [round(east, 3), round(centre - reach, 3), round(centre + reach, 3)]
+        log(f"lane {lane} registers beside line buffer {index}, {gap} its pins: x up to {east:.2f}, y {centre - reach:.2f} to {centre + reach:.2f}")
+
     # Give the outline and the span of the south pins in die coordinates
     die = [0.0, 0.0, round(width + 2 * margin, 4), round(height + 2 * margin, 4)]
     core = [margin, margin, round(margin + width, 4), round(margin + height, 4)]
@@ -233,6 +270,7 @@ def plan(args):
         "line_buffers": slots,
         "status": status,
         "power_bands": bands,
+        "lane_spans": lane_spans,
         "soft_blockages": [strip] if strip[2] - strip[0] > 0.1 else [],
         "pins": {"west": "in_*", "east": "out_*", "south": ["clk", "rst_n", "scan_*"], "south_span": south},
     }
@@ -308,6 +346,13 @@ def write_bands(floorplan, path):
         out.write(f"set power_bands {{{bands}}}\n")
 
 
+def write_lane_spans(floorplan, path):
+    spans = " ".join(f"{lane} {{{' '.join(str(value) for value in span)}}}" for lane, span in floorplan["lane_spans"].items())
+    with open(path, "w") as out:
+        out.write("# Generated by flow/floorplan.py\n")
+        out.write(f"set lane_spans {{{spans}}}\n")
+
+
 def write_pins(floorplan, path):
     die = floorplan["die"]
     low, high = floorplan["pins"]["south_span"]
@@ -365,6 +410,7 @@ def main():
     write_macros(floorplan, os.path.join(args.out, "macros.tcl"))
     write_pins(floorplan, os.path.join(args.out, "pins.tcl"))
     write_bands(floorplan, os.path.join(args.out, "power_bands.tcl"))
+    write_lane_spans(floorplan, os.path.join(args.out, "lane_spans.tcl"))
     log(f"wrote {args.out}")
 
 
