@@ -167,6 +167,7 @@ $(FLOW_STAMPS)/grt: STAMP_INPUTS = $(FLOW_DIR)/cts/$(FLOW_TOP).def $(FLOW_SDC) f
 $(FLOW_STAMPS)/grt: $(CTS_DONE)
 $(GRT_DONE): $(FLOW_STAMPS)/grt
 	@echo "flow: global routing"
+	rm -f $(FLOW_DIR)/orfs/reports/congestion*.rpt
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE_HOLD) SDF* ICG*" do-5_1_grt
 	$(call flow_save,grt,5_1_grt.odb)
 	grep -A14 'Final congestion report' $(ORFS_LOGS)/5_1_grt.log | tail -13 > $@.new
