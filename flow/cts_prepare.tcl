@@ -1,8 +1,19 @@
 # Clock tree set-up
 
+set block [ord::get_db_block]
+
+# Drop the lane register regions once detailed placement has kept their registers inside them. The
+# tree's buffers and the repairs' cells belong to no region, and a cell of theirs legalized inside one
+# breaks the region rule of the placement check.
+set regions [$block getRegions]
+foreach group [$block getGroups] {
+  if {[$group getRegion] ne "NULL"} { odb::dbGroup_destroy $group }
+}
+foreach region $regions { odb::dbRegion_destroy $region }
+puts "clock tree: [llength $regions] placement regions dropped"
+
 # Take the memories' clock pins off their nets, to be hung on the register tree once it is built.
 # The tree builder would put them on a tree of their own, clocked far ahead of the flip-flops.
-set block [ord::get_db_block]
 set ::memory_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
