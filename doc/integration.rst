@@ -116,7 +116,7 @@ The block is timed at 1.0 GHz at the slow corner with 30 ps of setup and 8 ps of
      - 400 / 0 ps
      - 4,000 / 0 ps
 
-The timing models count from the clock pin instead, so you must move each budget by the reference register's clock arrival before you time the chip with them. Add the late arrival to a maximum input delay and the early arrival to a minimum one, and subtract the early arrival from a maximum output delay and the late arrival from a minimum one. That gives these function-mode budgets at the clock pin (signoff-6, read back with ``make views-readback``).
+The timing models count from the clock pin instead, so you must move each budget by the reference register's clock arrival before you time the chip with them. Add the late arrival to a maximum input delay and the early arrival to a minimum one, and subtract the early arrival from a maximum output delay and the late arrival from a minimum one. That gives these function-mode budgets at the clock pin (release-1.1, read back with ``make views-readback``).
 
 .. list-table::
    :header-rows: 1
@@ -125,23 +125,23 @@ The timing models count from the clock pin instead, so you must move each budget
      - SS (max / min)
      - FF (max / min)
    * - reference register clock arrival (late / early)
-     - 297.7 / 254.8 ps
-     - 170.6 / 146.8 ps
+     - 334.0 / 283.9 ps
+     - 191.2 / 165.3 ps
    * - ``in_*`` input delay
-     - 747.7 / 254.8 ps
-     - 620.6 / 146.8 ps
+     - 784.0 / 283.9 ps
+     - 641.2 / 165.3 ps
    * - ``rst_n`` input delay
-     - 797.7 / 254.8 ps
-     - 670.6 / 146.8 ps
+     - 834.0 / 283.9 ps
+     - 691.2 / 165.3 ps
    * - ``scan_in`` input delay
-     - 697.7 / 254.8 ps
-     - 570.6 / 146.8 ps
+     - 734.0 / 283.9 ps
+     - 591.2 / 165.3 ps
    * - ``out_*`` output delay
-     - 245.2 / -297.7 ps
-     - 353.2 / -170.6 ps
+     - 216.1 / -334.0 ps
+     - 334.7 / -191.2 ps
    * - ``scan_out`` output delay
-     - 145.2 / -297.7 ps
-     - 253.2 / -170.6 ps
+     - 116.1 / -334.0 ps
+     - 234.7 / -191.2 ps
 
 Keep the block's derates on the model's arcs at the chip. The models' clock-to-output arcs carry no derate, while their setup and hold arcs already include it.
 
@@ -150,21 +150,21 @@ With these budgets the models match the block's own flat timing. The read-back c
 .. list-table::
    :header-rows: 1
 
-   * - Largest difference, model against block (signoff-6)
+   * - Largest difference, model against block (release-1.1)
      - SS
      - FF
    * - inputs, setup and hold
-     - 1.76 ps (``scan_in`` hold)
-     - 1.81 ps (``scan_in`` hold)
+     - 0.30 ps (``rst_n`` setup)
+     - 0.45 ps (``in_*`` hold)
    * - outputs, setup and hold
-     - 0.28 ps
-     - 0.44 ps
+     - 0.92 ps
+     - 0.86 ps
    * - clock, minimum period
      - 0.00 ps
      - 0.00 ps
-   * - reconvergence credit of the block at ``scan_out``, which the models do not give
-     - 21.0 ps
-     - 10.7 ps
+   * - reconvergence credit of the block at ``out_*``, which the models do not give
+     - 0.0 ps
+     - 13.4 ps
 
 The read-back times the top with ideal wires from its ports to the block's pins and an ideal clock at ``clk``. It does not check paths inside the block beyond the minimum period, hold inside the block, crosstalk, the chip's clock tree and wiring, the scan shift mode, the typical corner, or the models' limits on transition and capacitance.
 
@@ -189,31 +189,31 @@ Clock
      - 10 ns
      - 
    * - insertion delay to the latest clock pin
-     - 301.6 ps
-     - 175.1 ps
-     - signoff-6
+     - 336.0 ps
+     - 195.0 ps
+     - release-1.1
    * - skew over the register and macro clock pins
-     - 70.2 ps
-     - 44.5 ps
-     - signoff-6
+     - 62.3 ps
+     - 35.7 ps
+     - release-1.1
    * - largest transition at a pin of the tree (limit 80 ps)
-     - 66.1 ps
-     - 59.0 ps
-     - signoff-6
+     - 63.0 ps
+     - 54.9 ps
+     - release-1.1
    * - minimum period of the timing model
-     - 968.0 ps
-     - 559.9 ps
-     - signoff-6
+     - 968.5 ps
+     - 564.7 ps
+     - release-1.1
    * - minimum pulse width at ``clk``, high / low
-     - 96 / 119 ps
-     - 54 / 60 ps
-     - signoff-6
+     - 76 / 126 ps
+     - 56 / 63 ps
+     - release-1.1
    * - capacitance of ``clk``
-     - 4.54 fF
-     - 5.05 fF
-     - signoff-6
+     - 9.15 fF
+     - 10.66 fF
+     - release-1.1
 
-The chip's clock tree must deliver the rising edge at ``clk`` ahead of the chip's registers that drive ``in_*`` and take ``out_*``, by the reference register's clock arrival given under Timing at the boundary. If your tree balances ``clk`` with those registers instead, the outputs lose that time from their setup budget and the inputs from their hold budget. The models were written with an ideal edge at ``clk``. A slower edge adds insertion delay, which the models account for up to 317 ps of transition.
+The chip's clock tree must deliver the rising edge at ``clk`` ahead of the chip's registers that drive ``in_*`` and take ``out_*``, by the reference register's clock arrival given under Timing at the boundary. If your tree balances ``clk`` with those registers instead, the outputs lose that time from their setup budget and the inputs from their hold budget. The models were written with an ideal edge at ``clk``. A slower edge adds insertion delay, which the models account for up to 316 ps of transition.
 
 Reset
 -----
@@ -251,7 +251,7 @@ Scan
    * - chains
      - 8, from ``scan_in[i]`` to ``scan_out[i]``
    * - chain length
-     - 968 or 969 flip-flops, 7,749 in all (signoff-6)
+     - 968 or 969 flip-flops, 7,749 in all (release-1.1)
    * - shift clock
      - 100 MHz on ``clk``
    * - ``scan_en``
@@ -308,20 +308,20 @@ The chip's grid must reach the straps from above, with straps on Pad across the 
      - Value
      - Run
    * - static IR drop inside the block, fed at its own pins
-     - 1.26% on VDD, 1.17% on VSS
-     - signoff-6
+     - 1.21% on VDD, 2.07% on VSS
+     - release-1.1
    * - limit from the chip's bump points to the cells
      - 3% on each rail
      - 
    * - left for the chip's grid up to the block's straps
-     - 1.74% on VDD, 1.83% on VSS
-     - signoff-6
+     - 1.79% on VDD, 0.93% on VSS
+     - release-1.1
    * - full-load power at the typical corner, with the macro estimates
-     - 51.1 mW
-     - signoff-6
+     - 51.3 mW
+     - release-1.1
    * - full-load power of the standard cells at the typical corner
-     - 10.4 mW
-     - signoff-6
+     - 10.6 mW
+     - release-1.1
 
 The macros carry no measured power. The IR drop and the full-load figure rest on these estimates from the specification.
 
@@ -346,7 +346,7 @@ The power note gives the workloads' figures.
 Spare cells
 -----------
 
-The block carries 24 clusters of spare cells, so that a logic fix that you find at chip integration changes only metal and vias. Each cluster holds 17 LVT gates and flip-flops, a TIELO cell that holds all their inputs low, and a TIEHI cell whose output is open for the fix to use. Every spare output is open. The table counts the spares of the final layout of spares-4 by region, and the Isolation engine specification, section Spare cells, gives the reasons for the cells and the count.
+The block carries 24 clusters of spare cells, so that a logic fix that you find at chip integration changes only metal and vias. Each cluster holds 17 LVT gates and flip-flops, a TIELO cell that holds all their inputs low, and a TIEHI cell whose output is open for the fix to use. Every spare output is open. The table counts the spares of the final layout of release-1.1 by region, and the Isolation engine specification, section Spare cells, gives the reasons for the cells and the count.
 
 .. list-table::
    :header-rows: 1
@@ -437,7 +437,7 @@ The block carries 24 clusters of spare cells, so that a logic fix that you find 
      - 152
      - 456
 
-The names tell you where a spare lies. ``spare_channel_7_nand2x1_1`` is the second NAND2 of cluster 7 in the channel, and its cluster's tie net is ``spare_channel_7_low``. Clusters are numbered from the south, one column after the other from the west. The table gives the centre of each cluster on the die in spares-4. West cluster 3 stands on the rows north of the status memory, beside its read pins.
+The names tell you where a spare lies. ``spare_channel_7_nand2x1_1`` is the second NAND2 of cluster 7 in the channel, and its cluster's tie net is ``spare_channel_7_low``. Clusters are numbered from the south, one column after the other from the west. The table gives the centre of each cluster on the die in release-1.1, within 0.2 um for every cluster of a row. West cluster 3 stands on the rows north of the status memory, beside its read pins.
 
 .. list-table::
    :header-rows: 1
@@ -448,27 +448,27 @@ The names tell you where a spare lies. ``spare_channel_7_nand2x1_1`` is the seco
      - y of the clusters in a column (um)
    * - west
      - 0 to 2
-     - 12.5
-     - 17.6, 48.5, 85.4
+     - 12.7
+     - 17.5, 48.5, 85.2
    * - west
      - 3
-     - 20.7
-     - 153.6
+     - 20.8
+     - 153.5
    * - channel
      - 0 to 5, 6 to 11
-     - 72.5, 96.6
-     - 13.7, 37.3, 66.6, 89.8, 119.3, 142.8
+     - 72.6, 96.5
+     - 13.7, 37.4, 66.7, 89.8, 119.4, 142.8
    * - east
      - 0 to 3, 4 to 7
-     - 154.5, 171.9
-     - 19.7, 60.7, 95.8, 136.9
+     - 154.5, 171.7
+     - 19.8, 60.8, 95.9, 136.9
 
 A spare counts as unused while all its signal inputs lie on its cluster's tie net and all its outputs are open. The project's checks leave out unused spares only, so every spare that you use is timed, chained and measured like any other cell of the block. A metal-only fix changes the signal wires of the nets that it touches, on M2 to M7, and the vias from V1 to V6. No cell moves, and the rails on M1 and M2 and the straps on M8 and M9 stay as they are. Every cell pin lies on M1 and is reached through V1. To make a fix, you:
 
 1. Pick a spare of the cell that the fix needs in the cluster nearest the logic. A 2:1 multiplexer takes the AO22 and one inverter of the same cluster. For hold in front of a macro input, take the HB4xp67, which covers the 31 ps that a register driving the input directly lacks at the fast corner.
 2. Cut the tie connection of each input that the fix uses. Take the pin off the cluster's tie net and remove that branch of the tie net's wiring. An input that the fix leaves unused stays on the tie net, or moves to the cluster's TIEHI output where the function needs a 1, as the second input of a NAND2 used as an inverter does. Connect no pin outside the spares to the tie net, because the check then counts every spare of the cluster as used.
 3. Connect the used inputs to their logic nets, and the output to its loads, which leave their old driver.
-4. For a spare flip-flop, move the clock pin from the tie net to the nearest leaf net of the clock tree, and join it to a scan chain between two neighbours, with its scan enable on ``scan_en``. Choose a chain of 968 flip-flops (chains 5 to 7 in spares-4), so that the chains stay balanced within one flip-flop. A used flip-flop left off the clock tree or the chains fails the own clock tree and scan checks.
+4. For a spare flip-flop, move the clock pin from the tie net to the nearest leaf net of the clock tree, and join it to a scan chain between two neighbours, with its scan enable on ``scan_en``. Choose a chain of 968 flip-flops (chains 5 to 7 in release-1.1), so that the chains stay balanced within one flip-flop. A used flip-flop left off the clock tree or the chains fails the own clock tree and scan checks.
 5. Reroute the touched nets alone, extract the parasitics, and time both corners again. A flip-flop added to a leaf changes that leaf's delay, so check hold on its neighbours too.
 6. Name every spare that you used, the TIEHI cells included, when you run the own checks on the new layout, for example ``make own-checks SPARES_USED=spare_east_3_sdfhx1_0,spare_east_3_nand2x1_0``. The list goes to the spare check as ``--used``.
 

@@ -286,5 +286,75 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - 0
      - 5,196 (cells)
      - Timing repair on the routed database
+   * - spares-1
+     - 8da96bc
+     - GDS with 24 spare clusters, sign-off of slack, electrical and LVS, own checks
+     - +35.1
+     - 0
+     - +4.5
+     - not read
+     - 0
+     - not read
+     - Spare cells
+   * - spares-4
+     - 4890fdf
+     - GDS with the mended spare plan and the repair stage, CI targets, sign-off of slack, electrical, constrained and LVS, own checks
+     - +28.9
+     - 0
+     - +9.9
+     - 23 tracks
+     - 0
+     - not read
+     - Spare cells
+   * - spares-5
+     - 4890fdf
+     - rebuild of spares-4 on main, byte-identical DEF and netlist
+     - +22.2 (flow)
+     - 0
+     - +15.0 (fast, flow)
+     - 23 tracks
+     - 0
+     - 
+     - Spare cells
+   * - route-3
+     - 99c321a
+     - global route of the release placement, with the congestion map
+     - 
+     - 
+     - 
+     - 24 tracks
+     - 
+     - 
+     - Global-route overflow at column B removed at its cause
+   * - route-4
+     - 7df09bb
+     - GDS with supply vias off the pin edges and lane register regions, no spares, sign-off of slack, electrical, macros, grid, routing, IR and DRC, own checks
+     - +42.8
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - not read
+     - Global-route overflow at column B removed at its cause
+   * - route-5
+     - a4da42e
+     - GDS with the spares, the repair stage and both routing changes, sign-off of slack, electrical, clocks, grid and IR, own checks
+     - +38.3
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - not read
+     - Global-route overflow at column B removed at its cause
+   * - signoff-8
+     - 3411e65
+     - whole sign-off with ``--record`` of the layout with the lane regions dropped before the tree, SIGNOFF PASS, every own check passed
+     - +37.0
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 5,277 (cells)
+     - Release 1.1
 
 Hold at placement is with ideal clocks and says little before the clock tree. Slacks after routing are on extracted parasitics, and sign-off's own figures are those of signoff-1.
