@@ -91,7 +91,7 @@ The plan was reviewed against the customer's requirements before design work, by
      - Each spare flip-flop has its clock, data, scan enable and scan input on its cluster's tie net. The spares are added at global placement, which the CI flow check times, so the 24 clock pins are unclocked and their 72 input pins unconstrained, and the check fails on every landing. Leaving the spares out by their name would also hide a real unconstrained end.
      - serious
      - The CI timing check accepts exactly the unclocked and unconstrained pins of unused spare flip-flops, found by their connection to the tie net, and fails on any other pin.
-     - CI flow check in both modes (spares-4: the 24 spare clock pins accepted), seen to fail on an ordinary lane 1 flip-flop with its clock removed
+     - CI flow check in both modes (spares-4, and the CI run of release commit c98fcec: the 24 spare clock pins accepted), seen to fail on an ordinary lane 1 flip-flop with its clock removed
    * - R17
      - A fix at integration takes the east spare flip-flop of cluster 3 for a lane 1 register and hangs its clock on the lane's branch. The clock tree checks still leave it out by its name, so its clock-pin slew, skew and insertion go unmeasured, and the spare check fails on four counts for a correct fix.
      - serious
@@ -101,9 +101,9 @@ The plan was reviewed against the customer's requirements before design work, by
      - A fix that adds a register stage just before a macro input must make up the 31 ps hold shortfall at the fast corner inside a cluster. The two BUFx2 give about 25 ps after the early derate, and the inverters would then be spent on delay.
      - minor
      - Every cluster holds one HB4xp67, 35.6 ps rising and 40.7 ps falling at FF after the derate.
-     - the spare check counts the cell in every region of the final layout (spares-4)
+     - the spare check counts the cell in every region of the final layout (spares-4, release-1.1)
    * - R19
      - The status memory's read pins end at the rows north of the memory, but the top west cluster stood about 18 um south of the memory, 50 to 68 um from those pins, against 22 um for 95% of the rows.
      - minor
      - The fourth west cluster stands on the rows north of the memory at its east edge. No row lies beside the memory, since its halo meets that of line buffer 0, so the row total and the count of 24 clusters stand.
-     - read pins 2.8 to 20.9 um from the cluster's centre in the final layout (spares-4)
+     - read pins 2.8 to 20.9 um from the cluster's centre in the final layout (spares-4); the cluster stands at x 20.8, y 153.5 um in release-1.1
