@@ -498,7 +498,7 @@ Timing budgets
 
 Macro inputs need 50 ps of hold at every corner, and a register that drives one directly falls about 31 ps short at the fast corner. That is 1,658 inputs, for which 1,700 to 6,600 hold buffers are budgeted in the pin bands. The count at the first clock tree chooses the remedy. The data inputs of buffers 1, 2, 3 and 5 are driven by macro outputs instead, and their hold is given under Hold at the macro inputs.
 
-Hold is repaired three times. After the tree and after global routing it is repaired on estimated wires, 10 ps past the constraints and 10 ps further at the memories' clock pins, because detailed routing then moves the path ends by up to 5 ps. Then the routed layout is extracted and repaired once more, hold at the fast corner 15 ps past the constraints and any setup, slew or capacitance miss at the slow corner, with only the new cells placed and only their nets routed again. The 15 ps cover the 8 ps of hold uncertainty that sign-off must keep in hand and the up to 6 ps by which the flow's extraction read some ends above sign-off's (eco-1, eco-2). Release 1.1 holds +10.3 ps at the fast corner in sign-off (release-1.1).
+Hold is repaired three times. After the tree and after global routing it is repaired on estimated wires, 10 ps past the constraints and 10 ps further at the memories' clock pins, because detailed routing then moves the path ends by up to 5 ps. Then the routed layout is extracted and repaired once more, hold at the fast corner 15 ps past the constraints and any setup, slew or capacitance miss at the slow corner, with only the new cells placed and only their nets routed again. The 15 ps cover an aim of 8 ps of hold slack in sign-off, the hold uncertainty again, and the up to 6 ps by which the flow's extraction read some ends above sign-off's (eco-1, eco-2). Release 1.1 holds +10.3 ps at the fast corner in sign-off (release-1.1).
 
 Floorplan
 ---------
