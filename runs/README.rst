@@ -356,5 +356,15 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - 0
      - 5,277 (cells)
      - Release 1.1
+   * - release-1.1
+     - c98fcec
+     - ``make signoff`` on a clean clone, SIGNOFF PASS, own checks passed; ``--release`` SIGNOFF PASS; DRC draws with seeds 1 to 9; views, read-back and manifest
+     - +37.0
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 5,277 (cells)
+     - Release 1.1
 
 Hold at placement is with ideal clocks and says little before the clock tree. Slacks after routing are on extracted parasitics, and sign-off's own figures are those of signoff-1.
