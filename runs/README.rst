@@ -366,5 +366,15 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - 0
      - 5,277 (cells)
      - Release 1.1
+   * - release-1.0-rebuild
+     - 60793aa
+     - ``make final`` in a worktree of the release 1.0 commit with an empty build folder, final DEF byte-identical to that of release 1.0
+     - +32.0 (flow)
+     - 0
+     - +1.2 (fast, flow)
+     - 24 tracks
+     - 0
+     - 
+     - Release 1.1
 
 Hold at placement is with ideal clocks and says little before the clock tree. Slacks after routing are on extracted parasitics, and sign-off's own figures are those of signoff-1.
