@@ -368,7 +368,7 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - Release 1.1
    * - release-1.0-rebuild
      - 60793aa
-     - ``make final`` in a worktree of the release 1.0 commit with an empty build folder, final DEF byte-identical to that of release 1.0
+     - ``make final`` in a worktree of the release 1.0 commit with an empty build folder, final DEF byte-identical to the one built from commit 99c321a, whose design is that of release 1.0
      - +32.0 (flow)
      - 0
      - +1.2 (fast, flow)
