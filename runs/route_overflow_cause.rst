@@ -1,5 +1,5 @@
 Global-route overflow at column B removed at its cause (route-3 to route-5)
-==========================================================================
+===========================================================================
 
 Global routing of release 1.0 ended with 24 tracks over capacity, and detailed routing cleared them. A base with overflow leaves no room for the routes of a later fix, so the cause was traced and removed. route-3 is the release placement of commit 99c321a taken to global routing again. ``make route-map`` draws the router's M6 use per gcell over the macros and lists the edges over capacity, the nets on them and the nets that cross column B (``scripts/route_map.py``). Both pictures below are its output.
 
