@@ -13,7 +13,7 @@ checks_libs = $(foreach vt,$(FLOW_VT),$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt
 CHECKS_CELL_LIBS = $(filter-out $(addprefix %/,$(addsuffix .lib,$(FLOW_MACROS))),$(call checks_libs,SS))
 CHECKS_MODELS = tb/models/*.sv
 
-.PHONY: clock-tree scan-shift reset-xcheck check-spares
+.PHONY: clock-tree scan-shift reset-xcheck check-spares extraction-gap
 
 # Measure insertion delay and skew over the register and macro clock pins, and hold the slew at every
 # pin of the clock network to the clock-path limit of each mode's constraints, at every corner and mode.
@@ -68,3 +68,36 @@ check-spares:
 	@echo "make: spare cells of $(SPARES_DEF) and $(SPARES_NETLIST)"
 	$(PYTHON) scripts/check_spares.py --def $(SPARES_DEF) --netlist $(SPARES_NETLIST) $(if $(SPARES_USED),--used $(SPARES_USED)) \
 	  --floorplan $(FLOW_DIR)/floorplan/floorplan.json $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(FLOW_LEFS)))
+
+# Slack of every timing end on the flow's own extraction and on sign-off's parasitics, hold at the fast
+# corner and setup at the slow one, and the distribution of the difference. GAP_ODB names another routed
+# database than the final one, and GAP_SPEF_FF and GAP_SPEF_SS other parasitics. Each corner and each set
+# of parasitics has a session of its own, since the port budgets are fixed when the constraints are read.
+GAP_ODB ?=
+GAP_SPEF_FF ?= $(SIGNOFF_OUT)/parasitics/FF.spef
+GAP_SPEF_SS ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+GAP_OUT ?= $(CHECKS_OUT)/extraction_gap
+GAP_HOLD_AIM ?= 8
+
+# Write one table of end slacks, and its log, to $(GAP_OUT)
+# $(1) corner, $(2) corner as the kit names it, $(3) min or max, $(4) SPEF, or empty for the flow's extraction, $(5) table
+define gap_slacks
+	GAP_CORNER=$(1) GAP_SIDE=$(3) GAP_LIBS="$(call checks_libs,$(2))" GAP_ODB=$(or $(GAP_ODB),$(FLOW_DIR)/final/$(FLOW_TOP).odb) \
+	  GAP_SDC=$(FLOW_SDC) GAP_RCX_RULES=$(ASAP7)/rcx_patterns.rules GAP_FLOW_SPEF=$(GAP_OUT)/flow_$(2).spef GAP_SPEF=$(4) \
+	  GAP_TABLE=$(GAP_OUT)/$(5).tsv $(LAYOUT_RUN) scripts/end_slacks.tcl > $(GAP_OUT)/$(5).log 2>&1 \
+	  || { tail -20 $(GAP_OUT)/$(5).log; exit 1; }
+	@grep -h '^end_slacks: .* ends' $(GAP_OUT)/$(5).log
+endef
+
+extraction-gap: $(if $(GAP_ODB),,$(FINAL_DONE))
+	@echo "make: extraction gap of $(or $(GAP_ODB),$(FLOW_DIR)/final/$(FLOW_TOP).odb)"
+	@for spef in $(GAP_SPEF_FF) $(GAP_SPEF_SS); do test -s $$spef || { echo "make: no parasitics in $$spef"; exit 1; }; done
+	rm -rf $(GAP_OUT) && mkdir -p $(GAP_OUT)
+	$(call gap_slacks,fast,FF,min,,hold_flow)
+	$(call gap_slacks,fast,FF,min,$(GAP_SPEF_FF),hold_signoff)
+	$(call gap_slacks,slow,SS,max,,setup_flow)
+	$(call gap_slacks,slow,SS,max,$(GAP_SPEF_SS),setup_signoff)
+	$(PYTHON) scripts/extraction_gap.py --flow $(GAP_OUT)/hold_flow.tsv --signoff $(GAP_OUT)/hold_signoff.tsv \
+	  --aim $(GAP_HOLD_AIM) --near 30 --out $(GAP_OUT)/hold.txt
+	$(PYTHON) scripts/extraction_gap.py --flow $(GAP_OUT)/setup_flow.tsv --signoff $(GAP_OUT)/setup_signoff.tsv \
+	  --out $(GAP_OUT)/setup.txt
