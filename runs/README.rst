@@ -376,5 +376,15 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - 0
      - 
      - Release 1.1
+   * - gap-1
+     - 6e5dac0
+     - slack of every end of release 1.1's final database on the flow's extraction and on sign-off's parasitics, hold at FF and setup at SS
+     - +31.5 (flow), +36.8 (sign-off's parasitics)
+     - 0
+     - +15.0 (fast, flow), +10.3 (sign-off's parasitics)
+     - 
+     - 
+     - 
+     - Extraction gap at every timing end
 
 Hold at placement is with ideal clocks and says little before the clock tree. Slacks after routing are on extracted parasitics, and sign-off's own figures are those of signoff-1.
