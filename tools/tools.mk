@@ -13,7 +13,7 @@ LAYOUT_ORFS_VARS = OPENROAD_EXE=$(LAYOUT_TOOL)
 # Options of laypnr's own that OpenROAD lacks, passed to the flow through these variables.
 # The tree builder spends skew on timing unless -max_skew bounds it, and -max_slew sets its aim at the
 # register clock pins. Hold repair with -hold_missed_only pads only the ends that miss the margin.
-export LAYOUT_CTS_ARGS = -max_skew 20 -max_slew 60
+export LAYOUT_CTS_ARGS = -max_skew 40 -max_slew 60
 export LAYOUT_HOLD_ARGS = -hold_missed_only
 # Repair on the routed database moves no placed cell and does not place the die again, so that only the
 # cells that it adds or resizes move.
