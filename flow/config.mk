@@ -55,13 +55,15 @@ export PRE_RESIZE_TCL = $(FLOW_HOOKS)/scan_enable_free.tcl
 export TNS_END_PERCENT = 100
 
 # Clock tree
-# Leaves of up to 30 registers within 30 um, driven by the smallest buffer that meets the slew, take a
-# third less power than a tree of BUFx12 alone. LAYOUT_CTS_ARGS adds the layout tool's own bounds on
-# skew and slew (tools/tools.mk). The memories are taken off the tree and hung back on it 40 ps ahead of
-# the registers' mean, which gives their inputs hold and stays inside the specification's skew.
+# Leaves are filled up to 64 registers within 60 um, or as far as the 60 ps slew aim allows, each driven by
+# the smallest buffer that meets it. Against leaves of 30 registers within 30 um, with the same bounds,
+# this took the tree on release 1.1's placement from 940 to 655 buffers and its estimated insertion from
+# 312 to 302 ps (tree-1). LAYOUT_CTS_ARGS adds the layout tool's own bounds on skew and slew
+# (tools/tools.mk). The memories are taken off the tree and hung back on it 40 ps ahead of the registers'
+# mean, which gives their inputs hold and stays inside the specification's skew.
 export PRE_CTS_TCL = $(FLOW_HOOKS)/cts_prepare.tcl
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_size 30 -sink_clustering_max_diameter 30 $(LAYOUT_CTS_ARGS)
+  -sink_clustering_size 64 -sink_clustering_max_diameter 60 $(LAYOUT_CTS_ARGS)
 export FLOW_CLOCK_LEAF_BUFFER = BUFx4_ASAP7_75t_L
 export FLOW_MEMORY_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export FLOW_MEMORY_BUFFER_DELAY = 36
