@@ -46,6 +46,25 @@ set heights [lrange [lsort -integer [dict keys $rows]] 0 11]
 set site [[[lindex [dict get $rows [lindex $heights 0]] 0] getSite] getWidth]
 set gap [expr {2 * $site}]
 
+# Move the start to the ground strap nearest the port. The lowest rows west of the first ground strap
+# end at column A's halo and draw their ground current from the east alone, which put a 2.07% drop
+# under the gates and root buffers of release 1.1.
+set bottom [lindex $heights 0]
+set straps {}
+foreach swire [[$block findNet VSS] getSWires] {
+  foreach shape [$swire getWires] {
+    if {![$shape isVia] || [$shape yMin] > $bottom || [$shape yMax] < $bottom} continue
+    lappend straps [expr {([$shape xMin] + [$shape xMax]) / 2}]
+  }
+}
+if {![llength $straps]} { error "clock gates: no ground via in the lowest row" }
+set nearest [lindex $straps 0]
+foreach x $straps {
+  if {abs($x - $start) < abs($nearest - $start)} { set nearest $x }
+}
+set start $nearest
+puts [format "clock gates: start at the ground strap at x %.2f" [expr {double($start) / $dbu}]]
+
 # Note what the floorplan already placed in each row, taps and macros
 set taken [dict create]
 foreach inst [$block getInsts] {
