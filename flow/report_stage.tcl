@@ -49,6 +49,16 @@ foreach inst [$block getInsts] {
 }
 puts "report: $corner hold at [llength $memory_inputs] memory inputs [slack_summary min -to $memory_inputs]"
 
+# Setup of the root clock gates' enables, which the tree's insertion delay shortens
+foreach inst [$block getInsts] {
+  if {![string match u_clock_ctrl.cg_* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} continue
+  set enable [get_pins "[$inst getName]/ENA"]
+  set paths [find_timing_paths -path_delay max -to $enable]
+  set clock [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+  puts [format "report: %s root gate %s enable setup %.1f ps, clock at the gate %.1f ps" $corner [$inst getName] \
+    [get_property [lindex $paths 0] slack] $clock]
+}
+
 # Show the worst setup paths
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 2 -digits 1

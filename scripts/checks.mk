@@ -13,7 +13,7 @@ checks_libs = $(foreach vt,$(FLOW_VT),$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt
 CHECKS_CELL_LIBS = $(filter-out $(addprefix %/,$(addsuffix .lib,$(FLOW_MACROS))),$(call checks_libs,SS))
 CHECKS_MODELS = tb/models/*.sv
 
-.PHONY: clock-tree scan-shift reset-xcheck check-spares extraction-gap
+.PHONY: clock-tree scan-shift reset-xcheck check-spares extraction-gap ir-share clock-levels
 
 # Measure insertion delay and skew over the register and macro clock pins, and hold the slew at every
 # pin of the clock network to the clock-path limit of each mode's constraints, at every corner and mode.
@@ -37,6 +37,12 @@ clock-tree:
 	  $(addprefix --spef ff=,$(CLOCK_TREE_SPEF_FF)) $(addprefix --spef tt=,$(CLOCK_TREE_SPEF_TT)) \
 	  --mode func=$(CLOCK_TREE_SDC_FUNC) --mode shift=$(CLOCK_TREE_SDC_SHIFT) --rc $(ASAP7)/setRC.tcl \
 	  --timer "$(CHECKS_TIMER)" --jobs $(CHECKS_THREADS) --out $(CHECKS_OUT)/clock_tree
+
+# Cells of the clock tree by level and type, and the depth of each root gate's branch
+LEVELS_ODB ?= $(FLOW_DIR)/final/$(FLOW_TOP).odb
+clock-levels:
+	@echo "make: clock tree levels of $(LEVELS_ODB)"
+	LEVELS_ODB=$(LEVELS_ODB) $(LAYOUT_RUN) scripts/clock_levels.tcl 2>&1 | grep '^levels:'
 
 # Shift through every chain of the placed design, whose netlist is written from its DEF
 # unless SCAN_SHIFT_NETLIST names one
@@ -68,6 +74,12 @@ check-spares:
 	@echo "make: spare cells of $(SPARES_DEF) and $(SPARES_NETLIST)"
 	$(PYTHON) scripts/check_spares.py --def $(SPARES_DEF) --netlist $(SPARES_NETLIST) $(if $(SPARES_USED),--used $(SPARES_USED)) \
 	  --floorplan $(FLOW_DIR)/floorplan/floorplan.json $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(FLOW_LEFS)))
+
+# Hold each rail's static IR drop in the sign-off run to the block's share of the limit
+IR_SHARE_DIR ?= $(SIGNOFF_OUT)/ir
+ir-share:
+	@echo "make: IR drop of $(IR_SHARE_DIR) against the block's share"
+	$(PYTHON) scripts/ir_share.py --ir $(IR_SHARE_DIR)
 
 # Slack of every timing end on the flow's own extraction and on sign-off's parasitics, hold at the fast
 # corner and setup at the slow one, and the distribution of the difference. GAP_ODB names another routed
