@@ -13,8 +13,9 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPT = os.path.join(ROOT, "scripts", "clock_tree.tcl")
 
-# Limits of the specification, section Clocking, gating and reset
-MAX_INSERTION_PS = 350.0
+# Targets of the specification, section Clocking, gating and reset: the tree is built to 300 ps, inside
+# the 350 ps limit
+MAX_INSERTION_PS = 300.0
 MAX_SKEW_PS = 80.0
 
 WORST_PINS = 50
