@@ -61,6 +61,7 @@ own-checks: $(FINAL_DONE)
 	$(MAKE) --no-print-directory shares || status=1; \
 	$(call check_floorplan,$(FLOW_RESULTS)/final.def) || status=1; \
 	$(MAKE) --no-print-directory check-spares || status=1; \
+	$(MAKE) --no-print-directory ir-share || status=1; \
 	exit $$status
 
 # Whole sign-off of the final layout, then the own checks; either failing fails
