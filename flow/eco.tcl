@@ -68,6 +68,17 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
+# Aim a picosecond further at the memories' inputs. Sign-off's extraction read their hold up to 7.1 ps
+# under the flow's, against 6.7 ps at the registers (run records of the extraction gap).
+set memory_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[get_property $pin is_register_clock]} { lappend memory_clock_pins $pin }
+  }
+}
+set_clock_uncertainty -hold $::env(ECO_MEMORY_HOLD_UNCERTAINTY) $memory_clock_pins
+
 # Copy the database as it is when nothing misses
 set misses [report_corners before]
 if {$misses == 0} {

@@ -202,15 +202,17 @@ route: $(ROUTE_DONE)
 	@grep -h 'violations\|DRT-0199\|Total wire length =' $(ORFS_LOGS)/5_2_route.log | tail -4
 
 # Timing repair on the routed database, timed on its own extraction at the slow and fast corners.
-# Only new and resized cells move, and only their nets are routed again. Hold is aimed 15 ps past the
-# constraints, because sign-off's extraction read the hold of lane 0's ends up to 6 ps under the flow's
-# in eco-1 and eco-2, and sign-off is to keep the 8 ps hold uncertainty again in hand.
+# Only new and resized cells move, and only their nets are routed again. Sign-off is to keep the 8 ps hold
+# uncertainty again in hand. Its extraction read register ends near the aim up to 6.7 ps and memory inputs
+# up to 7.1 ps under the flow's in gap-1 and gap-2, so hold is aimed 15 ps past the constraints, and 16 ps
+# at the memories, whose hold uncertainty of 8 ps is raised to 9 ps for the repair.
 ECO_DONE := $(FLOW_DIR)/eco/$(FLOW_TOP).def
 ECO_HOLD_MARGIN := 15
+ECO_MEMORY_HOLD_UNCERTAINTY := 9
 ECO_SETUP_MARGIN := 0
 ECO_ROUNDS := 3
 # The settings are private, since the route stamp would inherit them as a prerequisite.
-$(FLOW_STAMPS)/eco: private STAMP_SETTINGS = $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUNDS) $(FLOW_DONT_USE_HOLD)
+$(FLOW_STAMPS)/eco: private STAMP_SETTINGS = $(ECO_HOLD_MARGIN) $(ECO_MEMORY_HOLD_UNCERTAINTY) $(ECO_SETUP_MARGIN) $(ECO_ROUNDS) $(FLOW_DONT_USE_HOLD)
 $(FLOW_STAMPS)/eco: STAMP_INPUTS = $(ROUTE_DONE) $(FLOW_SDC) flow/eco.tcl tools/tools.mk tools/route_check.tcl
 $(FLOW_STAMPS)/eco: $(ROUTE_DONE)
 $(ECO_DONE): $(FLOW_STAMPS)/eco
@@ -219,7 +221,7 @@ $(ECO_DONE): $(FLOW_STAMPS)/eco
 	ECO_ODB=$(FLOW_DIR)/route/$(FLOW_TOP).odb ECO_OUT=$(FLOW_DIR)/eco/$(FLOW_TOP).odb ECO_DIR=$(FLOW_DIR)/eco \
 	  ECO_SLOW_LIBS="$(call flow_libs,SS)" ECO_FAST_LIBS="$(call flow_libs,FF)" ECO_SDC=$(FLOW_SDC) \
 	  ECO_RCX_RULES=$(ASAP7)/rcx_patterns.rules ECO_DONT_USE="$(FLOW_DONT_USE_HOLD) SDF* ICG*" \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MEMORY_HOLD_UNCERTAINTY=$(ECO_MEMORY_HOLD_UNCERTAINTY) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS) \
 	  $(LAYOUT_RUN) flow/eco.tcl > $(FLOW_DIR)/eco/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco/eco.log; exit 1; }
 	STAGE_ODB=$(FLOW_DIR)/eco/$(FLOW_TOP).odb STAGE_DEF=$@.new $(LAYOUT_RUN) flow/write_def.tcl > $(FLOW_DIR)/eco/write_def.log 2>&1
 	grep -h '^eco:' $(FLOW_DIR)/eco/eco.log > $(FLOW_DIR)/eco/report.txt
