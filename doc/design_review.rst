@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the customer's requirements before design work, by working concrete cases through it and recomputing its budgets. The table keeps each fault that was shown with a failing case, the fix taken into the specification, and the test or run that covers it. Cases R11 to R13 come from a second review of the plan. Cases R14 and R15 come from a review of the planned change of the line buffers, made by a reviewer who had no part in the plan and was given the customer's requirements and the changed plan. Cases R16 to R19 come from a review of the spare-cell plan, made in the same way. The testbench runs named here are described in the testbench's user guide.
+The plan was reviewed against the customer's requirements before design work, by working concrete cases through it and recomputing its budgets. The table keeps each fault that was shown with a failing case, the fix taken into the specification, and the test or run that covers it. Cases R11 to R13 come from a second review of the plan. Cases R14 and R15 come from a review of the planned change of the line buffers, made by a reviewer who had no part in the plan and was given the customer's requirements and the changed plan. Cases R16 to R19 come from a review of the spare-cell plan, made in the same way. Cases R20 onward were worked through for the RTL changes for standard-cell power, one for each change. The testbench runs named here are described in the testbench's user guide.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,8 @@ The plan was reviewed against the customer's requirements before design work, by
      - minor
      - The fourth west cluster stands on the rows north of the memory at its east edge. No row lies beside the memory, since its halo meets that of line buffer 0, so the row total and the count of 24 clusters stand.
      - read pins 2.8 to 20.9 um from the cluster's centre in the final layout (spares-4); the cluster stands at x 20.8, y 153.5 um in release-1.1
+   * - R20
+     - The word registers at the port load only with ``in_valid``, so after power-up and in every gap they hold X or the last word where they used to hold the 0s of the gap. The status address (``sof_q`` selects 0 or the word index) is then unknown or stale in a cycle without a word, and ``read_register1`` loads from an old operation on every edge.
+     - minor
+     - The status memory's chip enable is low in every cycle without a word or a sweep step, and ``read_register1`` enters the response only with ``read_valid1``. No other reader of the word registers acts without a valid bit, and they keep no reset.
+     - all eleven bench runs bit-exact, ``a_word_hold`` and ``a_status_enable`` in every RTL run, the four-state reset check of the synthesized netlist

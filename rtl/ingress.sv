@@ -96,6 +96,7 @@ module ingress
   logic         clk_frame_errors;
   logic         clk_stray_words;
   logic         clk_config_drops;
+  logic         clk_word;
 
   // Register the port
   always_ff @(posedge clk) begin
@@ -106,12 +107,25 @@ module ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the word registers on in_valid
+  // No stage uses a word that was not valid, so the registers keep the last
+  // word and take no clock edge in idle.
+  clock_gate u_gate_word (
+    .clk         (clk),
+    .enable      (in_valid),
+    .scan_enable (scan_en),
+    .gated_clk   (clk_word)
+  );
+
+  always_ff @(posedge clk_word) begin
     sof_q <= in_sof;
     sor_q <= in_sor;
     cfg_q <= in_cfg;
     data_q <= in_data;
   end
+
+  // Check that the word registers hold without a word
+  a_word_hold: assert property (@(posedge clk) !in_valid |=> $stable({sof_q, sor_q, cfg_q, data_q}));
 
   // Classify the word
   always_comb begin
