@@ -112,3 +112,8 @@ The plan was reviewed against the customer's requirements before design work, by
      - minor
      - The status memory's chip enable is low in every cycle without a word or a sweep step, and ``read_register1`` enters the response only with ``read_valid1``. No other reader of the word registers acts without a valid bit, and they keep no reset.
      - all eleven bench runs bit-exact, ``a_word_hold`` and ``a_status_enable`` in every RTL run, the four-state reset check of the synthesized netlist
+   * - R21
+     - Each stage of a lane after the operand register loads only on its own valid bit. A stage whose valid bit falls on an edge that the lane's gate does not pass keeps its old word, and the candidate at T+14 is that of an earlier seed. The gate's enable has no term for the valid bit 12, so the candidate edge T+13 passes only through the term of the valid bit 11, one cycle ahead.
+     - serious
+     - The stage enables are the lane's valid bits 10 to 12 of the shift register beside the root gate, which the gate's enable already follows one cycle ahead, and an assertion holds every valid bit 9 to 12 of a lane to an open gate at the next edge.
+     - ``full`` (every lane busy in every second core row, seeds on consecutive edges), ``typical`` and ``segments``, bit-exact, ``a_lane_stage`` in every RTL run

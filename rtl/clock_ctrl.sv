@@ -24,6 +24,9 @@ module clock_ctrl #(
   output logic             word_valid3,
   output logic             complete3,
   output logic [LANES-1:0] lane_valid9,
+  output logic [LANES-1:0] lane_valid10,
+  output logic [LANES-1:0] lane_valid11,
+  output logic [LANES-1:0] lane_valid12,
   output logic [LANES-1:0] lane_valid13,
   output logic             read_valid2,
 
@@ -84,6 +87,9 @@ module clock_ctrl #(
 
   assign complete3 = complete[3];
   assign lane_valid9 = lane_valid[9];
+  assign lane_valid10 = lane_valid[10];
+  assign lane_valid11 = lane_valid[11];
+  assign lane_valid12 = lane_valid[12];
   assign lane_valid13 = lane_valid[13];
 
   // Compute enables one cycle ahead
@@ -155,6 +161,9 @@ module clock_ctrl #(
 
   for (genvar i = 0; i < LANES; i++) begin : g_check_lane
     a_lane_enable: assert property (@(posedge clk) disable iff (!rst_n) enable_lane[i] |-> reset || $past(reset) || $past(lane_assign[i]) || $past(lane_assign[i], 2) || $past(lane_assign[i], 3) || $past(lane_assign[i], 4));
+
+    // Each stage of a lane loads on its own valid bit, at an edge that the lane's gate passes
+    a_lane_stage: assert property (@(posedge clk) disable iff (!rst_n) lane_valid[9][i] || lane_valid[10][i] || lane_valid[11][i] || lane_valid[12][i] |-> enable_lane[i]);
   end
 
   // Check the line-buffer chip enable

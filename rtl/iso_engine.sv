@@ -37,6 +37,9 @@ module iso_engine #(
   logic                   word_valid3;
   logic                   complete3;
   logic [LANES-1:0]       lane_valid9;
+  logic [LANES-1:0]       lane_valid10;
+  logic [LANES-1:0]       lane_valid11;
+  logic [LANES-1:0]       lane_valid12;
   logic [LANES-1:0]       lane_valid13;
   logic                   read_valid2;
   logic                   trailer_due;
@@ -140,6 +143,9 @@ module iso_engine #(
     .word_valid3  (word_valid3),
     .complete3    (complete3),
     .lane_valid9  (lane_valid9),
+    .lane_valid10 (lane_valid10),
+    .lane_valid11 (lane_valid11),
+    .lane_valid12 (lane_valid12),
     .lane_valid13 (lane_valid13),
     .read_valid2  (read_valid2),
     .clk_stage    (clk_stage),
@@ -337,6 +343,9 @@ module iso_engine #(
     iso_lane u_iso_lane (
       .clk        (clk_lane[i]),
       .load       (lane_valid9[i]),
+      .valid10    (lane_valid10[i]),
+      .valid11    (lane_valid11[i]),
+      .valid12    (lane_valid12[i]),
       .cluster    (lane_cluster[i]),
       .annulus    (lane_annulus[i]),
       .count      (lane_count[i]),

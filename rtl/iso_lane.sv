@@ -4,6 +4,9 @@ module iso_lane
 (
   input  logic            clk,
   input  logic            load,
+  input  logic            valid10,
+  input  logic            valid11,
+  input  logic            valid12,
 
   // Operands at T+9
   input  logic [13:0]     cluster,
@@ -65,28 +68,34 @@ module iso_lane
   end
 
   // Multiply by the two halves of R[n], and T by the cluster ET
+  // The lane's gate passes T+10 to T+13 for each seed, and each later stage
+  // loads only at the one edge that carries the seed.
   always_ff @(posedge clk) begin
-    product_low11 <= annulus10 * factor10[9:0];
-    product_high11 <= annulus10 * factor10[19:10];
-    limit11 <= iso_factor10 * cluster10;
-    cluster11 <= (cluster10 > 14'd8191) ? 13'd8191 : cluster10[12:0];
-    count11 <= count10;
-    he11 <= he10;
-    row11 <= row10;
-    phi11 <= phi10;
+    if (valid10) begin
+      product_low11 <= annulus10 * factor10[9:0];
+      product_high11 <= annulus10 * factor10[19:10];
+      limit11 <= iso_factor10 * cluster10;
+      cluster11 <= (cluster10 > 14'd8191) ? 13'd8191 : cluster10[12:0];
+      count11 <= count10;
+      he11 <= he10;
+      row11 <= row10;
+      phi11 <= phi10;
+    end
   end
 
   // Add the halves with the rounding constant
   assign product_sum = 36'(product_low11) + {product_high11, 10'd0} + 36'd8192;
 
   always_ff @(posedge clk) begin
-    product12 <= product_sum[35:14];
-    limit12 <= limit11;
-    cluster12 <= cluster11;
-    count12 <= count11;
-    he12 <= he11;
-    row12 <= row11;
-    phi12 <= phi11;
+    if (valid11) begin
+      product12 <= product_sum[35:14];
+      limit12 <= limit11;
+      cluster12 <= cluster11;
+      count12 <= count11;
+      he12 <= he11;
+      row12 <= row11;
+      phi12 <= phi11;
+    end
   end
 
   // Shift by 14, saturate and compare with T x ET
@@ -96,7 +105,9 @@ module iso_lane
 
   // Form the candidate
   always_ff @(posedge clk) begin
-    candidate <= {phi12, row12, he12, degraded, pass, count12, iso, cluster12};
+    if (valid12) begin
+      candidate <= {phi12, row12, he12, degraded, pass, count12, iso, cluster12};
+    end
   end
 
 endmodule
