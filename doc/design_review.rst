@@ -117,3 +117,8 @@ The plan was reviewed against the customer's requirements before design work, by
      - serious
      - The stage enables are the lane's valid bits 10 to 12 of the shift register beside the root gate, which the gate's enable already follows one cycle ahead, and an assertion holds every valid bit 9 to 12 of a lane to an open gate at the next edge.
      - ``full`` (every lane busy in every second core row, seeds on consecutive edges), ``typical`` and ``segments``, bit-exact, ``a_lane_stage`` in every RTL run
+   * - R22
+     - The read registers of buffers 1 to 3 stop loading in the first rows of an event. Segment 0 of row 6 takes pair 0 of rows 2 to 4 from registers that load at word 9 of row 5, so an enable that starts with row 6 leaves the previous event's pair 0 there. Buffer 4 is written from the registers of buffer 3 and must hold row 0 when row 5 starts, so those registers cannot wait for row 6 either.
+     - serious
+     - Buffers 1 and 2 load from word 9 of row 5 and buffer 3 from word 9 of row 3, behind gates of their own. An assertion checks that every row from row 4 on follows word 9 of the row before in the same stream, so that pair 0 of every row used is loaded in its own event.
+     - ``back_to_back`` and ``early_sof`` (rows of the previous event left in the registers), ``typical``, ``full`` and ``segments``, with seeds in every core row, bit-exact, ``a_row_order`` in every RTL run. Either enable started one row later fails ``typical``, ``segments`` and ``full``.

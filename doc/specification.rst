@@ -130,7 +130,7 @@ The status memory is read once for every tower word, at the same stage at which 
 
 The line buffers form a cascade. Address p holds words 2p and 2p+1 of a row, and buffer k holds row r-1-k, where r is the row of the masked word at T+3. Each buffer makes its access at W+4 of an accepted word, where W is the edge that registers the word, a read for an even word and a write for an odd word. Reads and writes alternate on a phase taken from the word counter, which is the same in every row because a row has an even number of words. Each buffer uses 5 of its 64 words.
 
-The seed rule needs only the middle rows of the window, rows r-2 to r-4 in buffers 1 to 3. These buffers read one pair ahead of the word, so that every segment finds the middle rows in the window registers at T+4. Each of their words is registered once: the lower word of a pair goes to one register and the upper word to one of two registers chosen by the pair's parity, so that a segment completed by an even word (odd s) finds the upper word of the previous pair still held. The outer rows, row r-1 in buffer 0 and rows r-5 and r-6 in buffers 4 and 5, feed only the annulus of a seeded segment, and in typical load about 15% of segments hold a seed. Buffers 0, 4 and 5 therefore read the pair of the word itself, and their words go from the macro outputs into the window one cycle after the seed decision, only for a seeded segment.
+The seed rule needs only the middle rows of the window, rows r-2 to r-4 in buffers 1 to 3. These buffers read one pair ahead of the word, so that every segment finds the middle rows in the window registers at T+4. Each of their words is registered once: the lower word of a pair goes to one register and the upper word to one of two registers chosen by the pair's parity, so that a segment completed by an even word (odd s) finds the upper word of the previous pair still held. The registers load only in the rows that read them. Buffers 1 and 2 serve only the seed rule and the window, whose first segment is completed by word 1 of row 6, so their registers start at word 9 of row 5, which loads pair 0 of row 6. The registers of buffer 3 are also the write data of buffer 4, which must hold row 0 when row 5 starts, so they start at word 9 of row 3. The outer rows, row r-1 in buffer 0 and rows r-5 and r-6 in buffers 4 and 5, feed only the annulus of a seeded segment, and in typical load about 15% of segments hold a seed. Buffers 0, 4 and 5 therefore read the pair of the word itself, and their words go from the macro outputs into the window one cycle after the seed decision, only for a seeded segment.
 
 .. list-table::
    :header-rows: 1
@@ -266,10 +266,14 @@ Each outer row has a lower-word and an upper-word register of 88 flip-flops each
      - Load at
      - Load for
      - Enable known
-   * - read registers of buffers 1 to 3, a lower word and two upper words chosen by pair parity, with the H/E codes of buffer 2 (864 flip-flops)
-     - W+4 of each odd word
-     - each read phase
-     - at W+3, from the word index
+   * - read registers of buffers 1 and 2, a lower word and two upper words chosen by pair parity, with the H/E codes of buffer 2 (600 flip-flops)
+     - W+4 of each odd word, from word 9 of row 5
+     - each read phase of rows 6 to 23
+     - at W+3, from the word index and the row
+   * - read registers of buffer 3, the same three words (264 flip-flops)
+     - W+4 of each odd word, from word 9 of row 3
+     - each read phase of rows 4 to 23
+     - at W+3, from the word index and the row
    * - window registers of rows r-2 to r-4 and row r, with the H/E codes of the seed row
      - T+4
      - a seeded segment
@@ -325,7 +329,7 @@ Special cases of the line buffers
    * - word 0 of a row
      - It completes no segment, and its edge reads pair 0 in buffers 0, 4 and 5 and pair 1 in buffers 1 to 3. The same edge is T+5 of segment 8 of the row before, which takes its outer words from pair 4 before the read replaces it.
    * - first rows of an event
-     - Rows 0 to 5 fill the chain one buffer a row, so buffer 5 holds row 0 after row 5. No segment completes before word 1 of row 6, and each outer enable includes the completion flag, so words left from an earlier event or from power-up do not reach the window.
+     - Rows 0 to 5 fill the chain one buffer a row, so buffer 5 holds row 0 after row 5. No segment completes before word 1 of row 6, and each outer enable includes the completion flag, so words left from an earlier event or from power-up do not reach the window. The read registers of buffers 1 and 2 keep such words until word 9 of row 5, and those of buffer 3 until word 9 of row 3. The seed rule sees them only with the completion flag low, and buffer 4 writes none of them into a row that the window reads.
    * - event tail
      - Word 239 writes pair 4 at its W+4. Segment 8 of core row 20 takes its outer words at T+5, while no word is at T+3, the macros are idle and rd_out holds pair 4. ``cg_line`` passes T+5 through its seed term and ``cg_window`` passes T+5 to T+9.
    * - abort in mid-row
@@ -462,7 +466,7 @@ A gate near the root sees its clock about 300 ps before the leaf registers, and 
 
 The tree is built for power. A leaf drives up to 30 registers within 30 um, from the smallest of BUFx4, BUFx6f, BUFx8 and BUFx12 that meets the slew, and the tree aims at 60 ps at the register clock pins. Both modes' constraints limit every clock-path transition to 80 ps, which is a tenth of the period less margin and keeps the register clock pins well inside 60 ps at the typical corner. The memories are taken off the tree while it is built and hung back on it 40 ps ahead of the registers' mean, which gives their inputs hold and keeps the skew over registers and memories under 80 ps.
 
-Only the valid bit of the input register, the framer, the enable and valid registers and the reset pipeline are ungated, about 1% of the flip-flops. The read registers of buffers 1 to 3 load only on their read phase, in three groups behind gates of their own, and the outer rows have no read registers. The window registers, the registers of the outer rows, the column sums and the ring-sum, annulus and lane-select stages load only for a segment that holds a seed, because in typical load about 85% of segments hold none. The seed rule is therefore applied at T+3, straight from the read registers and the masked word, ahead of the window register. A lane's operand register loads only when a seed is assigned to it, so an idle lane's multiplier inputs stay still and the multiply paths need no isolation gates. The lane's gate passes T+10 to T+13 for every seed, and each later stage of the lane (T+11, T+12 and the candidate at T+13) loads only at the edge that carries the seed, on the lane's valid bit for that edge from the shift register beside the root gate.
+Only the valid bit of the input register, the framer, the enable and valid registers and the reset pipeline are ungated, about 1% of the flip-flops. The read registers of buffers 1 to 3 load only on their read phase and only in the rows that read them, in six groups behind gates of their own, and the outer rows have no read registers. The window registers, the registers of the outer rows, the column sums and the ring-sum, annulus and lane-select stages load only for a segment that holds a seed, because in typical load about 85% of segments hold none. The seed rule is therefore applied at T+3, straight from the read registers and the masked word, ahead of the window register. A lane's operand register loads only when a seed is assigned to it, so an idle lane's multiplier inputs stay still and the multiply paths need no isolation gates. The lane's gate passes T+10 to T+13 for every seed, and each later stage of the lane (T+11, T+12 and the candidate at T+13) loads only at the edge that carries the seed, on the lane's valid bit for that edge from the shift register beside the root gate.
 
 ``rst_n`` passes through a two-stage reset pipeline. While the internal reset is asserted every gate enable is forced on, so that the synchronous reset reaches every gated register. The minimum reset length of 8 cycles covers the two pipeline stages, the enable registers and the deepest valid shift register that the reset must clear. Data registers that are qualified by a valid bit carry no reset.
 

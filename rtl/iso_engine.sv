@@ -230,6 +230,7 @@ module iso_engine #(
     .clk           (clk_line),
     .scan_en       (scan_en),
     .word_valid3   (word_valid3),
+    .masked_row    (masked_row),
     .masked_index  (masked_index),
     .masked_even   (masked_even),
     .masked_odd    (masked_odd),
@@ -385,5 +386,10 @@ module iso_engine #(
   // An odd word writes the pair whose even word the buffers read on the edge
   // before, so a write access never comes without that read.
   a_line_write: assert property (@(posedge clk) disable iff (!rst_n) word_valid3 && masked_index[0] |-> $past(word_valid3 && !masked_index[0]));
+
+  // Check that each row from row 4 on follows word 9 of the row before
+  // The read registers take pair 0 of a row at word 9 of the row before, and
+  // from row 4 on a row finds no other load of that pair.
+  a_row_order: assert property (@(posedge clk) disable iff (!rst_n) word_valid3 && (masked_index == 4'd0) && (masked_row >= 5'd4) |-> $past(word_valid3 && (masked_index == 4'd9)) && ($past(masked_row) == masked_row - 5'd1));
 
 endmodule

@@ -5,6 +5,7 @@ module line_ctrl (
 
   // Masked words at T+3
   input  logic                  word_valid3,
+  input  logic [4:0]            masked_row,
   input  logic [3:0]            masked_index,
   input  logic [111:0]          masked_even,
   input  logic [111:0]          masked_odd,
@@ -30,20 +31,32 @@ module line_ctrl (
   logic [2:0]            pair;
   logic [2:0]            next_pair;
   logic [5:0][2:0]       address;
+  logic                  last_pair;
+  logic                  fill_rows;
+  logic                  seed_rows;
   logic                  load_low;
   logic                  load_odd;
   logic                  load_even;
   logic                  clk_low;
   logic                  clk_odd;
   logic                  clk_even;
+  logic                  clk_low3;
+  logic                  clk_odd3;
+  logic                  clk_even3;
   logic                  next_odd_word;
   logic                  next_odd_pair;
   logic                  odd_pair;
   logic [5:0][255:0]     write_data;
   logic [5:0][255:0]     read_data;
-  logic [3:1][7:0][10:0] low_tower;
-  logic [3:1][7:0][10:0] odd_tower;
-  logic [3:1][7:0][10:0] even_tower;
+  logic [2:1][7:0][10:0] low_tower;
+  logic [2:1][7:0][10:0] odd_tower;
+  logic [2:1][7:0][10:0] even_tower;
+  logic [7:0][10:0]      low_tower3;
+  logic [7:0][10:0]      odd_tower3;
+  logic [7:0][10:0]      even_tower3;
+  logic [3:1][7:0][10:0] low_stored;
+  logic [3:1][7:0][10:0] odd_stored;
+  logic [3:1][7:0][10:0] even_stored;
   logic [7:0][2:0]       low_he;
   logic [7:0][2:0]       odd_he;
   logic [7:0][2:0]       even_he;
@@ -112,33 +125,62 @@ module line_ctrl (
   assign load_odd = load_low && !masked_index[1] && !masked_index[3];
   assign load_even = load_low && !load_odd;
 
-  // Gate each register group on its own load
+  // Skip the rows that read no register
+  // Buffer 3 feeds buffer 4 from row 4 on, and buffers 1 and 2 feed only the
+  // seed rule and the window, from row 6 on. Pair 0 of row r is loaded at
+  // word 9 of row r-1.
+  assign last_pair = pair == 3'd4;
+  assign fill_rows = (masked_row >= 5'd4) || ((masked_row == 5'd3) && last_pair);
+  assign seed_rows = (masked_row >= 5'd6) || ((masked_row == 5'd5) && last_pair);
+
+  // Gate each register group on its own load, buffer 3 apart
   clock_gate u_gate_low (
     .clk         (clk),
-    .enable      (load_low),
+    .enable      (load_low && seed_rows),
     .scan_enable (scan_en),
     .gated_clk   (clk_low)
   );
 
   clock_gate u_gate_odd (
     .clk         (clk),
-    .enable      (load_odd),
+    .enable      (load_odd && seed_rows),
     .scan_enable (scan_en),
     .gated_clk   (clk_odd)
   );
 
   clock_gate u_gate_even (
     .clk         (clk),
-    .enable      (load_even),
+    .enable      (load_even && seed_rows),
     .scan_enable (scan_en),
     .gated_clk   (clk_even)
+  );
+
+  clock_gate u_gate_low3 (
+    .clk         (clk),
+    .enable      (load_low && fill_rows),
+    .scan_enable (scan_en),
+    .gated_clk   (clk_low3)
+  );
+
+  clock_gate u_gate_odd3 (
+    .clk         (clk),
+    .enable      (load_odd && fill_rows),
+    .scan_enable (scan_en),
+    .gated_clk   (clk_odd3)
+  );
+
+  clock_gate u_gate_even3 (
+    .clk         (clk),
+    .enable      (load_even && fill_rows),
+    .scan_enable (scan_en),
+    .gated_clk   (clk_even3)
   );
 
   // Keep the H/E codes of the seed row only
   // Buffer 2 holds the seed row of the window. Buffers 0 and 1 pass the codes
   // on through their macro outputs, and buffers 3 to 5 are written with 0.
   always_ff @(posedge clk_low) begin
-    for (int k = 1; k < 4; k++) begin
+    for (int k = 1; k < 3; k++) begin
       for (int i = 0; i < 8; i++) begin
         low_tower[k][i] <= {read_data[k][16*i+13], read_data[k][16*i +: 10]};
       end
@@ -149,7 +191,7 @@ module line_ctrl (
   end
 
   always_ff @(posedge clk_odd) begin
-    for (int k = 1; k < 4; k++) begin
+    for (int k = 1; k < 3; k++) begin
       for (int i = 0; i < 8; i++) begin
         odd_tower[k][i] <= {read_data[k][16*(i+8)+13], read_data[k][16*(i+8) +: 10]};
       end
@@ -160,7 +202,7 @@ module line_ctrl (
   end
 
   always_ff @(posedge clk_even) begin
-    for (int k = 1; k < 4; k++) begin
+    for (int k = 1; k < 3; k++) begin
       for (int i = 0; i < 8; i++) begin
         even_tower[k][i] <= {read_data[k][16*(i+8)+13], read_data[k][16*(i+8) +: 10]};
       end
@@ -170,13 +212,35 @@ module line_ctrl (
     end
   end
 
+  always_ff @(posedge clk_low3) begin
+    for (int i = 0; i < 8; i++) begin
+      low_tower3[i] <= {read_data[3][16*i+13], read_data[3][16*i +: 10]};
+    end
+  end
+
+  always_ff @(posedge clk_odd3) begin
+    for (int i = 0; i < 8; i++) begin
+      odd_tower3[i] <= {read_data[3][16*(i+8)+13], read_data[3][16*(i+8) +: 10]};
+    end
+  end
+
+  always_ff @(posedge clk_even3) begin
+    for (int i = 0; i < 8; i++) begin
+      even_tower3[i] <= {read_data[3][16*(i+8)+13], read_data[3][16*(i+8) +: 10]};
+    end
+  end
+
   // Assemble the stored towers
+  assign low_stored = {low_tower3, low_tower};
+  assign odd_stored = {odd_tower3, odd_tower};
+  assign even_stored = {even_tower3, even_tower};
+
   always_comb begin
     for (int k = 1; k < 4; k++) begin
       for (int i = 0; i < 8; i++) begin
-        read_low[k][14*i +: 14] = {low_tower[k][i][10], 3'b000, low_tower[k][i][9:0]};
-        read_odd[k][14*i +: 14] = {odd_tower[k][i][10], 3'b000, odd_tower[k][i][9:0]};
-        read_even[k][14*i +: 14] = {even_tower[k][i][10], 3'b000, even_tower[k][i][9:0]};
+        read_low[k][14*i +: 14] = {low_stored[k][i][10], 3'b000, low_stored[k][i][9:0]};
+        read_odd[k][14*i +: 14] = {odd_stored[k][i][10], 3'b000, odd_stored[k][i][9:0]};
+        read_even[k][14*i +: 14] = {even_stored[k][i][10], 3'b000, even_stored[k][i][9:0]};
         if (k == HE_BUFFER) begin
           read_low[k][14*i+10 +: 3] = low_he[i];
           read_odd[k][14*i+10 +: 3] = odd_he[i];
