@@ -122,3 +122,8 @@ The plan was reviewed against the customer's requirements before design work, by
      - serious
      - Buffers 1 and 2 load from word 9 of row 5 and buffer 3 from word 9 of row 3, behind gates of their own. An assertion checks that every row from row 4 on follows word 9 of the row before in the same stream, so that pair 0 of every row used is loaded in its own event.
      - ``back_to_back`` and ``early_sof`` (rows of the previous event left in the registers), ``typical``, ``full`` and ``segments``, with seeds in every core row, bit-exact, ``a_row_order`` in every RTL run. Either enable started one row later fails ``typical``, ``segments`` and ``full``.
+   * - R23
+     - The source selects of the seed rule now hold while the next word completes no segment, so after power-up they stay unknown until the first completing word, and in rows 0 to 5 they keep the parity of an older word. Only the completion flag keeps ``window_load`` low there. In a netlist where synthesis has not kept the flag as the last gate of the rule, an unknown select could reach the window's gate and the window branch's enable.
+     - minor
+     - The selects load at T+3 of a word on its own completion flag, registered at T+2 beside the root gates, so every word that the rule judges finds the sources of its own parity, and an assertion checks that at every completing word. The four-state reset check runs the synthesized netlist from an all-X start with idle inputs.
+     - all eleven bench runs bit-exact, whose cases place seeds in every core row and phi, with ``early_sof`` and ``framing`` for aborted events, ``a_select_fresh`` in every RTL run, the four-state reset check of the synthesized netlist

@@ -466,7 +466,7 @@ A gate near the root sees its clock about 300 ps before the leaf registers, and 
 
 The tree is built for power. A leaf drives up to 30 registers within 30 um, from the smallest of BUFx4, BUFx6f, BUFx8 and BUFx12 that meets the slew, and the tree aims at 60 ps at the register clock pins. Both modes' constraints limit every clock-path transition to 80 ps, which is a tenth of the period less margin and keeps the register clock pins well inside 60 ps at the typical corner. The memories are taken off the tree while it is built and hung back on it 40 ps ahead of the registers' mean, which gives their inputs hold and keeps the skew over registers and memories under 80 ps.
 
-Only the valid bit of the input register, the framer, the enable and valid registers and the reset pipeline are ungated, about 1% of the flip-flops. The read registers of buffers 1 to 3 load only on their read phase and only in the rows that read them, in six groups behind gates of their own, and the outer rows have no read registers. The window registers, the registers of the outer rows, the column sums and the ring-sum, annulus and lane-select stages load only for a segment that holds a seed, because in typical load about 85% of segments hold none. The seed rule is therefore applied at T+3, straight from the read registers and the masked word, ahead of the window register. A lane's operand register loads only when a seed is assigned to it, so an idle lane's multiplier inputs stay still and the multiply paths need no isolation gates. The lane's gate passes T+10 to T+13 for every seed, and each later stage of the lane (T+11, T+12 and the candidate at T+13) loads only at the edge that carries the seed, on the lane's valid bit for that edge from the shift register beside the root gate.
+Only the valid bit of the input register, the framer, the enable and valid registers and the reset pipeline are ungated, about 1% of the flip-flops. The read registers of buffers 1 to 3 load only on their read phase and only in the rows that read them, in six groups behind gates of their own, and the outer rows have no read registers. The window registers, the registers of the outer rows, the column sums and the ring-sum, annulus and lane-select stages load only for a segment that holds a seed, because in typical load about 85% of segments hold none. The seed rule is therefore applied at T+3, straight from the read registers and the masked word, ahead of the window register. Its sources are chosen by one-hot selects, one copy for each middle row, which change with the parity of every word and drive wide fanouts. They load only for a word that completes a segment, on the completion flag at T+2, and hold through rows 0 to 5 and at word 0 of every row, where the completion flag masks the rule. A lane's operand register loads only when a seed is assigned to it, so an idle lane's multiplier inputs stay still and the multiply paths need no isolation gates. The lane's gate passes T+10 to T+13 for every seed, and each later stage of the lane (T+11, T+12 and the candidate at T+13) loads only at the edge that carries the seed, on the lane's valid bit for that edge from the shift register beside the root gate.
 
 ``rst_n`` passes through a two-stage reset pipeline. While the internal reset is asserted every gate enable is forced on, so that the synchronous reset reaches every gated register. The minimum reset length of 8 cycles covers the two pipeline stages, the enable registers and the deepest valid shift register that the reset must clear. Data registers that are qualified by a valid bit carry no reset.
 

@@ -22,6 +22,7 @@ module clock_ctrl #(
   // Internal reset and valid bits
   output logic             reset,
   output logic             word_valid3,
+  output logic             complete2,
   output logic             complete3,
   output logic [LANES-1:0] lane_valid9,
   output logic [LANES-1:0] lane_valid10,
@@ -85,6 +86,7 @@ module clock_ctrl #(
     end
   end
 
+  assign complete2 = complete[2];
   assign complete3 = complete[3];
   assign lane_valid9 = lane_valid[9];
   assign lane_valid10 = lane_valid[10];

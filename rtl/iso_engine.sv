@@ -32,6 +32,7 @@ module iso_engine #(
   logic                   config_load;
   logic                   word_valid1;
   logic                   complete1;
+  logic                   complete2;
   logic                   read_valid1;
   logic                   read_register1;
   logic                   word_valid3;
@@ -141,6 +142,7 @@ module iso_engine #(
     .queue_busy   (queue_busy),
     .reset        (reset),
     .word_valid3  (word_valid3),
+    .complete2    (complete2),
     .complete3    (complete3),
     .lane_valid9  (lane_valid9),
     .lane_valid10 (lane_valid10),
@@ -230,6 +232,7 @@ module iso_engine #(
     .clk           (clk_line),
     .scan_en       (scan_en),
     .word_valid3   (word_valid3),
+    .complete2     (complete2),
     .masked_row    (masked_row),
     .masked_index  (masked_index),
     .masked_even   (masked_even),
@@ -386,6 +389,9 @@ module iso_engine #(
   // An odd word writes the pair whose even word the buffers read on the edge
   // before, so a write access never comes without that read.
   a_line_write: assert property (@(posedge clk) disable iff (!rst_n) word_valid3 && masked_index[0] |-> $past(word_valid3 && !masked_index[0]));
+
+  // Check that the seed rule finds the sources of its own word
+  a_select_fresh: assert property (@(posedge clk) disable iff (!rst_n) complete3 |-> (lower_select[0][0] == masked_index[0]) && (upper_select[0][0] == !masked_index[0]));
 
   // Check that each row from row 4 on follows word 9 of the row before
   // The read registers take pair 0 of a row at word 9 of the row before, and

@@ -3,8 +3,9 @@ module line_ctrl (
   input  logic                  clk,
   input  logic                  scan_en,
 
-  // Masked words at T+3
+  // Masked words at T+3, and the completion flag of the next word
   input  logic                  word_valid3,
+  input  logic                  complete2,
   input  logic [4:0]            masked_row,
   input  logic [3:0]            masked_index,
   input  logic [111:0]          masked_even,
@@ -258,11 +259,16 @@ module line_ctrl (
   assign next_odd_word = !masked_index[0];
   assign next_odd_pair = masked_index[1] && !masked_index[3];
 
+  // Hold the sources while the next word completes no segment
+  // The seed rule is masked by the completion flag, so only rows 6 to 23
+  // and words 1 to 9 need them, and the selects drive wide fanouts.
   always_ff @(posedge clk) begin
     odd_pair <= next_odd_pair;
-    for (int r = 0; r < 3; r++) begin
-      lower_select[r] <= {!next_odd_word && next_odd_pair, !next_odd_word && !next_odd_pair, next_odd_word};
-      upper_select[r] <= {next_odd_word && next_odd_pair, next_odd_word && !next_odd_pair, !next_odd_word};
+    if (complete2) begin
+      for (int r = 0; r < 3; r++) begin
+        lower_select[r] <= {!next_odd_word && next_odd_pair, !next_odd_word && !next_odd_pair, next_odd_word};
+        upper_select[r] <= {next_odd_word && next_odd_pair, next_odd_word && !next_odd_pair, !next_odd_word};
+      end
     end
   end
 
