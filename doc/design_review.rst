@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the customer's requirements before design work, by working concrete cases through it and recomputing its budgets. The table keeps each fault that was shown with a failing case, the fix taken into the specification, and the test or run that covers it. Cases R11 to R13 come from a second review of the plan. Cases R14 and R15 come from a review of the planned change of the line buffers, made by a reviewer who had no part in the plan and was given the customer's requirements and the changed plan. Cases R16 to R19 come from a review of the spare-cell plan, made in the same way. The testbench runs named here are described in the testbench's user guide.
+The plan was reviewed against the customer's requirements before design work, by working concrete cases through it and recomputing its budgets. The table keeps each fault that was shown with a failing case, the fix taken into the specification, and the test or run that covers it. Cases R11 to R13 come from a second review of the plan. Cases R14 and R15 come from a review of the planned change of the line buffers, made by a reviewer who had no part in the plan and was given the customer's requirements and the changed plan. Cases R16 to R19 come from a review of the spare-cell plan, made in the same way. Cases R20 onward were worked through for the RTL changes for standard-cell power, one for each change. The testbench runs named here are described in the testbench's user guide.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,23 @@ The plan was reviewed against the customer's requirements before design work, by
      - minor
      - The fourth west cluster stands on the rows north of the memory at its east edge. No row lies beside the memory, since its halo meets that of line buffer 0, so the row total and the count of 24 clusters stand.
      - read pins 2.8 to 20.9 um from the cluster's centre in the final layout (spares-4); the cluster stands at x 20.8, y 153.5 um in release-1.1
+   * - R20
+     - The word registers at the port load only with ``in_valid``, so after power-up and in every gap they hold X or the last word where they used to hold the 0s of the gap. The status address (``sof_q`` selects 0 or the word index) is then unknown or stale in a cycle without a word, and ``read_register1`` loads from an old operation on every edge.
+     - minor
+     - The status memory's chip enable is low in every cycle without a word or a sweep step, and ``read_register1`` enters the response only with ``read_valid1``. No other reader of the word registers acts without a valid bit, and they keep no reset.
+     - all eleven bench runs bit-exact, ``a_word_hold`` and ``a_status_enable`` in every RTL run, the four-state reset check of the synthesized netlist
+   * - R21
+     - Each stage of a lane after the operand register loads only on its own valid bit. A stage whose valid bit falls on an edge that the lane's gate does not pass keeps its old word, and the candidate at T+14 is that of an earlier seed. The gate's enable has no term for the valid bit 12, so the candidate edge T+13 passes only through the term of the valid bit 11, one cycle ahead.
+     - serious
+     - The stage enables are the lane's valid bits 10 to 12 of the shift register beside the root gate, which the gate's enable already follows one cycle ahead, and an assertion holds every valid bit 9 to 12 of a lane to an open gate at the next edge.
+     - ``full`` (every lane busy in every second core row, seeds on consecutive edges), ``typical`` and ``segments``, bit-exact, ``a_lane_stage`` in every RTL run
+   * - R22
+     - The read registers of buffers 1 to 3 stop loading in the first rows of an event. Segment 0 of row 6 takes pair 0 of rows 2 to 4 from registers that load at word 9 of row 5, so an enable that starts with row 6 leaves the previous event's pair 0 there. Buffer 4 is written from the registers of buffer 3 and must hold row 0 when row 5 starts, so those registers cannot wait for row 6 either.
+     - serious
+     - Buffers 1 and 2 load from word 9 of row 5 and buffer 3 from word 9 of row 3, behind gates of their own. An assertion checks that every row from row 4 on follows word 9 of the row before in the same stream, so that pair 0 of every row used is loaded in its own event.
+     - ``back_to_back`` and ``early_sof`` (rows of the previous event left in the registers), ``typical``, ``full`` and ``segments``, with seeds in every core row, bit-exact, ``a_row_order`` in every RTL run. Either enable started one row later fails ``typical``, ``segments`` and ``full``.
+   * - R23
+     - The source selects of the seed rule now hold while the next word completes no segment, so after power-up they stay unknown until the first completing word, and in rows 0 to 5 they keep the parity of an older word. Only the completion flag keeps ``window_load`` low there. In a netlist where synthesis has not kept the flag as the last gate of the rule, an unknown select could reach the window's gate and the window branch's enable.
+     - minor
+     - The selects load at T+3 of a word on its own completion flag, registered at T+2 beside the root gates, so every word that the rule judges finds the sources of its own parity, and an assertion checks that at every completing word. The four-state reset check runs the synthesized netlist from an all-X start with idle inputs.
+     - all eleven bench runs bit-exact, whose cases place seeds in every core row and phi, with ``early_sof`` and ``framing`` for aborted events, ``a_select_fresh`` in every RTL run, the four-state reset check of the synthesized netlist

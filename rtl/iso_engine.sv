@@ -32,11 +32,15 @@ module iso_engine #(
   logic                   config_load;
   logic                   word_valid1;
   logic                   complete1;
+  logic                   complete2;
   logic                   read_valid1;
   logic                   read_register1;
   logic                   word_valid3;
   logic                   complete3;
   logic [LANES-1:0]       lane_valid9;
+  logic [LANES-1:0]       lane_valid10;
+  logic [LANES-1:0]       lane_valid11;
+  logic [LANES-1:0]       lane_valid12;
   logic [LANES-1:0]       lane_valid13;
   logic                   read_valid2;
   logic                   trailer_due;
@@ -138,8 +142,12 @@ module iso_engine #(
     .queue_busy   (queue_busy),
     .reset        (reset),
     .word_valid3  (word_valid3),
+    .complete2    (complete2),
     .complete3    (complete3),
     .lane_valid9  (lane_valid9),
+    .lane_valid10 (lane_valid10),
+    .lane_valid11 (lane_valid11),
+    .lane_valid12 (lane_valid12),
     .lane_valid13 (lane_valid13),
     .read_valid2  (read_valid2),
     .clk_stage    (clk_stage),
@@ -224,6 +232,8 @@ module iso_engine #(
     .clk           (clk_line),
     .scan_en       (scan_en),
     .word_valid3   (word_valid3),
+    .complete2     (complete2),
+    .masked_row    (masked_row),
     .masked_index  (masked_index),
     .masked_even   (masked_even),
     .masked_odd    (masked_odd),
@@ -337,6 +347,9 @@ module iso_engine #(
     iso_lane u_iso_lane (
       .clk        (clk_lane[i]),
       .load       (lane_valid9[i]),
+      .valid10    (lane_valid10[i]),
+      .valid11    (lane_valid11[i]),
+      .valid12    (lane_valid12[i]),
       .cluster    (lane_cluster[i]),
       .annulus    (lane_annulus[i]),
       .count      (lane_count[i]),
@@ -376,5 +389,13 @@ module iso_engine #(
   // An odd word writes the pair whose even word the buffers read on the edge
   // before, so a write access never comes without that read.
   a_line_write: assert property (@(posedge clk) disable iff (!rst_n) word_valid3 && masked_index[0] |-> $past(word_valid3 && !masked_index[0]));
+
+  // Check that the seed rule finds the sources of its own word
+  a_select_fresh: assert property (@(posedge clk) disable iff (!rst_n) complete3 |-> (lower_select[0][0] == masked_index[0]) && (upper_select[0][0] == !masked_index[0]));
+
+  // Check that each row from row 4 on follows word 9 of the row before
+  // The read registers take pair 0 of a row at word 9 of the row before, and
+  // from row 4 on a row finds no other load of that pair.
+  a_row_order: assert property (@(posedge clk) disable iff (!rst_n) word_valid3 && (masked_index == 4'd0) && (masked_row >= 5'd4) |-> $past(word_valid3 && (masked_index == 4'd9)) && ($past(masked_row) == masked_row - 5'd1));
 
 endmodule
