@@ -47,8 +47,8 @@ set target [expr {$mean - $::env(FLOW_MEMORY_CLOCK_LEAD)}]
 puts [format "clock tree: registers at %.1f ps on average, memories aimed at %.1f ps" $mean $target]
 
 # Hang each memory clock pin on a net of its own branch that has a pin within 60 um. Of those, take the
-# net whose arrival plus two buffers' delay is nearest the aim, counting a buffer's delay against a net
-# that another memory takes. Where none of them comes within a buffer's delay of the aim, look twice and
+# net whose arrival plus two buffers' delay and the wire's is nearest the aim, counting a buffer's delay
+# against a net that another memory takes. Where none of them comes within a buffer's delay of the aim, look twice and
 # then four times as far, since with large leaf clusters the nearest net can be a late leaf.
 set buffer $::env(FLOW_MEMORY_CLOCK_BUFFER)
 set delay $::env(FLOW_MEMORY_BUFFER_DELAY)
@@ -71,7 +71,8 @@ foreach entry $::memory_clocks {
       if {$distance eq "" || $span < $distance} { lassign [list $span $ox $oy] distance px py }
     }
     set arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
-    set cost [expr {abs($arrival + 2 * $delay - $target) + ([$net getName] in $taken ? $delay : 0)}]
+    set wire [expr {$::env(FLOW_MEMORY_WIRE_DELAY) * $distance / $dbu}]
+    set cost [expr {abs($arrival + 2 * $delay + $wire - $target) + ([$net getName] in $taken ? $delay : 0)}]
     lappend entries [list $cost $distance $net $arrival $px $py]
   }
   set best ""
