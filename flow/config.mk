@@ -60,7 +60,8 @@ export TNS_END_PERCENT = 100
 # this took the tree on release 1.1's placement from 940 to 655 buffers and its estimated insertion from
 # 312 to 302 ps (tree-1). LAYOUT_CTS_ARGS adds the layout tool's own bounds on skew and slew
 # (tools/tools.mk). The memories are taken off the tree and hung back on it 40 ps ahead of the registers'
-# mean, which gives their inputs hold and stays inside the specification's skew.
+# mean, which gives their inputs hold and stays inside the specification's skew. The wire to a far net is
+# priced at 0.25 ps/um, as the 160 um wire of line buffer 5's clock measured when it was left out.
 export PRE_CTS_TCL = $(FLOW_HOOKS)/cts_prepare.tcl
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_size 64 -sink_clustering_max_diameter 60 $(LAYOUT_CTS_ARGS)
