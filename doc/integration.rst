@@ -301,6 +301,8 @@ The block has one supply, VDD and VSS. Its grid has rails on M1 and M2 and strap
 
 The chip's grid must reach the straps from above, with straps on Pad across the block and V9 vias wherever they cross an M9 strap of their net. A strap on M9 cannot reach them from the side, because the abstract obstructs M9 over the whole outline.
 
+The 3% limit on static IR drop runs from the chip's bump points to the cells, and the drops of the chip's grid and the block's add. The block keeps half of it, at most 1.5% on each rail with the supply fed at its own M9 straps, which its own checks hold in every sign-off. The chip's grid from the bump points to the block's straps has the other half, 1.5% on each rail, at the block's full-load current.
+
 .. list-table::
    :header-rows: 1
 

@@ -462,9 +462,9 @@ The next table gives the only edges at which each gate may pass the clock, with 
 
 The input words are registered at the port with no logic in between. The registers of ``in_data``, ``in_sof``, ``in_sor`` and ``in_cfg`` sit behind a gate of their own (``u_gate_word``) whose enable is ``in_valid``, so they keep the last word while no word arrives and take no edge in idle. Every stage that reads them is qualified by ``valid_q`` or by the valid bits after it. Only that gate and the enable register of ``cg_stage`` sample ``in_valid``, the latter through one OR gate, so that the mask branch is clocked on the edge after a word arrives.
 
-A gate near the root sees its clock about 300 ps before the leaf registers, and it loses that time from its enable path. The enables are therefore computed a cycle ahead and launched from flip-flops placed beside the gates.
+A gate near the root sees its clock 130 to 280 ps before the leaf registers, and it loses that time from its enable path. The enables are therefore computed a cycle ahead and launched from flip-flops placed beside the gates. The gates and their enable flip-flops are placed in the lowest rows of the channel, starting at the ground strap nearest the clock port (section Floorplan gives the reason).
 
-The tree is built for power. A leaf drives up to 30 registers within 30 um, from the smallest of BUFx4, BUFx6f, BUFx8 and BUFx12 that meets the slew, and the tree aims at 60 ps at the register clock pins. Both modes' constraints limit every clock-path transition to 80 ps, which is a tenth of the period less margin and keeps the register clock pins well inside 60 ps at the typical corner. The memories are taken off the tree while it is built and hung back on it 40 ps ahead of the registers' mean, which gives their inputs hold and keeps the skew over registers and memories under 80 ps.
+The tree is built for power and to at most 300 ps of insertion delay at the slow corner, 50 ps inside the limit, which the project's clock tree check holds over every register and macro clock pin. A leaf is filled up to 64 registers within 60 um, or as far as the aim of 60 ps at the register clock pins allows, and is driven by the smallest of BUFx4, BUFx6f, BUFx8 and BUFx12 that meets it. The tree builder's own bound on skew is 40 ps. Its estimate of a balanced tree's skew is about 30 ps, and under a bound of 20 ps it spent one more level on balancing (run record Clock tree depth and the supply drop at its root). Both modes' constraints limit every clock-path transition to 80 ps, which is a tenth of the period less margin and keeps the register clock pins well inside 60 ps at the typical corner. The memories are taken off the tree while it is built and hung back on it 40 ps ahead of the registers' mean, which gives their inputs hold and keeps the skew over registers and memories under 80 ps. Each memory clock pin takes the net of its branch whose arrival, plus two BUFx12 and 0.25 ps for each um of wire, comes nearest that aim.
 
 Only the valid bit of the input register, the framer, the enable and valid registers and the reset pipeline are ungated, about 1% of the flip-flops. The read registers of buffers 1 to 3 load only on their read phase and only in the rows that read them, in six groups behind gates of their own, and the outer rows have no read registers. The window registers, the registers of the outer rows, the column sums and the ring-sum, annulus and lane-select stages load only for a segment that holds a seed, because in typical load about 85% of segments hold none. The seed rule is therefore applied at T+3, straight from the read registers and the masked word, ahead of the window register. Its sources are chosen by one-hot selects, one copy for each middle row, which change with the parity of every word and drive wide fanouts. They load only for a word that completes a segment, on the completion flag at T+2, and hold through rows 0 to 5 and at word 0 of every row, where the completion flag masks the rule. A lane's operand register loads only when a seed is assigned to it, so an idle lane's multiplier inputs stay still and the multiply paths need no isolation gates. The lane's gate passes T+10 to T+13 for every seed, and each later stage of the lane (T+11, T+12 and the candidate at T+13) loads only at the edge that carries the seed, on the lane's valid bit for that edge from the shift register beside the root gate.
 
@@ -502,7 +502,7 @@ Timing budgets
 
 Macro inputs need 50 ps of hold at every corner, and a register that drives one directly falls about 31 ps short at the fast corner. That is 1,658 inputs, for which 1,700 to 6,600 hold buffers are budgeted in the pin bands. The count at the first clock tree chooses the remedy. The data inputs of buffers 1, 2, 3 and 5 are driven by macro outputs instead, and their hold is given under Hold at the macro inputs.
 
-Hold is repaired three times. After the tree and after global routing it is repaired on estimated wires, 10 ps past the constraints and 10 ps further at the memories' clock pins, because detailed routing then moves the path ends by up to 5 ps. Then the routed layout is extracted and repaired once more, hold at the fast corner 15 ps past the constraints and any setup, slew or capacitance miss at the slow corner, with only the new cells placed and only their nets routed again. The 15 ps cover an aim of 8 ps of hold slack in sign-off, the hold uncertainty again, and the up to 6 ps by which the flow's extraction read some ends above sign-off's (eco-1, eco-2). Release 1.1 holds +10.3 ps at the fast corner in sign-off (release-1.1).
+Hold is repaired three times. After the tree and after global routing it is repaired on estimated wires, 10 ps past the constraints and 10 ps further at the memories' clock pins, because detailed routing then moves the path ends by up to 5 ps. Then the routed layout is extracted and repaired once more, hold at the fast corner 15 ps past the constraints at the registers and 16 ps at the memories' inputs, and any setup, slew or capacitance miss at the slow corner, with only the new cells placed and only their nets routed again. The aim is 8 ps of hold slack in sign-off, the hold uncertainty again. The flow's extraction gives short nets more capacitance than sign-off's and some large clock nets less, and measured at every end of two layouts it read register ends near the aim up to 6.7 ps and memory inputs up to 7.1 ps above sign-off (gap-1, gap-2, run record Extraction gap at every timing end).
 
 Floorplan
 ---------
@@ -549,7 +549,7 @@ The cascade runs down column A and up column B, so every buffer sits next to the
 
 Over a macro only M6 runs east and west, because the macro blocks M1 to M4 and M5 and M7 run north and south. Every wire that leaves a pin edge sideways or crosses a column must therefore use M6 there. In column B each buffer's read pins lie at its south end and its write pins in its middle, while the cascade runs north, so the hops from buffer 3 to 4 and from 4 to 5 run side by side past buffer 4 with about 500 wires, and the router lifts many of them over the macro. The 52 operand wires of each lane that sits east of column B must cross it as well. Each lane's output registers in ``lane_select`` are therefore kept in a region of their own, 4.6 um west of the rows' end at column B and beside a span of its pin edge that holds no pins: lane 3 between the read and write pins of buffer 3, lane 2 above the write pins of buffer 3, lane 1 above those of buffer 4 and lane 0 between the pins of buffer 5. The floorplan script derives the spans from the macro's pins, and each region is sized for its registers at the placement density. The regions hold through detailed placement and are dropped before the clock tree, so that the tree's buffers and the repairs' cells are placed freely around them.
 
-Signals route on M1 to M7. The power grid has the M1 and M2 rails and straps on M8 and M9 only, joined by via stacks, and the macros' power pins on M4 reach the straps the same way. No stack is placed within 2 um of a macro's pin edge, where the pins' wires turn. With a stack on each M4 supply pin, one every 0.77 um, M6 kept only 3 to 5 of its 7.6 tracks a gcell there in route-3. This concerns column B, whose pin edge lies under the VDD strap at x 110.91 um, and each of its macros keeps the stacks under its other straps. M8 runs parallel to the rails, so an M8 strap over the rows would block the via stacks of every rail under it. The M8 straps therefore run in two row-free bands at the gaps between the stacked line buffers, and the M9 straps feed the rails everywhere else. Static IR drop must stay at or below 3% on each rail, fed from the chip's bump points, with 4 mW for each line-buffer macro and 2 mW for the status macro as estimates.
+Signals route on M1 to M7. The power grid has the M1 and M2 rails and straps on M8 and M9 only, joined by via stacks, and the macros' power pins on M4 reach the straps the same way. No stack is placed within 2 um of a macro's pin edge, where the pins' wires turn. With a stack on each M4 supply pin, one every 0.77 um, M6 kept only 3 to 5 of its 7.6 tracks a gcell there in route-3. This concerns column B, whose pin edge lies under the VDD strap at x 110.91 um, and each of its macros keeps the stacks under its other straps. M8 runs parallel to the rails, so an M8 strap over the rows would block the via stacks of every rail under it. The M8 straps therefore run in two row-free bands at the gaps between the stacked line buffers, and the M9 straps feed the rails everywhere else. Static IR drop must stay at or below 3% on each rail, with 4 mW for each line-buffer macro and 2 mW for the status macro as estimates. The chip's grid adds its own drop to the block's, so the block keeps half of the limit, 1.5% on each rail fed at its own M9 pins, and the own check ``make ir-share`` holds the sign-off figure to it. The lowest rows of the channel end at the columns' halos, and between a halo and the first strap of a net their rails are fed from one side only: VSS from x 60.9 to 71.0 um and VDD from x 95.3 to 108.7 um. The root clock gates, their enable flip-flops and the root buffers draw the largest current of the block in the fewest rows, and in release 1.1 they stood in the VSS stub with a drop of 2.07%. They now start at the ground strap nearest the clock port.
 
 Spare cells
 ~~~~~~~~~~~
@@ -766,13 +766,13 @@ Targets
    * - seed latency
      - at most 18 cycles, identical for every seed
    * - clock tree
-     - insertion delay at most 350 ps, skew at most 80 ps
+     - insertion delay at most 350 ps (built to 300 ps), skew at most 80 ps
    * - outline
      - near-square, aspect ratio at most 1.3, 53% starting utilization
    * - layers
      - signals on M1 to M7, power on M8 and M9
    * - static IR drop
-     - at most 3% on each rail
+     - at most 3% on each rail, of which the block keeps 1.5%
    * - Vt mix
      - LVT unrestricted, SLVT at most 32% of cells
    * - power

@@ -1,5 +1,5 @@
-Extraction gap at every timing end (gap-1)
-==========================================
+Extraction gap at every timing end
+==================================
 
 The repair stage on the routed database times hold on its own extraction and aims 15 ps past the constraints at the fast corner, so that sign-off keeps the 8 ps hold aim although its own extraction reads some ends lower (run record Timing repair on the routed database). That gap had been read at ten ends. gap-1 reads it at every timing end of release 1.1: 15,674 register and clock-gate pins, 1,304 macro pins and 206 output ports.
 
@@ -207,6 +207,39 @@ The cost was counted on release 1.1's routed database, timed as the repair stage
 
 The repair added about one buffer per end (771 for 739 ends), so an aim of 16 ps would add roughly 780 hold buffers to release 1.1, about as many as it has. The lasting remedy is to bring the flow's extraction of the large clock nets in line with sign-off's, after which the aim could fall towards 8 ps plus the spread of the gap (1% at -4.65 ps near the aim).
 
+The second layout (gap-2)
+------------------------
+
+gap-2 is ``make extraction-gap`` on tree-2 (commit 996e617, the clock tree of release 1.2 on the RTL of release 1.1), with the parasitics of its own sign-off run and ``GAP_HOLD_AIM=15``. Its tree has 626 buffers against 1,100, so most clock nets differ from release 1.1's.
+
+.. list-table:: Hold gap at FF in ps, gap-1 and gap-2
+   :header-rows: 1
+
+   * - Ends
+     - gap-1 min
+     - gap-1 1%
+     - gap-2 min
+     - gap-2 1%
+   * - every end
+     - -15.58
+     - -13.70
+     - -12.27
+     - -4.80
+   * - registers, flow slack under 38 ps (gap-1) or 45 ps (gap-2)
+     - -6.68
+     - -3.87
+     - -6.28
+     - -4.31
+   * - macros, the same
+     - -7.10
+     - -6.15
+     - -6.73
+     - -5.77
+
+The ports again make the low tail (``scan_out[6]`` at -12.27 ps, with 46.8 ps in sign-off), and the worst register ends at any slack are clock gate enables with 180 ps of slack. Sign-off hold of tree-2 was +10.2 ps.
+
+Over both layouts the gap near the aim reached 6.7 ps at register ends and 7.1 ps at memory inputs. The repair stage therefore keeps its aim of 15 ps at the registers, which leaves sign-off at least 8.3 ps there, and raises the hold uncertainty of the memories' clock pins from 8 to 9 ps for the repair alone, which aims 16 ps at their inputs (``ECO_MEMORY_HOLD_UNCERTAINTY`` in ``flow/flow.mk``). That costs far fewer buffers than 16 ps everywhere, because 317 of gap-2's 12,050 ends near the aim are memory inputs, most of them with tens of picoseconds to spare.
+
 Failure checks
 --------------
 
@@ -222,4 +255,4 @@ A SPEF cut inside a net stopped at its syntax error, with exit code 1. ``scripts
 What was not measured
 ---------------------
 
-Only release 1.1's layout was measured, so the change of the gap from one layout to the next is unknown. Hold at the slow corner, setup at the fast corner, the typical corner and the shift mode were not timed. The port ends' gap mixes the wires with the choice of the budget register, and that choice was not held fixed. The repair stage, with its two corners in one session, chose yet another register (``u_line_ctrl.odd_tower[208]``), and 35 of release 1.1's repair buffers serve output ports. The timer was compared with sign-off's own report for hold at the fast corner only. The extraction's capacitance was compared net by net, not layer by layer, and no correction of it was tried. The buffer counts for other aims are estimates from the slacks before the repair, not runs of the stage.
+Two layouts were measured, so the change of the gap from one layout to the next rests on two samples. Hold at the slow corner, setup at the fast corner, the typical corner and the shift mode were not timed. The port ends' gap mixes the wires with the choice of the budget register, and that choice was not held fixed. The repair stage, with its two corners in one session, chose yet another register (``u_line_ctrl.odd_tower[208]``), and 35 of release 1.1's repair buffers serve output ports. The timer was compared with sign-off's own report for hold at the fast corner only. The extraction's capacitance was compared net by net, not layer by layer, and no correction of it was tried. The buffer counts for other aims are estimates from the slacks before the repair, not runs of the stage.
