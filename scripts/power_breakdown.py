@@ -66,6 +66,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--reports", required=True, help="folder with WORKLOAD/instances.json")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--cells", help="also write each cell's branch, group and power to this file")
     args = parser.parse_args()
 
     log(f"reading {args.netlist}")
@@ -190,7 +191,7 @@ def main():
             return "flip-flops"
         if name.startswith("hold"):
             return "hold"
-        if name.startswith(("rebuffer", "split", "wire", "max_cap", "max_length")):
+        if name.startswith(("rebuffer", "split", "wire", "max_cap", "max_length", "load_slew")):
             return "repair"
         if name.startswith(("input", "output")):
             return "ports"
@@ -198,6 +199,7 @@ def main():
 
     # Add up each workload's power
     tables = {}
+    placed = {}
     for workload in WORKLOADS:
         path = Path(args.reports) / workload / "instances.json"
         if not path.exists():
@@ -225,6 +227,7 @@ def main():
                     branch[name] = fed_branch(name)
                 where = branch[name]
             table[(where, kind)] += entry["total"]
+            placed.setdefault(name, (master, where, kind, {}))[3][workload] = entry["total"]
         if unmatched:
             fail(f"{workload}: {unmatched} instances of the report are not in the netlist")
         tables[workload] = table
@@ -248,6 +251,13 @@ def main():
         row(where, "all", [sum(v for (b, k), v in tables[w].items() if b == where) for w in WORKLOADS])
     row("all", "all", [sum(tables[w].values()) for w in WORKLOADS])
     Path(args.out).write_text("\n".join(lines) + "\n")
+    if args.cells:
+        with open(args.cells, "w") as stream:
+            stream.write("cell\tmaster\tbranch\tgroup\t" + "\t".join(f"{w}_mW" for w in WORKLOADS) + "\n")
+            for name, (master, where, kind, power) in sorted(placed.items()):
+                stream.write(f"{name}\t{master}\t{where}\t{kind}\t"
+                             + "\t".join(f"{1e3 * power.get(w, 0.0):.6f}" for w in WORKLOADS) + "\n")
+        log(f"cells written to {args.cells}")
     print("\n".join(lines[1:]))
 
 
