@@ -81,17 +81,19 @@ Each register and tree cell belongs to the root clock gate above it, and every o
      - 2.061
      - 4.813
    * - logic
-     - 0.557
-     - 2.276
+     - 0.547
+     - 2.263
    * - hold buffers
      - 0.086
      - 0.220
-   * - setup and slew repair buffers
-     - 0.403
-     - 0.778
+   * - setup, slew and capacitance repair buffers
+     - 0.413
+     - 0.791
    * - port buffers
      - 0.023
      - 0.067
+
+The repair buffers include 18 slew buffers that the repairs after placement and after the tree add, 0.010 mW of typical load, which the split counted as logic before. ``make repair-buffers`` lists every repair buffer by the net that it serves (run record Repair buffers of the layout).
 
 The branches that every event word passes through (ungated, ``cg_stage`` and ``cg_line``) take 3.72 of the 4.67 mW of typical load. Two steps brought typical load under its limit after the layout of route-2 measured it at 47.4% (power-5). A tree built for power, chains restitched by clock leaf and hold repair that pads only the ends that miss took it to 45.9% (power-6, run record Clock tree and hold repair for power). Taking the outer rows of the window from the line-buffer outputs removed 936 flip-flops from every event word and took it to 43.5% (power-7 and signoff-6, run record Outer line-buffer rows from the macro outputs). Release 1.1 reads 43.9%. Its clock tree has one level more than release 1.0's and takes 0.14 mW more in typical load, and the repair on the routed database adds hold buffers that take 0.02 mW more.
 
