@@ -376,5 +376,85 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - 0
      - 
      - Release 1.1
+   * - base
+     - 50b92ae
+     - ``make final`` of main in an empty build folder, final DEF byte-identical to release 1.1's, and ``make power``
+     - +31.5 (flow)
+     - 0
+     - +15.0 (fast, flow)
+     - 0
+     - 0
+     - 
+     - Repair buffers of the layout
+   * - repair-1
+     - e61bb0d
+     - ``make final`` with ``GPL_KEEP_OVERFLOW = 0``, and ``make power``
+     - +44.9 (flow)
+     - 0
+     - +15.0 (fast, flow)
+     - 1 track
+     - 0
+     - 
+     - Repair buffers of the layout
+   * - repair-2
+     - 2434b64
+     - ``make final`` with the read register regions and ``GPL_KEEP_OVERFLOW = 0``, ``make power``, sign-off of slack and electrical, floorplan and spare-cell checks
+     - +43.4
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 
+     - Repair buffers of the layout
+   * - repair-3
+     - 054ed8b
+     - ``make final`` with the read register regions, and ``make power``
+     - +26.3 (flow)
+     - 0
+     - +15.0 (fast, flow)
+     - 1 track
+     - 0
+     - 
+     - Repair buffers of the layout
+   * - repair-4
+     - d66e8e5
+     - ``make final`` and ``make power`` of that commit, for the base of repair-5
+     - +41.0 (flow)
+     - 0
+     - +15.0 (fast, flow)
+     - 4 tracks
+     - 0
+     - 
+     - Repair buffers of the layout
+   * - repair-5
+     - d66e8e5
+     - ``make final`` with the changes of commits 054ed8b and 2434b64, ``make power``, sign-off of slack and electrical
+     - +58.5
+     - 0
+     - +12.9
+     - 1 track
+     - 0
+     - 
+     - Repair buffers of the layout
+   * - repair-6
+     - 50b92ae
+     - ``make final`` with placement seed 2, and ``make power``
+     - +34.3 (flow)
+     - 0
+     - +12.1 (fast, flow)
+     - 0
+     - 0
+     - 
+     - Repair buffers of the layout
+   * - repair-7
+     - 2434b64
+     - ``make final`` with placement seed 2, ``make power`` and the congestion map
+     - +41.7 (flow)
+     - 0
+     - +14.6 (fast, flow)
+     - 4 tracks
+     - 0
+     - 
+     - Repair buffers of the layout
 
 Hold at placement is with ideal clocks and says little before the clock tree. Slacks after routing are on extracted parasitics, and sign-off's own figures are those of signoff-1.
