@@ -5,7 +5,7 @@ set dbu [$block getDbUnitsPerMicron]
 source $::env(FLOW_DIR)/floorplan/power_bands.tcl
 
 # Give the read registers of line buffers 1 to 3 a region beside the memory's read pins. Placed freely,
-# they spread up to 80 um from the pins and behind the memories, and the selects of the window's
+# they spread up to 85 um from the pins and behind the memories, and the selects of the window's
 # multiplexers that they feed follow them there.
 foreach index {1 2 3} {
   set macro [$block findInst "u_line_ctrl.g_buffer\\\[$index\\\].u_buffer.u_line"]

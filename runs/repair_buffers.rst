@@ -122,14 +122,7 @@ Cause
 
 The power is in nets that toggle on every event word, in typical and full load alike. ``odd_pair`` and its four inverters drive the multiplexers of ``read_high``, about 540 pins, and the 18 ``lower_select`` and ``upper_select`` registers drive the multiplexers of the seed rule, 41 to 93 pins each. The write phase and the addresses run to all six memories. 85% of the buffers' power is the switching of the wires and pins that they drive, which remains wherever a net is buffered, so only shorter wires and fewer buffers can lower it. The ``odd_pair`` net above was routed 646 um for loads whose spanning tree is 378 um long.
 
-Two things make these wires long and the buffers many. 1,236 of the 1,591 buffers were added inside timing-driven global placement, at overflow 0.34 and 0.18 (iterations 60 to 80 and 193), while the cells were still heaped round the middle. The placer keeps every buffer of those passes unless it is told otherwise, and the later steps took out 361 of the 1,597. The placement log shows both passes.
-
-.. code-block:: text
-
-   60 |   0.3420 |  2.213230e+05 |   -0.25% |  5.82e-02 |
-   [INFO GPL-0107] Timing-driven: repair_design delta area: 155.394 um^2 (+3.31%)
-   [INFO GPL-0100] Timing-driven iteration at 193, virtual: false.
-   [INFO GPL-1013] Total timing-driven delta area: 173.75 (+3.70%)
+Two things make these wires long and the buffers many. 1,236 of the 1,591 buffers were added inside timing-driven global placement, at overflow 0.34 and 0.18 (iterations 60 to 80 and 193), while the cells were still heaped round the middle. The placer keeps every buffer of those passes unless it is told otherwise, and the later steps took out 361 of the 1,597. By the placement log the two passes added 155.4 and 18.4 um2 of cells, 3.7% of the placed area.
 
 The read registers of buffers 1 to 3 are also placed far from their memories. The specification registers these outputs beside the pins (Isolation engine specification, Pipeline), but free placement put them 15 to 39 um from their read pins on average and up to 85 um. 48 of buffer 1's 88 lower-word registers stood west of column A, behind the memory, and 22 of buffer 3's 88 lower-word and 44 of its 176 upper-word registers stood in the east strip behind column B. During global placement their three clock gates stood at x 21 to 22 um, beside the mask unit that drives their enables. The multiplexers that these registers feed followed them, so the ``odd_pair`` net reached from x 19 to x 147 um.
 
