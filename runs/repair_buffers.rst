@@ -115,12 +115,12 @@ Repair buffers of release 1.1
    _1918_ (masked_index[0], write phase)    32       10    219.8      514.4      0.0345
    _4025_ (odd_pair, INVx2)                212       13    124.0      403.1      0.0333
    _2073_ (upper_select[0])                 93        5     63.1      182.8      0.0215
-   15 more lower_select and upper_select    41-91   1-5     26-86      49-138     0.005-0.015
+   16 more lower_select and upper_select    41-91   1-5     26-86      49-175     0.005-0.015
 
 Cause
 -----
 
-The power is in nets that toggle on every event word, in typical and full load alike. ``odd_pair`` and its four inverters drive the multiplexers of ``read_high``, about 540 pins, and the 18 ``lower_select`` and ``upper_select`` registers drive the multiplexers of the seed rule, 41 to 93 pins each. The write phase and the addresses run to all six memories. 85% of the buffers' power is the switching of the wires and pins that they drive, which remains wherever a net is buffered, so only shorter wires and fewer buffers can lower it. The ``odd_pair`` net above was routed 646 um for loads whose spanning tree is 378 um long.
+The power is in nets that toggle on every event word, in typical and full load alike. ``odd_pair`` and its four inverters drive the multiplexers of ``read_high``, about 540 pins, and the 18 ``lower_select`` and ``upper_select`` registers drive the multiplexers of the seed rule. The 17 of them that carry repair buffers drive 41 to 93 pins each. The write phase and the addresses run to all six memories. 85% of the buffers' power is the switching of the wires and pins that they drive, which remains wherever a net is buffered, so only shorter wires and fewer buffers can lower it. The ``odd_pair`` net above was routed 646 um for loads whose spanning tree is 378 um long.
 
 Two things make these wires long and the buffers many. 1,236 of the 1,591 buffers were added inside timing-driven global placement, at overflow 0.34 and 0.18 (iterations 60 to 80 and 193), while the cells were still heaped round the middle. The placer keeps every buffer of those passes unless it is told otherwise, and the later steps took out 361 of the 1,597. By the placement log the two passes added 155.4 and 18.4 um2 of cells, 3.7% of the placed area.
 
