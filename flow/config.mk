@@ -49,9 +49,6 @@ export IO_PLACER_V = M5
 # Placement
 export PLACE_DENSITY = 0.55
 export GLOBAL_PLACEMENT_ARGS = -random_seed 1
-# Timing-driven placement buffers the nets twice while the cells are still heaped, and keeps those
-# buffers. Keep none of them, so that the repair after placement buffers on the spread cells.
-export GPL_KEEP_OVERFLOW = 0
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_HOOKS)/place_prepare.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_HOOKS)/place_finish.tcl
 export PRE_RESIZE_TCL = $(FLOW_HOOKS)/scan_enable_free.tcl

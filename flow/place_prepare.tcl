@@ -3,4 +3,3 @@
 source [file join [file dirname [info script]] scan_enable_free.tcl]
 source [file join [file dirname [info script]] root_gates.tcl]
 source [file join [file dirname [info script]] lane_regions.tcl]
-source [file join [file dirname [info script]] read_regions.tcl]
