@@ -229,9 +229,9 @@ Every run is ``make final`` with placement seed 1, followed by ``make power``. r
 
 In repair-2 the ``cg_line`` branch takes 0.245 mW of repair buffers in place of 0.337 mW, and its clock tree 0.471 mW in place of 0.580 mW. The flip-flops of that branch take 0.050 mW more, since the read registers now drive the wires to the window themselves. Router violations were 0 in every run, and in repair-2 the floorplan and spare-cell checks passed and sign-off's slack and electrical checks passed.
 
-repair-2 misses the clock tree's limits of 350 ps insertion and 80 ps skew. The tree script hung line buffer 5's clock pin on a net 162 um away, which it priced by its arrival alone, and the pin reached 368.9 ps after the tree and 351.6 ps in the final report. The same memory hung 163 um away in the base and reached 307.4 ps. None of the registers in the regions stood near that pin before. Commit 2b5b1b7, which is not on main, prices that wire.
+repair-2 misses the clock tree's limits of 350 ps insertion and 80 ps skew. The tree script hung line buffer 5's clock pin on a net 162 um away, which it priced by its arrival alone, and the pin reached 368.9 ps after the tree and 351.6 ps in the final report. The same memory hung 163 um away in the base and reached 307.4 ps. None of the registers in the regions stood near that pin before. Commit 2b5b1b7 prices that wire.
 
-repair-4 is commit d66e8e5, which holds commit 2b5b1b7 and RTL that holds the seed-rule selects while no segment completes and loads the read registers only in the rows that read them. repair-5 is both fixes applied to it. Sign-off figures of repair-5 are again from ``--only slack,electrical``, which passed.
+repair-4 is commit d66e8e5, whose flow and RTL are those of power-9 (commit 620cf50). It holds commit 2b5b1b7 and RTL that holds the seed-rule selects while no segment completes and loads the read registers only in the rows that read them. repair-5 is both fixes applied to it. Sign-off figures of repair-5 are again from ``--only slack,electrical``, which passed.
 
 .. list-table::
    :header-rows: 1
@@ -312,3 +312,5 @@ The typical and idle limits are not reached by the repair buffers. Even with eve
 Not tried: a higher placement density, repair margins, regions for the registers of the outer rows (the specification keeps them beside the column adders), copies of the mask unit's index registers nearer the memories, and the layout tool's power-driven placement and repair. The selects toggle on every word, and only the RTL can make them toggle less.
 
 Left open: the clock insertion and skew of repair-2 with main's tree script. repair-5 keeps both within their limits in the flow's report, but the whole sign-off and the project's clock-tree check were not run on it. The overflow of repair-7 is small, but an earlier region for buffer 3's read registers left 39 tracks with another seed (run record Global-route overflow at column B removed at its cause), so the congestion map should be drawn again on the layout that is to be released. The 1.5 ps of sign-off hold that repair-2 gives up, at ``u_ingress.data_q[65]`` to ``u_ingress.stage_data[65]``, was not traced either.
+
+Release 1.2 keeps neither fix. repair-8 (read register regions alone) and repair-9 (the placement setting alone) on repair-4's base read 4.068 and 4.060 mW of typical load and 0.322 mW of idle load, within 0.01 mW of repair-4, and both fixes together (repair-5) read 4.079 mW. Commit e8ecb2f takes them out. ``make repair-buffers`` and the power split that counts the slew buffers of the placement repair among the repair buffers stay.
