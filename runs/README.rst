@@ -466,5 +466,75 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - 0
      - 
      - Repair buffers of the layout
+   * - tree-1
+     - 50b92ae
+     - clock tree stage on release 1.1's placement with one tree setting changed at a time (skew bound, leaves, slew aim, gate copies, local gates moved)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Clock tree depth and the supply drop at its root
+   * - tree-2
+     - 996e617
+     - GDS with the skew bound of 40 ps, leaves up to 64 within 60 um and the root gates at the ground strap, on release 1.1's RTL, sign-off of slack, electrical and IR, own clock check, ``make power``
+     - +41.8
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 15,366 (design)
+     - Clock tree depth and the supply drop at its root
+   * - gap-2
+     - 996e617
+     - slack of every end of tree-2's final database on the flow's extraction and on sign-off's parasitics
+     - +29.8 (flow), +41.3 (sign-off's parasitics)
+     - 0
+     - +15.0 (fast, flow), +10.2 (sign-off's parasitics)
+     - 
+     - 
+     - 
+     - Extraction gap at every timing end
+   * - power-8
+     - a2ca872
+     - GDS with the load enables on tree-2's flow, whole sign-off and own checks
+     - +35.0
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 5,202 (cells)
+     - Load enables for standard-cell power
+   * - power-9
+     - 620cf50
+     - GDS with the memory clocks' wire priced, ``make power`` and own checks
+     - +41.0 (flow)
+     - 0
+     - +15.0 (fast, flow)
+     - 0
+     - 0
+     - 15,337 (design)
+     - Load enables for standard-cell power
+   * - repair-8
+     - 619cbe6
+     - both fixes on power-9's flow with ``GPL_KEEP_OVERFLOW=1`` on the command line, so the read register regions alone, ``make final`` and ``make power``
+     - +27.5 (flow)
+     - 0
+     - +14.6 (fast, flow)
+     - 
+     - 0
+     - 
+     - Repair buffers of the layout
+   * - repair-9
+     - 619cbe6
+     - both fixes on power-9's flow with a placement hook that leaves the read register regions out, so the placement buffer setting alone, ``make final`` and ``make power``
+     - +33.9 (flow)
+     - 0
+     - +15.0 (fast, flow)
+     - 
+     - 0
+     - 
+     - Repair buffers of the layout
 
 Hold at placement is with ideal clocks and says little before the clock tree. Slacks after routing are on extracted parasitics, and sign-off's own figures are those of signoff-1.
