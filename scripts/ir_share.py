@@ -14,6 +14,7 @@ SHOWN = 5
 
 PERCENT = re.compile(r"^Percentage drop\s*:\s*([0-9.eE+-]+)\s*%\s*$")
 WORST = re.compile(r"^Worstcase IR drop\s*:\s*([0-9.eE+-]+)\s*V\s*$")
+SUPPLY = re.compile(r"^Supply voltage\s*:\s*([0-9.eE+-]+)\s*V\s*$")
 
 
 def log(message):
@@ -27,6 +28,7 @@ def read_report(folder, rail):
         raise RuntimeError(f"{path} is missing")
     percent = None
     worst = None
+    supply = None
     with open(path) as stream:
         for line in stream:
             line = line.strip()
@@ -36,9 +38,12 @@ def read_report(folder, rail):
             match = WORST.match(line)
             if match:
                 worst = float(match.group(1))
-    if percent is None or worst is None:
-        raise RuntimeError(f"{path} has no 'Percentage drop' and 'Worstcase IR drop' lines")
-    return percent, worst
+            match = SUPPLY.match(line)
+            if match:
+                supply = float(match.group(1))
+    if percent is None or worst is None or supply is None:
+        raise RuntimeError(f"{path} lacks its 'Percentage drop', 'Worstcase IR drop' or 'Supply voltage' line")
+    return percent, worst, supply
 
 
 # List the instances at the worst points of one rail
@@ -73,8 +78,7 @@ def main():
     failures = []
     try:
         for rail in RAILS:
-            percent, worst = read_report(args.ir, rail)
-            supply = worst * 100.0 / percent if percent > 0 else 0.0
+            percent, worst, supply = read_report(args.ir, rail)
             log(f"{rail}: {percent:.2f}% ({worst * 1000:.1f} mV), block share {args.share:.2f}%")
             for drop, instance, x, y in worst_points(args.ir, rail, supply):
                 log(f"  {rail} {drop * 1000:.2f} mV at {instance} ({x:.1f}, {y:.1f})")
