@@ -32,6 +32,7 @@ export LAYER_PARASITICS_FILE = $(FLOW_HOOKS)/parasitics.tcl
 -include $(FLOW_DIR)/floorplan/floorplan.mk
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan/macros.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/floorplan/pins.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_HOOKS)/pins_fixed.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
