@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the customer's requirements before design work, by working concrete cases through it and recomputing its budgets. The table keeps each fault that was shown with a failing case, the fix taken into the specification, and the test or run that covers it. Cases R11 to R13 come from a second review of the plan. Cases R14 and R15 come from a review of the planned change of the line buffers, made by a reviewer who had no part in the plan and was given the customer's requirements and the changed plan. Cases R16 to R19 come from a review of the spare-cell plan, made in the same way. Cases R20 onward were worked through for the RTL changes for standard-cell power, one for each change. The testbench runs named here are described in the testbench's user guide.
+The plan was reviewed against the customer's requirements before design work, by working concrete cases through it and recomputing its budgets. The table keeps each fault that was shown with a failing case, the fix taken into the specification, and the test or run that covers it. Cases R11 to R13 come from a second review of the plan. Cases R14 and R15 come from a review of the planned change of the line buffers, made by a reviewer who had no part in the plan and was given the customer's requirements and the changed plan. Cases R16 to R19 come from a review of the spare-cell plan, made in the same way. Cases R20 to R23 were worked through for the RTL changes for standard-cell power, one for each change. Cases R24 to R32 come from a review of the changed plan of release 1.2 (the load enables, the clock tree built to 300 ps, the root gates' place, the block's share of the IR limit and the repair's hold aims), made by a reviewer who had no part in it and was given the customer's requirements, the specification and the interface document. The testbench runs named here are described in the testbench's user guide.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +127,48 @@ The plan was reviewed against the customer's requirements before design work, by
      - minor
      - The selects load at T+3 of a word on its own completion flag, registered at T+2 beside the root gates, so every word that the rule judges finds the sources of its own parity, and an assertion checks that at every completing word. The four-state reset check runs the synthesized netlist from an all-X start with idle inputs.
      - all eleven bench runs bit-exact, whose cases place seeds in every core row and phi, with ``early_sof`` and ``framing`` for aborted events, ``a_select_fresh`` in every RTL run, the four-state reset check of the synthesized netlist
+   * - R24
+     - Buffer 4 writes pair q at odd word 2q+1 from buffer 3's read registers, the lower word and the upper word of the pair's parity. If that parity came from the seed rule's selects, which now hold through rows 0 to 5, row 4 word 3 would write pair 1 with pair 0's upper word, buffer 5 would copy it in row 5, and every seed in core rows 3 and 4 would get a wrong annulus at those phi.
+     - note
+     - None needed: buffer 4's write data takes its upper word through ``odd_pair``, a parity register of its own that loads on every edge, and the held selects feed only the seed rule. The specification now says so.
+     - ``typical`` and ``full`` (seeds in every core row, rows 3 and 4 included), bit-exact on the RTL and the final netlist
+   * - R25
+     - The rule that hangs a memory clock pin on the tree could pick a net behind a local gate of ``cg_line``, such as a read-register gate beside the memory's pins, whose wire term is the smallest. The memory would then be clocked only on that gate's edges and lose its other reads, which only a netlist simulation would show.
+     - minor
+     - The script takes only the nets that it reaches from the root gate through buffers, never through a gate, and the specification now says so.
+     - the sign-off netlist simulation of every bench run on the final netlist (release-1.2)
+   * - R26
+     - "The ground strap nearest the clock port" depends on the port's x, and the group's extent is not given. With the port east of x 94.4 um the nearest ground strap would be that at 102.2 um, inside the 13.4 um VDD stub at the channel's east edge, and the fault of release 1.1 would return on VDD. A group that grew west would reach back into the VSS stub.
+     - minor
+     - The pins are fixed at their release 1.1 positions, with the clock port at x 60.9 um. The gates extend east from the strap at x 71.0 um in rows of three and end before x 80 um, between that strap and the power strap at 79.1 um. The stubs at both channel edges remain, and the worst points of release 1.2 lie in them.
+     - ``make ir-share`` on the sign-off run (release-1.2), pins compared with release 1.1's
+   * - R27
+     - The memories hang 40 ps ahead of the registers' mean, and the skew over registers and memories is the latest register's distance from the mean plus 40 ps plus the hang error. With a mean 10 ps low in the register spread, signoff-4's 61.7 ps spread gives 80.8 ps.
+     - minor
+     - No bound by construction. The project's clock tree check holds the skew to 80 ps at every corner and mode on the final layout, and the specification says that the check, not the rule, bounds it.
+     - own clock tree check (release-1.2)
+   * - R28
+     - ``in_valid`` now drives a clock gate's enable as well as the input register's valid bit, so the interface's "registered at the port with no logic in between" no longer holds, and the enable path has no budget of its own. A root-level gate would leave about 240 ps after the 450 ps input delay for the route from the west edge.
+     - minor
+     - ``u_gate_word`` is a local gate on the ungated clock, placed with the input registers, and its enable takes the same 450 ps input budget. The interface and the specification now name both extra loads of ``in_valid``.
+     - sign-off slack check at every corner, 574 ps of setup slack at the gate's enable at the slow corner in the flow's report
+   * - R29
+     - The rule that every gate passes each edge from the third low reset edge cannot hold for ``u_gate_word``, whose enable is ``in_valid`` alone, and the gate table has no rows for it or for the six read-register gates.
+     - minor
+     - The reset rule is that of the root gates. ``u_gate_word`` is not forced on, because the word registers keep no reset and nothing reads them without a valid bit, and the read-register gates pass a subset of ``cg_line``'s edges. The specification now says both.
+     - ``reset_mid`` (a reset in mid-event and an access in the first edge after it), the four-state reset check of the final netlist, ``a_word_hold`` and ``a_row_order`` in every RTL run
+   * - R30
+     - Registers are repaired to 10 ps of hold before routing and to 15 ps after it, so most ends that the earlier repairs leave near their aim are padded again in the routed, congested channel.
+     - note
+     - Kept. The repair on the routed database pads only the ends that miss on the extracted wires, and an aim of 20 ps before routing would pad ends that routing leaves above 15 ps as well. The routed repair added 676 buffers and rerouted their nets with no router violation.
+     - the routed repair's report and sign-off hold at the fast corner (release-1.2)
+   * - R31
+     - The SDC limits clock-path transitions to 80 ps, which obliges a measurement at every tree pin, but the plan names its check only for insertion, and a 60 ps leaf aim at the typical corner would be about 85 to 95 ps at the slow corner.
+     - minor
+     - The specification now names the project's clock tree check, which reads the slew at every tree pin at every corner and mode, and gives the leaf aim at the slow corner.
+     - own clock tree check (release-1.2)
+   * - R32
+     - The margin of the routed repair's aim at the registers is 15 - 6.7 - 8 = 0.3 ps, and the gap was measured on two layouts.
+     - note
+     - The gap is measured again on each released layout with ``make extraction-gap``, and the specification says so.
+     - gap-3 on the release layout

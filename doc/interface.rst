@@ -72,7 +72,7 @@ Ports
      - 8
      - scan chain outputs
 
-``LANES`` is the size parameter, 3 or 4, and 4 in this release. Every input and output is registered at the port with no logic in between. In function mode the ``in_*`` inputs are budgeted at 450 ps and the ``out_*`` outputs at 500 ps, counted from the mean clock arrival at the registers.
+``LANES`` is the size parameter, 3 or 4, and 4 in this release. Every input and output is registered at the port with no logic in between. ``in_valid`` also drives the enable of the input word registers' clock gate and, through one OR gate, the enable register of the mask branch's gate. In function mode the ``in_*`` inputs are budgeted at 450 ps and the ``out_*`` outputs at 500 ps, counted from the mean clock arrival at the registers.
 
 Input stream
 ------------

@@ -460,13 +460,13 @@ The next table gives the only edges at which each gate may pass the clock, with 
      - a register write or a start of event registered at W
      - W+2
 
-The input words are registered at the port with no logic in between. The registers of ``in_data``, ``in_sof``, ``in_sor`` and ``in_cfg`` sit behind a gate of their own (``u_gate_word``) whose enable is ``in_valid``, so they keep the last word while no word arrives and take no edge in idle. Every stage that reads them is qualified by ``valid_q`` or by the valid bits after it. Only that gate and the enable register of ``cg_stage`` sample ``in_valid``, the latter through one OR gate, so that the mask branch is clocked on the edge after a word arrives.
+The input words are registered at the port with no logic in between. The registers of ``in_data``, ``in_sof``, ``in_sor`` and ``in_cfg`` sit behind a gate of their own (``u_gate_word``) whose enable is ``in_valid``, so they keep the last word while no word arrives and take no edge in idle. Every stage that reads them is qualified by ``valid_q`` or by the valid bits after it. Besides the valid bit of the input register, only that gate and the enable register of ``cg_stage`` sample ``in_valid``, the latter through one OR gate, so that the mask branch is clocked on the edge after a word arrives. ``u_gate_word`` is a local gate on the ungated clock, placed with the input registers, and the reset does not force it on, since the word registers carry no reset and nothing reads them without a valid bit. Its enable takes the 450 ps input budget like the registers, and in release 1.2 it had 574 ps of setup slack at the slow corner. The read-register gates of buffers 1 to 3 are local gates below ``cg_line`` that pass only the read phases of the rows that read them, a subset of the edges that ``cg_line`` passes.
 
-A gate near the root sees its clock 130 to 280 ps before the leaf registers, and it loses that time from its enable path. The enables are therefore computed a cycle ahead and launched from flip-flops placed beside the gates. The gates and their enable flip-flops are placed in the lowest rows of the channel, starting at the ground strap nearest the clock port (section Floorplan gives the reason).
+A gate near the root sees its clock 130 to 280 ps before the leaf registers, and it loses that time from its enable path. The enables are therefore computed a cycle ahead and launched from flip-flops placed beside the gates. The gates and their enable flip-flops are placed in the lowest three rows of the channel, three to a row 3 um apart, each flip-flop west of its gate, starting at the ground strap nearest the clock port and extending east. The clock port stands at x 60.9 um and that strap at x 71.0 um, so the group lies between it and the power strap at x 79.1 um (section Floorplan gives the reason).
 
-The tree is built for power and to at most 300 ps of insertion delay at the slow corner, 50 ps inside the limit, which the project's clock tree check holds over every register and macro clock pin. A leaf is filled up to 64 registers within 60 um, or as far as the aim of 60 ps at the register clock pins allows, and is driven by the smallest of BUFx4, BUFx6f, BUFx8 and BUFx12 that meets it. The tree builder's own bound on skew is 40 ps. Its estimate of a balanced tree's skew is about 30 ps, and under a bound of 20 ps it spent one more level on balancing (run record Clock tree depth and the supply drop at its root). Both modes' constraints limit every clock-path transition to 80 ps, which is a tenth of the period less margin and keeps the register clock pins well inside 60 ps at the typical corner. The memories are taken off the tree while it is built and hung back on it 40 ps ahead of the registers' mean, which gives their inputs hold and keeps the skew over registers and memories under 80 ps. Each memory clock pin takes the net of its branch whose arrival, plus two BUFx12 and 0.25 ps for each um of wire, comes nearest that aim.
+The tree is built for power and to at most 300 ps of insertion delay at the slow corner, 50 ps inside the limit, which the project's clock tree check holds over every register and macro clock pin. A leaf is filled up to 64 registers within 60 um, or as far as the aim of 60 ps at the register clock pins at the slow corner allows, and is driven by the smallest of BUFx4, BUFx6f, BUFx8 and BUFx12 that meets it. The tree builder's own bound on skew is 40 ps. Its estimate of a balanced tree's skew is about 30 ps, and under a bound of 20 ps it spent one more level on balancing (run record Clock tree depth and the supply drop at its root). Both modes' constraints limit every clock-path transition to 80 ps, which is a tenth of the period less margin and keeps the register clock pins well inside 60 ps at the typical corner. The project's clock tree check reads the slew at every pin of the tree (buffers, gates and clock pins) at every corner and mode on the final layout, and fails where one is over the limit. The memories are taken off the tree while it is built and hung back on it 40 ps ahead of the registers' mean, which gives their inputs hold and keeps the skew over registers and memories under 80 ps. Each memory clock pin takes a net of its own branch between the root gate and the first gate below it, never a net behind a local gate, whose arrival plus two BUFx12 and 0.25 ps for each um of wire comes nearest that aim. The aim and the wire price are set at the slow corner. The skew that results is not bounded by construction, and the project's clock tree check holds it to 80 ps.
 
-Only the valid bit of the input register, the framer, the enable and valid registers and the reset pipeline are ungated, about 1% of the flip-flops. The read registers of buffers 1 to 3 load only on their read phase and only in the rows that read them, in six groups behind gates of their own, and the outer rows have no read registers. The window registers, the registers of the outer rows, the column sums and the ring-sum, annulus and lane-select stages load only for a segment that holds a seed, because in typical load about 85% of segments hold none. The seed rule is therefore applied at T+3, straight from the read registers and the masked word, ahead of the window register. Its sources are chosen by one-hot selects, one copy for each middle row, which change with the parity of every word and drive wide fanouts. They load only for a word that completes a segment, on the completion flag at T+2, and hold through rows 0 to 5 and at word 0 of every row, where the completion flag masks the rule. A lane's operand register loads only when a seed is assigned to it, so an idle lane's multiplier inputs stay still and the multiply paths need no isolation gates. The lane's gate passes T+10 to T+13 for every seed, and each later stage of the lane (T+11, T+12 and the candidate at T+13) loads only at the edge that carries the seed, on the lane's valid bit for that edge from the shift register beside the root gate.
+Only the valid bit of the input register, the framer, the enable and valid registers and the reset pipeline are ungated, about 1% of the flip-flops. The read registers of buffers 1 to 3 load only on their read phase and only in the rows that read them, in six groups behind gates of their own, and the outer rows have no read registers. The window registers, the registers of the outer rows, the column sums and the ring-sum, annulus and lane-select stages load only for a segment that holds a seed, because in typical load about 85% of segments hold none. The seed rule is therefore applied at T+3, straight from the read registers and the masked word, ahead of the window register. Its sources are chosen by one-hot selects, one copy for each middle row, which change with the parity of every word and drive wide fanouts. They load at T+3 of a word that completes a segment, on its completion flag registered at T+2, and hold through rows 0 to 5 and at word 0 of every row, where the completion flag masks the rule. Buffer 4's write data takes the upper word of buffer 3's read registers through a parity register of its own (``odd_pair``), which loads on every edge, so the held selects never reach it. A lane's operand register loads only when a seed is assigned to it, so an idle lane's multiplier inputs stay still and the multiply paths need no isolation gates. The lane's gate passes T+10 to T+13 for every seed, and each later stage of the lane (T+11, T+12 and the candidate at T+13) loads only at the edge that carries the seed, on the lane's valid bit for that edge from the shift register beside the root gate.
 
 ``rst_n`` passes through a two-stage reset pipeline. While the internal reset is asserted every gate enable is forced on, so that the synchronous reset reaches every gated register. The minimum reset length of 8 cycles covers the two pipeline stages, the enable registers and the deepest valid shift register that the reset must clear. Data registers that are qualified by a valid bit carry no reset.
 
@@ -502,7 +502,7 @@ Timing budgets
 
 Macro inputs need 50 ps of hold at every corner, and a register that drives one directly falls about 31 ps short at the fast corner. That is 1,658 inputs, for which 1,700 to 6,600 hold buffers are budgeted in the pin bands. The count at the first clock tree chooses the remedy. The data inputs of buffers 1, 2, 3 and 5 are driven by macro outputs instead, and their hold is given under Hold at the macro inputs.
 
-Hold is repaired three times. After the tree and after global routing it is repaired on estimated wires, 10 ps past the constraints and 10 ps further at the memories' clock pins, because detailed routing then moves the path ends by up to 5 ps. Then the routed layout is extracted and repaired once more, hold at the fast corner 15 ps past the constraints at the registers and 16 ps at the memories' inputs, and any setup, slew or capacitance miss at the slow corner, with only the new cells placed and only their nets routed again. The aim is 8 ps of hold slack in sign-off, the hold uncertainty again. The flow's extraction gives short nets more capacitance than sign-off's and some large clock nets less, and measured at every end of two layouts it read register ends near the aim up to 6.7 ps and memory inputs up to 7.1 ps above sign-off (gap-1, gap-2, run record Extraction gap at every timing end).
+Hold is repaired three times. After the tree and after global routing it is repaired on estimated wires, 10 ps past the constraints and 10 ps further at the memories' clock pins, because detailed routing then moves the path ends by up to 5 ps. Then the routed layout is extracted and repaired once more, hold at the fast corner 15 ps past the constraints at the registers and 16 ps at the memories' inputs, and any setup, slew or capacitance miss at the slow corner, with only the new cells placed and only their nets routed again. The aim is 8 ps of hold slack in sign-off, the hold uncertainty again. The flow's extraction gives short nets more capacitance than sign-off's and some large clock nets less, and measured at every end of two layouts it read register ends near the aim up to 6.7 ps and memory inputs up to 7.1 ps above sign-off (gap-1 on release 1.1's tree, gap-2 on the tree of this release, run record Extraction gap at every timing end). That leaves 0.3 ps at the registers, so the gap is measured again on each released layout. The repairs time function mode, in which the hold checks at the scan inputs of the flip-flops are timed as well, so the shift paths between leaves are repaired with the rest.
 
 Floorplan
 ---------
