@@ -170,5 +170,5 @@ The plan was reviewed against the customer's requirements before design work, by
    * - R32
      - The margin of the routed repair's aim at the registers is 15 - 6.7 - 8 = 0.3 ps, and the gap was measured on two layouts.
      - note
-     - The gap is measured again on each released layout with ``make extraction-gap``, and the specification says so.
-     - gap-3 on the release layout
+     - The gap is measured again on each released layout with ``make extraction-gap``, and the specification says so. gap-3 read 8.2 ps at memory inputs, over the 16 ps aim's 8 ps, and the aim there was raised to 17 ps.
+     - gap-3, gap-4 on the release layout

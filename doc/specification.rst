@@ -502,7 +502,7 @@ Timing budgets
 
 Macro inputs need 50 ps of hold at every corner, and a register that drives one directly falls about 31 ps short at the fast corner. That is 1,658 inputs, for which 1,700 to 6,600 hold buffers are budgeted in the pin bands. The count at the first clock tree chooses the remedy. The data inputs of buffers 1, 2, 3 and 5 are driven by macro outputs instead, and their hold is given under Hold at the macro inputs.
 
-Hold is repaired three times. After the tree and after global routing it is repaired on estimated wires, 10 ps past the constraints and 10 ps further at the memories' clock pins, because detailed routing then moves the path ends by up to 5 ps. Then the routed layout is extracted and repaired once more, hold at the fast corner 15 ps past the constraints at the registers and 16 ps at the memories' inputs, and any setup, slew or capacitance miss at the slow corner, with only the new cells placed and only their nets routed again. The aim is 8 ps of hold slack in sign-off, the hold uncertainty again. The flow's extraction gives short nets more capacitance than sign-off's and some large clock nets less, and measured at every end of two layouts it read register ends near the aim up to 6.7 ps and memory inputs up to 7.1 ps above sign-off (gap-1 on release 1.1's tree, gap-2 on the tree of this release, run record Extraction gap at every timing end). That leaves 0.3 ps at the registers, so the gap is measured again on each released layout. The repairs time function mode, in which the hold checks at the scan inputs of the flip-flops are timed as well, so the shift paths between leaves are repaired with the rest.
+Hold is repaired three times. After the tree and after global routing it is repaired on estimated wires, 10 ps past the constraints and 10 ps further at the memories' clock pins, because detailed routing then moves the path ends by up to 5 ps. Then the routed layout is extracted and repaired once more, hold at the fast corner 15 ps past the constraints at the registers and 17 ps at the memories' inputs, and any setup, slew or capacitance miss at the slow corner, with only the new cells placed and only their nets routed again. The aim is 8 ps of hold slack in sign-off, the hold uncertainty again. The flow's extraction gives short nets more capacitance than sign-off's and some large clock nets less, and measured at every end of two layouts it read register ends near the aim up to 6.7 ps and memory inputs up to 8.2 ps above sign-off (gap-1 on release 1.1's tree, gap-2 and gap-3 on the tree of this release, run record Extraction gap at every timing end). That leaves 0.3 ps at the registers and 0.8 ps at the memories, so the gap is measured again on each released layout. The repairs time function mode, in which the hold checks at the scan inputs of the flip-flops are timed as well, so the shift paths between leaves are repaired with the rest.
 
 Floorplan
 ---------

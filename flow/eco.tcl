@@ -68,8 +68,8 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
-# Aim a picosecond further at the memories' inputs. Sign-off's extraction read their hold up to 7.1 ps
-# under the flow's, against 6.7 ps at the registers (run records of the extraction gap).
+# Aim two picoseconds further at the memories' inputs. Sign-off's extraction read their hold up to 8.2 ps
+# under the flow's, against 6.7 ps at the registers (run record Extraction gap at every timing end).
 set memory_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue

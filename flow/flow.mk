@@ -204,11 +204,11 @@ route: $(ROUTE_DONE)
 # Timing repair on the routed database, timed on its own extraction at the slow and fast corners.
 # Only new and resized cells move, and only their nets are routed again. Sign-off is to keep the 8 ps hold
 # uncertainty again in hand. Its extraction read register ends near the aim up to 6.7 ps and memory inputs
-# up to 7.1 ps under the flow's in gap-1 and gap-2, so hold is aimed 15 ps past the constraints, and 16 ps
-# at the memories, whose hold uncertainty of 8 ps is raised to 9 ps for the repair.
+# up to 8.2 ps under the flow's in gap-1 to gap-3, so hold is aimed 15 ps past the constraints, and 17 ps
+# at the memories, whose hold uncertainty of 8 ps is raised to 10 ps for the repair.
 ECO_DONE := $(FLOW_DIR)/eco/$(FLOW_TOP).def
 ECO_HOLD_MARGIN := 15
-ECO_MEMORY_HOLD_UNCERTAINTY := 9
+ECO_MEMORY_HOLD_UNCERTAINTY := 10
 ECO_SETUP_MARGIN := 0
 ECO_ROUNDS := 3
 # The settings are private, since the route stamp would inherit them as a prerequisite.

@@ -207,12 +207,12 @@ The cost was counted on release 1.1's routed database, timed as the repair stage
 
 The repair added about one buffer per end (771 for 739 ends), so an aim of 16 ps would add roughly 780 hold buffers to release 1.1, about as many as it has. The lasting remedy is to bring the flow's extraction of the large clock nets in line with sign-off's, after which the aim could fall towards 8 ps plus the spread of the gap (1% at -4.65 ps near the aim).
 
-The second layout (gap-2)
-------------------------
+The later layouts (gap-2, gap-3)
+-------------------------------
 
-gap-2 is ``make extraction-gap`` on tree-2 (commit 996e617, the clock tree of release 1.2 on the RTL of release 1.1), with the parasitics of its own sign-off run and ``GAP_HOLD_AIM=15``. Its tree has 626 buffers against 1,100, so most clock nets differ from release 1.1's.
+gap-2 is ``make extraction-gap`` on tree-2 (commit 996e617, the clock tree of release 1.2 on the RTL of release 1.1), and gap-3 on power-10 (commit 778ff9f, the layout of release 1.2 with the memories' aim at 16 ps), each with the parasitics of its own sign-off run and ``GAP_HOLD_AIM=15``. Their trees have about 600 buffers against 1,100, so most clock nets differ from release 1.1's.
 
-.. list-table:: Hold gap at FF in ps, gap-1 and gap-2
+.. list-table:: Hold gap at FF in ps
    :header-rows: 1
 
    * - Ends
@@ -220,25 +220,33 @@ gap-2 is ``make extraction-gap`` on tree-2 (commit 996e617, the clock tree of re
      - gap-1 1%
      - gap-2 min
      - gap-2 1%
+     - gap-3 min
+     - gap-3 1%
    * - every end
      - -15.58
      - -13.70
      - -12.27
      - -4.80
-   * - registers, flow slack under 38 ps (gap-1) or 45 ps (gap-2)
+     - -21.25
+     - -5.35
+   * - registers, flow slack under 38 ps (gap-1) or 45 ps (gap-2, gap-3)
      - -6.68
      - -3.87
      - -6.28
      - -4.31
+     - -6.17
+     - -4.47
    * - macros, the same
      - -7.10
      - -6.15
      - -6.73
      - -5.77
+     - -8.20
+     - -7.66
 
-The ports again make the low tail (``scan_out[6]`` at -12.27 ps, with 46.8 ps in sign-off), and the worst register ends at any slack are clock gate enables with 180 ps of slack. Sign-off hold of tree-2 was +10.2 ps.
+The ports make the low tail again (``scan_out[6]`` at -12.27 ps in gap-2, with 46.8 ps in sign-off), and so do the budget registers' choice. In gap-3 the worst macro ends near the aim are the status memory's write data (``wd_in[30]`` at -8.20 ps, flow +39.3 ps) and line buffer 4's (``wd_in[21]`` at -8.23 ps, flow +70.8 ps). Sign-off hold was +10.2 ps in tree-2 and +10.5 ps in power-10.
 
-Over both layouts the gap near the aim reached 6.7 ps at register ends and 7.1 ps at memory inputs. The repair stage therefore keeps its aim of 15 ps at the registers, which leaves sign-off at least 8.3 ps there, and raises the hold uncertainty of the memories' clock pins from 8 to 9 ps for the repair alone, which aims 16 ps at their inputs (``ECO_MEMORY_HOLD_UNCERTAINTY`` in ``flow/flow.mk``). That costs far fewer buffers than 16 ps everywhere, because 317 of gap-2's 12,050 ends near the aim are memory inputs, most of them with tens of picoseconds to spare.
+Over the three layouts the gap near the aim reached 6.7 ps at register ends and 8.2 ps at memory inputs. The repair stage therefore keeps its aim of 15 ps at the registers, which leaves sign-off at least 8.3 ps there, and raises the hold uncertainty of the memories' clock pins from 8 to 10 ps for the repair alone, which aims 17 ps at their inputs and leaves at least 8.8 ps (``ECO_MEMORY_HOLD_UNCERTAINTY`` in ``flow/flow.mk``). gap-2 led to 16 ps, gap-3 showed that too little, and release 1.2 is built with 17 ps. That costs far fewer buffers than a higher aim everywhere, because only 369 of gap-3's 12,134 ends near the aim are memory inputs, most of them with tens of picoseconds to spare.
 
 Failure checks
 --------------
@@ -255,4 +263,4 @@ A SPEF cut inside a net stopped at its syntax error, with exit code 1. ``scripts
 What was not measured
 ---------------------
 
-Two layouts were measured, so the change of the gap from one layout to the next rests on two samples. Hold at the slow corner, setup at the fast corner, the typical corner and the shift mode were not timed. The port ends' gap mixes the wires with the choice of the budget register, and that choice was not held fixed. The repair stage, with its two corners in one session, chose yet another register (``u_line_ctrl.odd_tower[208]``), and 35 of release 1.1's repair buffers serve output ports. The timer was compared with sign-off's own report for hold at the fast corner only. The extraction's capacitance was compared net by net, not layer by layer, and no correction of it was tried. The buffer counts for other aims are estimates from the slacks before the repair, not runs of the stage.
+Three layouts were measured, so the change of the gap from one layout to the next rests on three samples. Hold at the slow corner, setup at the fast corner, the typical corner and the shift mode were not timed. The port ends' gap mixes the wires with the choice of the budget register, and that choice was not held fixed. The repair stage, with its two corners in one session, chose yet another register (``u_line_ctrl.odd_tower[208]``), and 35 of release 1.1's repair buffers serve output ports. The timer was compared with sign-off's own report for hold at the fast corner only. The extraction's capacitance was compared net by net, not layer by layer, and no correction of it was tried. The buffer counts for other aims are estimates from the slacks before the repair, not runs of the stage.
