@@ -2,7 +2,7 @@ name,figure,value
 iso_engine,bench_event_cycles,250
 iso_engine,bench_latency_cycles,14
 iso_engine,bench_latency_spread_cycles,0
-iso_engine,cell_area_um2,5228.01
+iso_engine,cell_area_um2,5228.24
 iso_engine,core_area_um2,27217.4
 iso_engine,die_area_um2,28665.8
 iso_engine,excepted_endpoints,0
@@ -13,4 +13,4 @@ iso_engine,power_mw,50.3866
 iso_engine,setup_slack_ns,0.040615
 iso_engine,synth_cells,25125
 iso_engine,timed_endpoints,34435
-iso_engine,wire_length_um,328505
+iso_engine,wire_length_um,328498
