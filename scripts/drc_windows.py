@@ -138,10 +138,9 @@ def main():
             sys.exit(1)
         columns, rows, width, height = grid
         counts = {"wholly over a macro": 0, "partly over a macro": 0, "clear of the macros": 0}
+        totals = dict(counts)
         for column in range(columns):
             for row in range(rows):
-                if (column, row) in covered:
-                    continue
                 left, bottom = column * width, row * height
                 area = 0.0
                 for box in boxes:
@@ -150,8 +149,11 @@ def main():
                     area += overlap_x * overlap_y
                 share = area / (width * height)
                 key = "wholly over a macro" if share > 0.99 else "partly over a macro" if share > 0 else "clear of the macros"
-                counts[key] += 1
+                totals[key] += 1
+                if (column, row) not in covered:
+                    counts[key] += 1
         print("drc_windows: left out " + ", ".join(f"{count} {key}" for key, count in counts.items()))
+        print("drc_windows: covered " + ", ".join(f"{totals[key] - counts[key]} of {totals[key]} {key}" for key in totals))
     sys.exit(status)
 
 
