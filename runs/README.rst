@@ -537,4 +537,45 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - 
      - Repair buffers of the layout
 
+   * - power-10
+     - 778ff9f
+     - GDS with the pins fixed at their release 1.1 positions, whole sign-off with the record written, own clock check, ``make power``
+     - +40.6
+     - 0
+     - +10.5
+     - 2 tracks
+     - 0
+     - 5,228 (cells)
+     - Load enables for standard-cell power
+   * - gap-3
+     - 778ff9f
+     - slack of every end of power-10's final database on the flow's extraction and on sign-off's parasitics
+     - +28.8 (flow)
+     - 0
+     - +15.0 (fast, flow), +10.5 (sign-off's parasitics)
+     - 
+     - 
+     - 
+     - Extraction gap at every timing end
+   * - power-11
+     - fd21f36
+     - GDS with the routed repair's aim at 17 ps at the memories' inputs, whole sign-off with the record written, ``make power``
+     - +40.6
+     - 0
+     - +10.5
+     - 2 tracks
+     - 0
+     - 5,228 (cells)
+     - Extraction gap at every timing end
+   * - gap-4
+     - fd21f36
+     - gap-3 again on power-11's final database
+     - +28.8 (flow)
+     - 0
+     - +15.0 (fast, flow), +10.5 (sign-off's parasitics)
+     - 
+     - 
+     - 
+     - Extraction gap at every timing end
+
 Hold at placement is with ideal clocks and says little before the clock tree. Slacks after routing are on extracted parasitics, and sign-off's own figures are those of signoff-1.

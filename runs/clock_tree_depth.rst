@@ -15,46 +15,57 @@ Where the extra level arose
      - spares-4
      - release-1.1
      - tree-2
+     - release-1.2
    * - clock buffers built by the tree builder
      - 968
      - 1,100
      - 626
+     - 597
    * - cells on the clock port's net
      - 1 buffer, ``cg_out``
      - 5 buffers, ``cg_out``
      - 2 buffers, ``cg_out``
+     - 1 buffer, ``cg_out``
    * - registers behind 6 / 7 / 8 / 9 / 10 cells
      - 0 / 495 / 4,931 / 2,330 / 0
      - 0 / 0 / 661 / 2,401 / 4,694
      - 607 / 3,180 / 3,968 / 0 / 0
+     - 80 / 2,987 / 4,353 / 336 / 0
    * - level of the root gates (``cg_out`` at 0)
      - 1 to 3
      - 2 to 4
+     - 1 to 3
      - 1 to 3
    * - ``cg_line``: gate level, leaf nets (median registers), cells deep
      - 2, 114 (22), 7 to 8
      - 2, 158 (16), 8 to 10
      - 1, 113 (21), 5 to 7
+     - 1, 98 (25), 6 to 8
    * - ``cg_window``
      - 1, 280 (6), 8 to 9
      - 3, 321 (5), 9 to 10
      - 1, 138 (10), 7 to 8
+     - 2, 119 (19), 7 to 9
    * - ``cg_stage``
      - 2, 46 (14), 7 to 9
      - 3, 44 (13), 8 to 10
      - 1, 39 (18), 7 to 8
+     - 2, 40 (16), 7 to 9
    * - ``cg_out``
      - 0, 160 (6), 7 to 8
      - 0, 168 (5), 8 to 10
      - 0, 109 (7), 7 to 8
+     - 0, 105 (9), 7 to 8
    * - ungated registers
      - 31 (12), 7 to 9
      - 39 (9), 8 to 9
      - 22 (16), 6 to 8
+     - 24 (11), 6 to 7
    * - insertion and skew at SS, flow's extraction (ps)
      - 299.7, 51.8
      - 336.0, 62.3
      - 293.1, 70.2
+     - 291.8, 58.9
 
 The extra level of release 1.1 lies in two places. The tree builder split the clock port's load over five buffers and put two or three buffers in front of every root gate but ``cg_out``, where spares-4 had one or two. Below the gates, ``cg_line`` and ``cg_window`` were cut into more and smaller leaves (158 leaves of 16 registers against 114 of 22), which took one more level to reach. The lane registers' placement regions of release 1.1 moved the ``lane_select`` registers of ``cg_window`` beside column B and changed the placement that the builder started from, but the settings decided how it answered.
 
@@ -166,8 +177,28 @@ Release 1.1's worst VSS point was ``clkbuf_2_0_0_clk`` (x 62.7, y 3.2 um) at 14.
      - 1.1
      - 0.9
      - 0.8
+   * - VSS, release-1.2
+     - 1.1
+     - 1.1
+     - 1.1
+     - 4.0
+     - 5.9
+     - 5.6
+     - 3.5
+     - 1.3
+     - 0.7
+   * - VDD, release-1.2
+     - 0.4
+     - 1.2
+     - 3.1
+     - 3.4
+     - 3.2
+     - 1.9
+     - 1.3
+     - 1.1
+     - 0.8
 
-tree-2's sign-off IR check read 1.29% on VDD and 0.97% on VSS. The worst VDD point moved to two root buffers of the register tree at x 108.3, y 12.7 um (9.8 mV), in the same kind of stub at the channel's east edge, where the last power strap is at x 95.3 um and column B's halo begins at 108.7 um. That stub and its twin on the west side are the weak spots of the grid that remain. Straps at the channel's edges were not tried, because their via stacks would stand where the memories' pin wires turn (section Floorplan of the specification).
+tree-2's sign-off IR check read 1.29% on VDD and 0.97% on VSS, and release 1.2, whose pins are those of release 1.1 with the clock port at x 60.9 um, read 1.13% and 1.14%. The gates stand 10 to 19 um east of the port there, and the drop under them stays under 6 mV. The worst VDD point moved to two root buffers of the register tree at x 108.3, y 12.7 um (9.8 mV), in the same kind of stub at the channel's east edge, where the last power strap is at x 95.3 um and column B's halo begins at 108.7 um. That stub and its twin on the west side are the weak spots of the grid that remain. In release 1.2 the worst VSS point is a leaf buffer of the register tree at x 61.2, y 30.2 um in the west stub (8.0 mV), and the worst VDD point an input buffer at the west edge (7.9 mV). Straps at the channel's edges were not tried, because their via stacks would stand where the memories' pin wires turn (section Floorplan of the specification).
 
 Root gates' enables
 -------------------
@@ -180,23 +211,30 @@ The enable of each root gate is launched by a register at the full insertion del
    * - Gate
      - release-1.1 (ps)
      - tree-2 (ps)
+     - release-1.2 (ps)
    * - ``cg_out``
      - 522.5
      - 567.0
+     - 573.2
    * - ``cg_line``
      - 572.2
      - 603.5
+     - 619.3
    * - ``cg_window``
      - 595.5
      - 580.8
+     - 629.7
    * - ``cg_stage``
      - 602.5
      - 600.4
+     - 642.5
    * - ``cg_lane[0]`` to ``cg_lane[3]``
      - 603.5 to 658.9
      - 645.6 to 689.7
+     - 619.8 to 674.6
    * - ``cg_cfg``
      - 659.1
      - 690.5
+     - 652.8
 
 tree-2 is the flow of commit 996e617 on the RTL of release 1.1, with the bound, the leaves and the gates' start changed together. Its sign-off of slack, electrical rules and IR passed, with setup +41.8 ps and hold +10.2 ps. Its standard cells drew 0.528, 4.424 and 10.225 mW in idle, typical and full load against release 1.1's 0.625, 4.665 and 10.630 mW, of which the tree took 1.277 mW in typical load against 1.536 mW.

@@ -207,10 +207,10 @@ The cost was counted on release 1.1's routed database, timed as the repair stage
 
 The repair added about one buffer per end (771 for 739 ends), so an aim of 16 ps would add roughly 780 hold buffers to release 1.1, about as many as it has. The lasting remedy is to bring the flow's extraction of the large clock nets in line with sign-off's, after which the aim could fall towards 8 ps plus the spread of the gap (1% at -4.65 ps near the aim).
 
-The later layouts (gap-2, gap-3)
--------------------------------
+The later layouts (gap-2 to gap-4)
+----------------------------------
 
-gap-2 is ``make extraction-gap`` on tree-2 (commit 996e617, the clock tree of release 1.2 on the RTL of release 1.1), and gap-3 on power-10 (commit 778ff9f, the layout of release 1.2 with the memories' aim at 16 ps), each with the parasitics of its own sign-off run and ``GAP_HOLD_AIM=15``. Their trees have about 600 buffers against 1,100, so most clock nets differ from release 1.1's.
+gap-2 is ``make extraction-gap`` on tree-2 (commit 996e617, the clock tree of release 1.2 on the RTL of release 1.1), and gap-3 on power-10 (commit 778ff9f, the layout of release 1.2 with the memories' aim at 16 ps), each with the parasitics of its own sign-off run and ``GAP_HOLD_AIM=15``. gap-4 is the same measurement on power-11, the layout of release 1.2, and reads the same figures as gap-3 to 0.01 ps. Their trees have about 600 buffers against 1,100, so most clock nets differ from release 1.1's.
 
 .. list-table:: Hold gap at FF in ps
    :header-rows: 1

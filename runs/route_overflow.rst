@@ -1,5 +1,5 @@
 Global route overflow cleared (route-2, signoff-4, power-5)
-==========================================================
+===========================================================
 
 route-1 ended global routing with 6 edges on M6 over their derated capacity, and one after repair. The edges lay over line buffer 2, under the M9 straps at x 38.61 and 46.71 um, and two more in the channel at (95, 25.6) um. Over a memory, M6 is the only horizontal routing layer, since the macro blocks M1 to M4 and M7 is the top routing layer, and under each strap the via stacks from the macro's M4 supply pins take some of its tracks. The crossing wires there join the tower registers in the west region to the logic beside column A. The router reported free tracks on every overflowing edge, and detailed routing had left them free, so the derate rather than the track supply fell short. Commit 4e5ec4d derates M6 by 15% instead of 20% and keeps M7 at 20%, which raises M6's derated capacity by 0.4%.
 
