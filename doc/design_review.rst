@@ -160,7 +160,7 @@ The plan was reviewed against the customer's requirements before design work, by
    * - R30
      - Registers are repaired to 10 ps of hold before routing and to 15 ps after it, so most ends that the earlier repairs leave near their aim are padded again in the routed, congested channel.
      - note
-     - Kept. The repair on the routed database pads only the ends that miss on the extracted wires, and an aim of 20 ps before routing would pad ends that routing leaves above 15 ps as well. The routed repair added 676 buffers and rerouted their nets with no router violation.
+     - Kept. The repair on the routed database pads only the ends that miss on the extracted wires, and an aim of 20 ps before routing would pad ends that routing leaves above 15 ps as well. The routed repair added 680 buffers and rerouted their nets with no router violation.
      - the routed repair's report and sign-off hold at the fast corner (release-1.2)
    * - R31
      - The SDC limits clock-path transitions to 80 ps, which obliges a measurement at every tree pin, but the plan names its check only for insertion, and a 60 ps leaf aim at the typical corner would be about 85 to 95 ps at the slow corner.

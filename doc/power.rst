@@ -19,7 +19,7 @@ This note gives the power of the routed engine for the three workloads of the sp
      - 5.9%
      - at most 14% of full, and 0.56 mW for release 1.2
    * - typical
-     - 4.111
+     - 4.110
      - 42.8%
      - 4.665
      - 43.9%
@@ -38,7 +38,7 @@ At synthesis 99.0% of the 7,749 flip-flops sit behind clock gates, against the l
 What changed
 ------------
 
-Release 1.2 took typical load down by 0.554 mW and idle load by 0.303 mW in three steps, each measured on a routed layout.
+Release 1.2 took typical load down by 0.555 mW and idle load by 0.303 mW in three steps, each measured on a routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -57,19 +57,19 @@ Release 1.2 took typical load down by 0.554 mW and idle load by 0.303 mW in thre
      - tree-2
      - 0.528
      - 4.424
-     - 10.225
+     - 10.224
    * - load enables in the RTL: input word, lane stages, read registers by row, seed rule's selects
      - power-9
      - 0.324
      - 4.069
-     - 9.572
+     - 9.571
    * - pins fixed at their release 1.1 positions, which keeps the clock port at x 60.9 um, and the repair's hold aim at the memories raised from 16 to 17 ps
      - power-10, power-11, release-1.2
      - 0.322
-     - 4.111
+     - 4.110
      - 9.613
 
-The pins had moved in power-9, the clock port by 15 um towards the root gates. Put back, the port stands 10 to 19 um west of the gates, and the layout takes 0.042 mW more in typical load. The four hold buffers of the higher aim take less than 0.001 mW. The run records Clock tree depth and the supply drop at its root, Load enables for standard-cell power and Repair buffers of the layout give the causes. Placement fixes that halved the repair buffers on release 1.1's design saved nothing on top of these steps, and are not used.
+The pins had moved in power-9, the clock port by 15 um towards the root gates. Put back, the port stands 10 to 19 um west of the gates, and the layout takes 0.041 mW more in typical load. The four hold buffers of the higher aim take less than 0.001 mW. The run records Clock tree depth and the supply drop at its root, Load enables for standard-cell power and Repair buffers of the layout give the causes. Placement fixes that halved the repair buffers on release 1.1's design saved nothing on top of these steps, and are not used.
 
 Power by branch and group
 -------------------------

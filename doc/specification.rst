@@ -790,4 +790,4 @@ The RTL was frozen at commit fe8fe32. The outline above, the macro positions and
 
 The RTL changed at commit 4d654d6, which takes the outer rows of the window from the macro outputs. Its reason is typical power. power-5 measured typical load at 47.4% of full against the limit of 45%, and in it the read registers of all six line buffers loaded on each read phase of each event word. The interface, INFO, the reference model and the test cases did not change, and the outline, the macro positions and the pins stay as frozen at fe8fe32. Both conditions that the change set itself were met. After its first clock tree the data inputs of buffers 1, 2, 3 and 5 met hold at the fast corner by 113 to 156 ps with no hold buffer, and the outer-row registers by 160 ps (power-7). On its routed database typical load is 43.5% of full and idle load 5.4% (signoff-6, commit 7742528).
 
-The RTL changed again for standard-cell power after release 1.1, whose routed database took 0.625 mW in idle and 4.665 mW in typical load (release-1.1). The changes gate the input word registers on ``in_valid``, load each lane stage only at the edge that carries its seed, load the read registers of buffers 1 to 3 only in the rows that read them, and hold the seed rule's source selects while no segment completes. Ports, INFO, latency, throughput, the reference model and the test cases did not change. On the synthesized netlist without parasitics they took idle load from 0.291 to 0.135 mW, typical from 2.910 to 2.695 mW and full from 7.059 to 6.631 mW.
+The RTL changed again for standard-cell power after release 1.1, whose routed database took 0.625 mW in idle and 4.665 mW in typical load (release-1.1). The changes gate the input word registers on ``in_valid``, load each lane stage only at the edge that carries its seed, load the read registers of buffers 1 to 3 only in the rows that read them, and hold the seed rule's source selects while no segment completes. Ports, INFO, latency, throughput, the reference model and the test cases did not change. On the synthesized netlist without parasitics they took idle load from 0.291 to 0.135 mW, typical from 2.910 to 2.695 mW and full from 7.059 to 6.631 mW. With the clock tree of release 1.2 the routed database takes 0.322 mW in idle, 4.110 mW in typical and 9.613 mW in full load (release-1.2), and the pins stay where release 1.1 has them.

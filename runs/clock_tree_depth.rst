@@ -237,4 +237,4 @@ The enable of each root gate is launched by a register at the full insertion del
      - 690.5
      - 652.8
 
-tree-2 is the flow of commit 996e617 on the RTL of release 1.1, with the bound, the leaves and the gates' start changed together. Its sign-off of slack, electrical rules and IR passed, with setup +41.8 ps and hold +10.2 ps. Its standard cells drew 0.528, 4.424 and 10.225 mW in idle, typical and full load against release 1.1's 0.625, 4.665 and 10.630 mW, of which the tree took 1.277 mW in typical load against 1.536 mW.
+tree-2 is the flow of commit 996e617 on the RTL of release 1.1, with the bound, the leaves and the gates' start changed together. Its sign-off of slack, electrical rules and IR passed, with setup +41.8 ps and hold +10.2 ps. Its standard cells drew 0.528, 4.424 and 10.224 mW in idle, typical and full load against release 1.1's 0.625, 4.665 and 10.630 mW, of which the tree took 1.277 mW in typical load against 1.536 mW.

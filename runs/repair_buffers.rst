@@ -249,7 +249,7 @@ repair-4 is commit d66e8e5, whose flow and RTL are those of power-9 (commit 620c
      - 1.200
      - 1.227
    * - typical, idle, full load
-     - 4.069, 0.324, 9.572
+     - 4.069, 0.324, 9.571
      - 4.079, 0.316, 9.541
    * - setup, slow corner, flow (ps)
      - +41.0

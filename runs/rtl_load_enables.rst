@@ -77,7 +77,7 @@ Each change was measured on the synthesized netlist with the testbench's three w
 
 The typical figure rose by 0.017 mW with the first change because the new gate's output net, 122 clock pins, is counted now, where the clock port drove those pins uncounted before. In a layout a leaf buffer of the tree drives them in both cases. The flip-flop count stayed at 7,749.
 
-On the routed layout, together with the clock tree of release 1.2 (run record Clock tree depth and the supply drop at its root), the standard cells drew 0.324, 4.069 and 9.572 mW in idle, typical and full load (integ-2, commit 620cf50), against 0.528, 4.424 and 10.225 mW for the same tree on release 1.1's RTL (tree-2).
+On the routed layout, together with the clock tree of release 1.2 (run record Clock tree depth and the supply drop at its root), the standard cells drew 0.324, 4.069 and 9.571 mW in idle, typical and full load (power-9, commit 620cf50), against 0.528, 4.424 and 10.224 mW for the same tree on release 1.1's RTL (tree-2). Release 1.2, whose pins stand where release 1.1's do, draws 0.322, 4.110 and 9.613 mW (release-1.2).
 
 Checks
 ------
