@@ -577,5 +577,45 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - 
      - 
      - Extraction gap at every timing end
+   * - release-1.2
+     - 8d38db1
+     - ``make signoff`` on a clean clone with an empty build folder, then ``--release``, ``make views views-readback release-manifest``
+     - +40.6
+     - 0
+     - +10.5
+     - 2 tracks
+     - 0
+     - 5,228 (cells)
+     - Release 1.2
+   * - release-1.1-rebuild
+     - c98fcec
+     - ``make final`` in a worktree of release 1.1's commit with an empty build folder, final DEF and netlist byte-identical to release-1.1's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.2
+   * - drc-1.2
+     - 8d38db1
+     - sampled DRC check of release 1.2's layout with seeds 1 to 8, each ``--only drc --seed N``, and the count of windows
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - Release 1.2
+   * - drc-1.1
+     - c98fcec
+     - sampled DRC check of release 1.1's layout with seeds 10 to 21, and the count of windows with the earlier draws
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - Release 1.2
 
 Hold at placement is with ideal clocks and says little before the clock tree. Slacks after routing are on extracted parasitics, and sign-off's own figures are those of signoff-1.
