@@ -55,7 +55,7 @@ define flow_save
 	  $(LAYOUT_RUN) flow/write_def.tcl > $(FLOW_DIR)/$(1)/write_def.log 2>&1
 endef
 
-.PHONY: synth floorplan gplace place cts global-route route-map route eco final views views-readback signoff-run ci-flow check-floorplan equiv flow-clean
+.PHONY: synth floorplan gplace place cts global-route route-map route eco final views views-readback signoff-run ci-flow check-floorplan equiv pin-positions flow-clean
 FORCE:
 
 # Stamps hold the hash of a stage's inputs and change only when it does
@@ -374,6 +374,14 @@ equiv: $(GPLACE_DONE)
 	  $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
 	cd "$$(realpath $(EQUIV_DIR))"; status=0; $(call equiv_prove,job.yaml) > prove.log 2>&1 || status=$$?; \
 	  tail -5 prove.log; exit $$status
+
+# Pin positions of a released layout into flow/pin_positions.tcl, which the pin hook places ahead of the
+# pin placer. PINS_ODB names the release's final database and PINS_RELEASE the release, for the header.
+PINS_RELEASE ?= release 1.1
+pin-positions:
+	@test -n "$(PINS_ODB)" || { echo "flow: pin-positions needs PINS_ODB=FILE"; exit 2; }
+	PINS_ODB=$(PINS_ODB) PINS_OUT=flow/pin_positions.tcl PINS_RELEASE="$(PINS_RELEASE)" \
+	  $(LAYOUT_RUN) flow/write_pin_positions.tcl 2>&1 | grep '^pin positions:'
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
