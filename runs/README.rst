@@ -502,7 +502,7 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - +35.0
      - 0
      - +10.8
-     - 0
+     - 3 tracks
      - 0
      - 5,202 (cells)
      - Load enables for standard-cell power
@@ -512,7 +512,7 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - +41.0 (flow)
      - 0
      - +15.0 (fast, flow)
-     - 0
+     - 4 tracks
      - 0
      - 15,337 (design)
      - Load enables for standard-cell power
@@ -522,7 +522,7 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - +27.5 (flow)
      - 0
      - +14.6 (fast, flow)
-     - 
+     - 1 track
      - 0
      - 
      - Repair buffers of the layout
@@ -532,7 +532,7 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - +33.9 (flow)
      - 0
      - +15.0 (fast, flow)
-     - 
+     - 3 tracks
      - 0
      - 
      - Repair buffers of the layout
