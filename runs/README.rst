@@ -599,7 +599,7 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - Release 1.2
    * - drc-1.2
      - 8d38db1
-     - sampled DRC check of release 1.2's layout with seeds 1 to 8, each ``--only drc --seed N``, and the count of windows
+     - sampled DRC check of release 1.2's layout with seeds 1 to 20, each ``--only drc --seed N``, and the count of windows
      - 
      - 
      - 

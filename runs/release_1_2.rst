@@ -105,6 +105,6 @@ The global route of release 1.2 leaves two gcell edges one track over capacity o
 DRC draws
 ---------
 
-The release run's own draw covered 61 of the 304 windows. Draws with seeds 1 to 8 on power-11's layout, whose GDS holds the release's layout, brought that to 174 windows with no violation: 112 of the 150 windows clear of the macros, 50 of the 91 partly over a macro and 12 of the 63 wholly over one. The last two seeds added 5 and 3 windows.
+The release run's own draw covered 61 of the 304 windows. Draws with seeds 1 to 20 on power-11's layout, whose GDS holds the release's layout, brought that to 215 windows with no violation: 129 of the 150 windows clear of the macros, 62 of the 91 partly over a macro and 24 of the 63 wholly over one. Seeds 1 to 8 reached 174 windows, and the last seeds added one window or none each.
 
 On release 1.1's layout the release run's draw and 21 further seeds (1 to 21) covered 212 of the 304 windows with no violation: 128 of the 150 windows clear of the macros, 61 of the 91 partly over a macro and 23 of the 63 wholly over one. Seeds 10 to 21 added 40 windows to the 172 of the first ten draws.
