@@ -233,7 +233,7 @@ Each address is read before it is overwritten. At word 9, buffers 2 and 3 write 
 
 A stored tower is 16 bits: masked ET in bits 9:0, H/E code in bits 12:10, the good bit in bit 13, and bits 15:14 written as 0. The H/E code of a seed is read from buffer 2 only. Buffers 0 and 1 pass it on through their macro outputs, and buffers 3 to 5 store it as 0.
 
-A memory is enabled only for the accesses in the table below, and every chip enable is low while ``scan_en`` is high. W is the edge that registers a word, as above, and R is the first edge at which ``rst_n`` is sampled high after a reset, as in the Reset section of the Isolation engine interface document. An enable is high in the cycle before the edge of its access.
+A memory is enabled only for the accesses in the table below, and every chip enable is low while ``scan_en`` is high. W is the edge that registers a word, as above, and R is the first edge at which ``rst_n`` is sampled high after a reset, as in the Reset section of the Isolation engine interface document. An enable is high in the cycle before the edge of its access. The chip enables are the ``ce_in`` pins of the macros ``u_status_mem.u_sram.u_status`` (status memory) and ``u_line_ctrl.g_buffer[k].u_buffer.u_line`` (line buffer k). The status memory's clock pin rises only at edges that ``cg_stage`` passes, and each line buffer's only at edges that ``cg_line`` passes (gate table under Clocking, gating and reset). Before the fourth edge at which ``rst_n`` is sampled low, the enables follow state that the reset has not yet cleared, and the table does not apply.
 
 .. list-table::
    :header-rows: 1
@@ -421,7 +421,7 @@ Idle power must stay under 14% of full load, so every large branch stops at a ga
 
 Each enable is the work entering the branch in the next cycle, or any valid bit still held in the branch, or the reset. A small shift register of valid bits beside each gate, outside its branch, tracks what is in flight, so a branch keeps its clock until its last item has left. The mask and line-buffer branches drain the end of every event, a lane runs until its seed leaves T+13, and the output register takes one more edge after its last item, so that ``out_valid``, ``out_resp`` and ``out_eoe`` return to 0. ``cg_stage`` also runs while the sweep is active.
 
-The next table gives the only edges at which each gate may pass the clock, with W and R as in the memory table, T the edge of a segment's completing word and E the edge at which a trailer leaves. The last edge of each row is the end of the branch's drain. In addition, every gate passes each edge from the third edge at which ``rst_n`` is sampled low up to edge R+2, because the internal reset forces the enables on. Assertions in the RTL check these rules and the memory enables in every testbench run on the RTL.
+The next table gives the only edges at which each gate may pass the clock, with W and R as in the memory table, T the edge of a segment's completing word and E the edge at which a trailer leaves. A gate passes an edge when the ``GCLK`` pin of its cell rises. The root gate ``cg_NAME`` is the cell ``u_clock_ctrl.cg_NAME.u_icg``, and the read-register gates of the line buffers are ``u_line_ctrl.u_gate_GROUP.u_icg``. The last edge of each row is the end of the branch's drain. In addition, every root gate passes each edge from the third edge at which ``rst_n`` is sampled low up to edge R+2, because the internal reset forces the enables on. The reset does not force the read-register gates on. Before the fourth edge at which ``rst_n`` is sampled low, the gates follow state that the reset has not yet cleared, and the table does not apply. Assertions in the RTL check these rules and the memory enables in every testbench run on the RTL, and the testbench checks them at the cells and macro pins on the RTL and on both netlists.
 
 .. list-table::
    :header-rows: 1
@@ -459,6 +459,24 @@ The next table gives the only edges at which each gate may pass the clock, with 
    * - ``cg_cfg``
      - a register write or a start of event registered at W
      - W+2
+   * - ``u_gate_low`` (buffers 1 and 2)
+     - an odd word of rows 6 to 23, or word 9 of row 5, accepted into an event at W
+     - W+4
+   * - ``u_gate_odd`` (buffers 1 and 2)
+     - word 1 or 5 of rows 6 to 23 accepted into an event at W
+     - W+4
+   * - ``u_gate_even`` (buffers 1 and 2)
+     - word 3, 7 or 9 of rows 6 to 23, or word 9 of row 5, accepted into an event at W
+     - W+4
+   * - ``u_gate_low3`` (buffer 3)
+     - an odd word of rows 4 to 23, or word 9 of row 3, accepted into an event at W
+     - W+4
+   * - ``u_gate_odd3`` (buffer 3)
+     - word 1 or 5 of rows 4 to 23 accepted into an event at W
+     - W+4
+   * - ``u_gate_even3`` (buffer 3)
+     - word 3, 7 or 9 of rows 4 to 23, or word 9 of row 3, accepted into an event at W
+     - W+4
 
 The input words are registered at the port with no logic in between. The registers of ``in_data``, ``in_sof``, ``in_sor`` and ``in_cfg`` sit behind a gate of their own (``u_gate_word``) whose enable is ``in_valid``, so they keep the last word while no word arrives and take no edge in idle. Every stage that reads them is qualified by ``valid_q`` or by the valid bits after it. Besides the valid bit of the input register, only that gate and the enable register of ``cg_stage`` sample ``in_valid``, the latter through one OR gate, so that the mask branch is clocked on the edge after a word arrives. ``u_gate_word`` is a local gate on the ungated clock, placed with the input registers, and the reset does not force it on, since the word registers carry no reset and nothing reads them without a valid bit. Its enable takes the 450 ps input budget like the registers, and in release 1.2 it had 574 ps of setup slack at the slow corner. The read-register gates of buffers 1 to 3 are local gates below ``cg_line`` that pass only the read phases of the rows that read them, a subset of the edges that ``cg_line`` passes.
 
