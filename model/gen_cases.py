@@ -491,13 +491,55 @@ class Layout:
 
 # Case assembly
 
+# Work of each edge, for the testbench's gate and memory enable checks
+WORK_DIGITS = 4
+WORK_ACCEPTED = 1 << 8
+WORK_WRITE = 1 << 9
+WORK_START = 1 << 10
+WORK_SEEDS = 12
+
+
+class WorkModel(m.IsoModel):
+    def _power_up(self):
+        super()._power_up()
+        self.work = {}
+
+    def _mark(self, edge, bits):
+        self.work[edge] = self.work.get(edge, 0) | bits
+
+    def _take(self, edge, data):
+        self._mark(edge, WORK_ACCEPTED | len(self.event.words))
+        super()._take(edge, data)
+
+    def _start(self, edge, data):
+        self._mark(edge, WORK_START)
+        super()._start(edge, data)
+
+    def _configure(self, edge, data):
+        if data >> 124 == m.OP_REGISTER_WRITE:
+            self._mark(edge, WORK_WRITE)
+        super()._configure(edge, data)
+
+    # Keep the seeded segments that a reset later takes out of the output
+    def _close(self, edge_e, cause, trailer=True):
+        first = len(self.groups)
+        super()._close(edge_e, cause, trailer)
+        for _, edge_t, mask, _ in self.groups[first:]:
+            self._mark(edge_t, mask << WORK_SEEDS)
+
+
+def write_work(folder, model, length):
+    m.write_hex(os.path.join(folder, "work.hex"), [model.work.get(edge, 0) for edge in range(length)], WORK_DIGITS)
+
+
 def finish(name, stim, lanes=LANES, folder=None):
-    model = m.IsoModel(lanes=lanes, latency=LATENCY)
+    model = WorkModel(lanes=lanes, latency=LATENCY)
     result = model.run(stim.lines)
     check(not model.hazards, f"{name}: " + "; ".join(model.hazards[:5]))
     check(len(stim.lines) < 1 << 24, f"{name}: too long")
     target = os.path.join(folder or CASES_DIR, name)
     m.write_case(target, stim.lines, result, LATENCY)
+    write_work(target, model, len(stim.lines))
     print(f"gen_cases: {name}: {len(stim.lines)} edges, {len(result.candidates)} candidate edges, "
           f"{len(result.trailers)} trailers, {len(result.responses)} responses")
     return model, result
@@ -1527,6 +1569,23 @@ def case_tag_reuse(folder=None):
 
 # Resets in traffic
 
+def four_seeds(frame, status, seed_thr, row, segment):
+    # Try each pattern until the status map leaves all four towers seeds and adds no seed elsewhere
+    first = 8 * segment + 4
+    inside = lambda place: place[0] == row and first <= place[1] < first + 8
+    others = [p for p in seed_positions(frame, status, seed_thr) if not inside(p)]
+    for pattern in PATTERNS:
+        for dr in (-1, 0, 1):
+            for column in range(first, first + 8):
+                frame.set(row + dr, column, 5)
+        for j, et in zip(pattern, (300, 320, 340, 360)):
+            frame.set(row, first + j, et)
+        found = seed_positions(frame, status, seed_thr)
+        if len([p for p in found if inside(p)]) == 4 and all(p in others for p in found if not inside(p)):
+            return
+    raise CaseError(f"no four seeds fit segment {segment} of row {row}")
+
+
 def case_reset_mid(folder=None):
     rng = random.Random(1010)
     stim = Stimulus()
@@ -1546,6 +1605,10 @@ def case_reset_mid(folder=None):
     frame_a = moderate_frame(rng, 35)
     frame_b = moderate_frame(rng, 20, rows=list(range(3, 7)) + [11], late_rows=(7,), late_segments=(7, 8))
     frame_c = moderate_frame(rng, 35, late_rows=(20,), late_segments=range(9))
+
+    # Put a seed on every lane in the segment completed 11 edges before the reset, so that
+    # lane 3's candidate register loads at the third edge of the reset and its output must not
+    four_seeds(frame_b, status, 40, 7, 8)
     stim.event(frame_a)
     stim.idle(GAP)
 

@@ -456,7 +456,7 @@ def test_regenerated_cases_are_identical(tmp_path):
     generated = sorted(os.listdir(tmp_path))
     assert [n for n in names if os.path.isdir(os.path.join(g.CASES_DIR, n))] == generated
     for name in generated:
-        for file in ("stim.hex", "cand.hex", "trl.hex", "rsp.hex", "meta.hex"):
+        for file in ("stim.hex", "cand.hex", "trl.hex", "rsp.hex", "meta.hex", "work.hex"):
             print(f"comparing {name}/{file}")
             assert filecmp.cmp(tmp_path / name / file, os.path.join(g.CASES_DIR, name, file), shallow=False)
 
