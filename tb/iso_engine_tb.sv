@@ -1,8 +1,155 @@
 // Isolation engine testbench
 
+package iso_probe_pkg;
+  localparam int GATES = 15;
+  localparam int MACROS = 7;
+
+  // Gate numbers
+  localparam int CG_STAGE = 0;
+  localparam int CG_LINE = 1;
+  localparam int CG_WINDOW = 2;
+  localparam int CG_LANE = 3;
+  localparam int CG_OUT = 7;
+  localparam int CG_CFG = 8;
+  localparam int GATE_LOW = 9;
+  localparam int GATE_ODD = 10;
+  localparam int GATE_EVEN = 11;
+  localparam int GATE_LOW3 = 12;
+  localparam int GATE_ODD3 = 13;
+  localparam int GATE_EVEN3 = 14;
+
+  // Macro numbers, line buffer k is LINE_BUFFER + k
+  localparam int STATUS_MEMORY = 0;
+  localparam int LINE_BUFFER = 1;
+
+  localparam string GATE_NAMES [GATES] = '{
+    "cg_stage", "cg_line", "cg_window", "cg_lane[0]", "cg_lane[1]", "cg_lane[2]", "cg_lane[3]",
+    "cg_out", "cg_cfg", "u_gate_low", "u_gate_odd", "u_gate_even", "u_gate_low3", "u_gate_odd3",
+    "u_gate_even3"};
+
+  // Probe observations
+  string gate_cells [$];
+  string gate_path [GATES];
+  string macro_path [MACROS];
+  string duplicates;
+  bit gate_rose [GATES];
+  bit macro_rose [MACROS];
+  logic macro_ce [MACROS];
+  logic macro_we [MACROS];
+  int sample;
+
+  function automatic int find(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return i;
+    return -1;
+  endfunction
+
+  // Drop the escapes that a flat netlist puts around an instance name
+  function automatic string plain(string path);
+    string result;
+    result = "";
+    for (int i = 0; i < path.len(); i++)
+      if (path[i] != 8'h5c && path[i] != 8'h20)
+        result = {result, path.substr(i, i)};
+    return result;
+  endfunction
+
+  function automatic int gate_number(string path);
+    string name;
+    name = plain(path);
+    foreach (GATE_NAMES[i])
+      if (find(name, {(i < GATE_LOW) ? "u_clock_ctrl." : "u_line_ctrl.", GATE_NAMES[i], ".u_icg."}) >= 0)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic int macro_number(string path);
+    string name;
+    name = plain(path);
+    if (find(name, "u_status_mem.u_sram.u_status.") >= 0)
+      return STATUS_MEMORY;
+    for (int k = 0; k < MACROS - LINE_BUFFER; k++)
+      if (find(name, $sformatf("u_line_ctrl.g_buffer[%0d].u_buffer.u_line.", k)) >= 0)
+        return LINE_BUFFER + k;
+    return -1;
+  endfunction
+
+  // Name the cell that holds a probe
+  function automatic string cell_path(string path);
+    string name;
+    name = plain(path);
+    for (int i = name.len() - 1; i > 0; i--)
+      if (name[i] == 8'h2e)
+        return name.substr(0, i - 1);
+    return name;
+  endfunction
+
+  function automatic void add_gate(int number, string path);
+    if (gate_path[number] != "")
+      duplicates = {duplicates, " ", cell_path(path)};
+    gate_path[number] = cell_path(path);
+  endfunction
+
+  function automatic void add_macro(int number, string path);
+    if (macro_path[number] != "")
+      duplicates = {duplicates, " ", cell_path(path)};
+    macro_path[number] = cell_path(path);
+  endfunction
+endpackage
+
+// Probe of a clock gate cell
+module iso_gate_probe (
+  input logic GCLK
+);
+  int number;
+
+  initial begin
+    iso_probe_pkg::gate_cells.push_back($sformatf("%m"));
+    number = iso_probe_pkg::gate_number($sformatf("%m"));
+    if (number >= 0)
+      iso_probe_pkg::add_gate(number, $sformatf("%m"));
+  end
+
+  always @(posedge GCLK)
+    if (number >= 0 && number < iso_probe_pkg::GATES)
+      iso_probe_pkg::gate_rose[number] = 1'b1;
+endmodule
+
+// Probe of a memory macro
+module iso_macro_probe (
+  input logic clk,
+  input logic ce_in,
+  input logic we_in
+);
+  int number;
+
+  initial begin
+    number = iso_probe_pkg::macro_number($sformatf("%m"));
+    if (number >= 0)
+      iso_probe_pkg::add_macro(number, $sformatf("%m"));
+  end
+
+  always @(posedge clk)
+    if (number >= 0 && number < iso_probe_pkg::MACROS)
+      iso_probe_pkg::macro_rose[number] = 1'b1;
+
+  always @(iso_probe_pkg::sample)
+    if (number >= 0 && number < iso_probe_pkg::MACROS) begin
+      iso_probe_pkg::macro_ce[number] = ce_in;
+      iso_probe_pkg::macro_we[number] = we_in;
+    end
+endmodule
+
+bind ICGx2_ASAP7_75t_L iso_gate_probe u_pin_probe (.GCLK(GCLK));
+bind fakeram_256x64 iso_macro_probe u_pin_probe (.clk(clk), .ce_in(ce_in), .we_in(we_in));
+bind fakeram7_64x256 iso_macro_probe u_pin_probe (.clk(clk), .ce_in(ce_in), .we_in(we_in));
+
 module iso_engine_tb;
   timeunit 1ns;
   timeprecision 1ps;
+
+  import iso_probe_pkg::*;
 
   localparam int LANES = 4;
   localparam int WORD = 48;
@@ -12,6 +159,8 @@ module iso_engine_tb;
   localparam int CAND_DEPTH = 16384;
   localparam int TRL_DEPTH = 4096;
   localparam int RSP_DEPTH = 4096;
+  localparam int EDGES = STIM_DEPTH + DRAIN_EDGES;
+  localparam int SWEEP_EDGES = 256;
 
   // Design ports
   logic clk;
@@ -52,6 +201,7 @@ module iso_engine_tb;
   logic [71:0] trl [TRL_DEPTH];
   logic [119:0] rsp [RSP_DEPTH];
   logic [31:0] meta [5];
+  logic [15:0] work [STIM_DEPTH];
 
   // Run settings
   string test_name;
@@ -78,6 +228,17 @@ module iso_engine_tb;
   int since_low;
   bit armed;
   bit finished;
+
+  // Pin checker state
+  bit forced [EDGES];
+  bit sweeping [EDGES];
+  int judge_from;
+  bit gates_probed;
+  int last_trailer_out;
+  int rsp_left [RSP_DEPTH];
+  int rsp_closed;
+  logic ce_before [MACROS];
+  logic we_before [MACROS];
   logic [WORD*LANES-1:0] previous_data;
   event never;
 
@@ -141,6 +302,7 @@ module iso_engine_tb;
     foreach (cand[i]) cand[i] = '1;
     foreach (trl[i]) trl[i] = '1;
     foreach (rsp[i]) rsp[i] = '1;
+    foreach (work[i]) work[i] = '1;
 
     // Read counts first
     $readmemh({folder, "meta.hex"}, meta);
@@ -181,6 +343,10 @@ module iso_engine_tb;
     if ((&rsp[lines-1]) !== 1'b0 || (&rsp[lines]) !== 1'b1)
       fail($sformatf("rsp.hex does not hold the %0d lines that meta.hex gives", lines));
 
+    $readmemh({folder, "work.hex"}, work);
+    if ((&work[stim_count-1]) !== 1'b0 || (&work[stim_count]) !== 1'b1)
+      fail($sformatf("work.hex does not hold the %0d lines that meta.hex gives", stim_count));
+
     // Check reserved bits
     for (int i = 0; i < stim_count; i++)
       if (stim[i][135:133] !== 3'b000)
@@ -188,6 +354,42 @@ module iso_engine_tb;
     for (int i = 0; i < cand_count; i++)
       if (cand[i][223:220] !== 4'h0 || cand[i][195:192] === 4'h0)
         fail($sformatf("cand.hex line %0d has reserved bits set or no valid lane", i));
+    for (int i = 0; i < stim_count; i++)
+      if (work[i][11] !== 1'b0 || (work[i][8] === 1'b1 && work[i][7:0] > 8'd239))
+        fail($sformatf("work.hex line %0d has reserved bits set or no event word", i));
+  endtask
+
+  // Mark the edges that each reset forces and the edges of its status sweep
+  task automatic plan_resets();
+    int low;
+    logic sampled;
+
+    low = 0;
+    judge_from = -1;
+    foreach (forced[i]) begin
+      forced[i] = 1'b0;
+      sweeping[i] = 1'b0;
+    end
+    for (int e = 0; e < stim_count + DRAIN_EDGES; e++) begin
+      sampled = (e < stim_count) ? stim[e][132] : 1'b1;
+      if (sampled === 1'b0) begin
+        low++;
+        if (low >= 3)
+          forced[e] = 1'b1;
+        if (low == 4 && judge_from < 0)
+          judge_from = e;
+      end else begin
+        if (low >= 3) begin
+          for (int j = e; j <= e + 2 && j < EDGES; j++)
+            forced[j] = 1'b1;
+          for (int j = e + 3; j <= e + SWEEP_EDGES + 2 && j < EDGES; j++)
+            sweeping[j] = 1'b1;
+        end
+        low = 0;
+      end
+    end
+    if (judge_from < 0)
+      fail("rst_n is never low for four edges, so the gate and memory pins cannot be judged");
   endtask
 
   // Apply stim line k ahead of edge k
@@ -305,6 +507,7 @@ module iso_engine_tb;
       fail_mismatch(label, response_fields(line[95:0]), response_fields(out_data[2*WORD-1:0]));
     if (current_edge <= edge_r)
       fail({label, " left before its read"});
+    rsp_left[rsp_index] = current_edge;
     rsp_index++;
   endtask
 
@@ -330,6 +533,7 @@ module iso_engine_tb;
     if (trl_index == 0)
       first_trailer_edge = current_edge;
     last_trailer_edge = current_edge;
+    last_trailer_out = current_edge;
     trl_index++;
   endtask
 
@@ -364,16 +568,228 @@ module iso_engine_tb;
       carried[0] = 1'b1;
     end
 
-    // Check that idle lanes hold their word. The interface leaves out_data
-    // open from the third edge with rst_n low, so the check pauses from there
-    // until two edges after rst_n rises. The first two low edges are checked.
-    if ((low_run > 0 && low_run < 3) || since_low > 2)
+    // Check that idle lanes hold their word. The third edge with rst_n low may
+    // change out_data to any value, which every lane then keeps through the reset.
+    if (low_run != 3)
       for (int i = 0; i < LANES; i++)
         if (!carried[i] && lane_word(out_data, i) !== lane_word(previous_data, i))
-          fail_mismatch($sformatf("idle lane %0d", i),
+          fail_mismatch($sformatf("output hold: idle lane %0d%s", i, (low_run > 3 || (since_low > 0 && since_low <= 3)) ? " through a reset" : ""),
                         $sformatf("%h (held)", lane_word(previous_data, i)),
                         $sformatf("%h", lane_word(out_data, i)));
     previous_data = out_data;
+  endtask
+
+  // Work of an edge from work.hex
+  function automatic logic [15:0] work_at(int edge_number);
+    return (edge_number >= 0 && edge_number < stim_count) ? work[edge_number] : 16'h0;
+  endfunction
+
+  function automatic bit registered(int edge_number);
+    return edge_number >= 0 && edge_number < stim_count && stim[edge_number][131] === 1'b1;
+  endfunction
+
+  function automatic bit accepted(int edge_number);
+    logic [15:0] line;
+    line = work_at(edge_number);
+    return line[8];
+  endfunction
+
+  function automatic bit accepted_odd(int edge_number);
+    logic [15:0] line;
+    line = work_at(edge_number);
+    return line[8] && line[0];
+  endfunction
+
+  function automatic logic [3:0] seeds(int edge_number);
+    logic [15:0] line;
+    line = work_at(edge_number);
+    return line[15:12];
+  endfunction
+
+  // Read phase of a read-register gate, for the word accepted at W = edge - 4
+  function automatic bit read_phase(int gate, int edge_number);
+    logic [15:0] line;
+    int row;
+    int word;
+    int first;
+
+    line = work_at(edge_number - 4);
+    if (!line[8])
+      return 1'b0;
+    row = int'(line[7:0]) / 10;
+    word = int'(line[7:0]) % 10;
+    first = (gate < GATE_LOW3) ? 6 : 4;
+    case ((gate - GATE_LOW) % 3)
+      0: return (row >= first && word % 2 == 1) || (row == first - 1 && word == 9);
+      1: return row >= first && (word == 1 || word == 5);
+      default: return (row >= first && (word == 3 || word == 7 || word == 9)) || (row == first - 1 && word == 9);
+    endcase
+  endfunction
+
+  // A read is open from W+3 up to the edge after its response leaves
+  function automatic bit read_open(int edge_number);
+    while (rsp_closed < rsp_index && rsp_left[rsp_closed] + 1 < edge_number)
+      rsp_closed++;
+    return rsp_closed < rsp_count && int'(rsp[rsp_closed][119:96]) + 3 <= edge_number;
+  endfunction
+
+  function automatic bit gate_allowed(int gate, int k);
+    if (gate < GATE_LOW && forced[k])
+      return 1'b1;
+    case (gate)
+      CG_STAGE:
+        return sweeping[k] || registered(k - 1) || registered(k - 2) || registered(k - 3);
+      CG_LINE:
+        return accepted(k - 4) || seeds(k - 5) != 0;
+      CG_WINDOW: begin
+        for (int j = 5; j <= 9; j++)
+          if (seeds(k - j) != 0)
+            return 1'b1;
+        return 1'b0;
+      end
+      CG_OUT:
+        return seeds(k - model_latency) != 0 || seeds(k - model_latency - 1) != 0
+               || k - last_trailer_out <= 1 || read_open(k);
+      CG_CFG: begin
+        logic [15:0] line;
+        line = work_at(k - 2);
+        return line[9] || line[10];
+      end
+      default: begin
+        logic [3:0] lanes;
+        if (gate >= GATE_LOW)
+          return read_phase(gate, k);
+        for (int j = 10; j <= 13; j++) begin
+          lanes = seeds(k - j);
+          if (lanes[gate - CG_LANE])
+            return 1'b1;
+        end
+        return 1'b0;
+      end
+    endcase
+  endfunction
+
+  function automatic string gate_rule(int gate);
+    string rows;
+    string lead;
+
+    rows = (gate < GATE_LOW3) ? "rows 6 to 23" : "rows 4 to 23";
+    lead = (gate < GATE_LOW3) ? "word 9 of row 5" : "word 9 of row 3";
+    case (gate)
+      CG_STAGE: return "W+1 to W+3 of a registered word, R+3 to R+258 of the status sweep";
+      CG_LINE: return "W+4 of a tower word accepted into an event, T+5 of a seeded segment";
+      CG_WINDOW: return "T+5 to T+9 of a seeded segment";
+      CG_OUT: return "T+14 and T+15 of a candidate, E and E+1 of a trailer, W+3 of a read up to the edge after its response";
+      CG_CFG: return "W+2 of a register write or a start of event";
+      GATE_LOW, GATE_LOW3: return {"W+4 of an odd word of ", rows, " or of ", lead};
+      GATE_ODD, GATE_ODD3: return {"W+4 of word 1 or 5 of ", rows};
+      GATE_EVEN, GATE_EVEN3: return {"W+4 of word 3, 7 or 9 of ", rows, " or of ", lead};
+      default: return $sformatf("T+10 to T+13 of a seed given to lane %0d", gate - CG_LANE);
+    endcase
+  endfunction
+
+  // Describe the recent stimulus for a failing pin rule
+  function automatic string recent_work(int k);
+    int last_word;
+    int last_accepted;
+    int last_seeded;
+    int last_low;
+    logic [15:0] line;
+    string text;
+
+    last_word = -1;
+    last_accepted = -1;
+    last_seeded = -1;
+    last_low = -1;
+    for (int e = k; e >= 0 && e > k - 400; e--) begin
+      if (last_word < 0 && registered(e))
+        last_word = e;
+      if (last_accepted < 0 && accepted(e))
+        last_accepted = e;
+      if (last_seeded < 0 && seeds(e) != 0)
+        last_seeded = e;
+      if (last_low < 0 && e < stim_count && stim[e][132] === 1'b0)
+        last_low = e;
+    end
+    text = $sformatf("last registered word at edge %0d", last_word);
+    if (last_accepted >= 0) begin
+      line = work_at(last_accepted);
+      text = {text, $sformatf(", last accepted word at edge %0d (row %0d word %0d)", last_accepted,
+                              int'(line[7:0]) / 10, int'(line[7:0]) % 10)};
+    end else
+      text = {text, ", no accepted word"};
+    return {text, $sformatf(", last seeded segment at edge %0d, last rst_n low at edge %0d", last_seeded, last_low)};
+  endfunction
+
+  // Find every probed cell. A gate-level run whose netlist has its cells replaced by
+  // their logic keeps only the macros, so there the gate table is judged for cg_stage
+  // and cg_line at the macro clock pins alone.
+  task automatic check_probes();
+    foreach (macro_path[i])
+      if (macro_path[i] == "")
+        fail($sformatf("pin checks: no memory macro %s was found",
+                       (i == STATUS_MEMORY) ? "u_status_mem.u_sram.u_status" : $sformatf("u_line_ctrl.g_buffer[%0d].u_buffer.u_line", i - LINE_BUFFER)));
+    gates_probed = gate_cells.size() > 0;
+    if (gates_probed)
+      foreach (gate_path[i])
+        if (gate_path[i] == "")
+          fail($sformatf("pin checks: no clock gate cell %s.%s.u_icg among the %0d clock gate cells", (i < GATE_LOW) ? "u_clock_ctrl" : "u_line_ctrl", GATE_NAMES[i], gate_cells.size()));
+    if (duplicates != "")
+      fail({"pin checks: more than one probe for the cells", duplicates});
+    if (gates_probed)
+      $display("edge %0d: gate and memory pin checks start on %0d gate cells and %0d macros", current_edge, GATES, MACROS);
+    else
+      $display("edge %0d: memory pin checks start on %0d macros; no clock gate cell stands as an instance, so the gate table is judged for cg_stage and cg_line at the macro clock pins only",
+               current_edge, MACROS);
+  endtask
+
+  // Judge the gate cells and macro pins at one edge
+  task automatic check_pins();
+    int k;
+
+    k = current_edge;
+    if (k >= judge_from) begin
+      if (k == judge_from)
+        check_probes();
+
+      // Gate table of Clocking, gating and reset
+      for (int g = 0; g < GATES; g++)
+        if (gates_probed && gate_rose[g] && !gate_allowed(g, k))
+          fail($sformatf("gate table: %s (%s) passed the clock, but may pass only at %s%s; %s",
+                         GATE_NAMES[g], gate_path[g], gate_rule(g),
+                         (g < GATE_LOW) ? ", and from the third low edge of rst_n to R+2" : "", recent_work(k)));
+
+      // Memory enable table and the macro clock pins
+      if (ce_before[STATUS_MEMORY] !== 1'b0 && !(registered(k - 1) || sweeping[k]))
+        fail($sformatf("memory enables: status memory ce_in (%s) is %b before the edge, but may be high only at W+1 of a registered word or R+3 to R+258 of the status sweep; %s",
+                       macro_path[STATUS_MEMORY], ce_before[STATUS_MEMORY], recent_work(k)));
+      if (macro_rose[STATUS_MEMORY] && gates_probed && !gate_rose[CG_STAGE])
+        fail($sformatf("memory clocks: the clock pin of the status memory (%s) rose at an edge that cg_stage did not pass",
+                       macro_path[STATUS_MEMORY]));
+      if (macro_rose[STATUS_MEMORY] && !gate_allowed(CG_STAGE, k))
+        fail($sformatf("memory clocks: the clock pin of the status memory (%s) rose, but cg_stage may pass only at %s, and from the third low edge of rst_n to R+2; %s",
+                       macro_path[STATUS_MEMORY], gate_rule(CG_STAGE), recent_work(k)));
+      for (int b = 0; b < MACROS - LINE_BUFFER; b++) begin
+        if (ce_before[LINE_BUFFER + b] !== 1'b0 && !accepted(k - 4))
+          fail($sformatf("memory enables: line buffer %0d ce_in (%s) is %b before the edge, but may be high only at W+4 of a tower word accepted into an event; %s",
+                         b, macro_path[LINE_BUFFER + b], ce_before[LINE_BUFFER + b], recent_work(k)));
+        if (ce_before[LINE_BUFFER + b] !== 1'b0 && we_before[LINE_BUFFER + b] !== 1'b0 && !accepted_odd(k - 4))
+          fail($sformatf("memory enables: line buffer %0d we_in (%s) is %b with ce_in before the edge, but may be high only at W+4 of an accepted odd word; %s",
+                         b, macro_path[LINE_BUFFER + b], we_before[LINE_BUFFER + b], recent_work(k)));
+        if (macro_rose[LINE_BUFFER + b] && gates_probed && !gate_rose[CG_LINE])
+          fail($sformatf("memory clocks: the clock pin of line buffer %0d (%s) rose at an edge that cg_line did not pass",
+                         b, macro_path[LINE_BUFFER + b]));
+        if (macro_rose[LINE_BUFFER + b] && !gate_allowed(CG_LINE, k))
+          fail($sformatf("memory clocks: the clock pin of line buffer %0d (%s) rose, but cg_line may pass only at %s, and from the third low edge of rst_n to R+2; %s",
+                         b, macro_path[LINE_BUFFER + b], gate_rule(CG_LINE), recent_work(k)));
+      end
+    end
+
+    // Start the next edge with no pass seen
+    foreach (gate_rose[g])
+      gate_rose[g] = 1'b0;
+    foreach (macro_rose[m])
+      macro_rose[m] = 1'b0;
   endtask
 
   // Print the sustained workload figures
@@ -414,6 +830,8 @@ module iso_engine_tb;
     finished = 1'b0;
     previous_data = '0;
     stim_count = 0;
+    last_trailer_out = -10;
+    rsp_closed = 0;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "full";
@@ -424,6 +842,7 @@ module iso_engine_tb;
     folder = {"tests/cases/", test_name, "/"};
 
     load_case();
+    plan_resets();
     $display("case %s: %0d stim lines, %0d candidate edges, %0d trailers, %0d responses, period %0.3f ns",
              test_name, stim_count, cand_count, trl_count, rsp_count, period_ns);
 
@@ -444,8 +863,18 @@ module iso_engine_tb;
       track_reset(edge_number);
       #(period_ns * 0.1);
       check_edge();
+      check_pins();
       #(period_ns * 0.1);
       drive(edge_number + 1);
+
+      // Sample the memory enables late in the cycle, as the macros see them at the next edge
+      #(period_ns * 0.6);
+      sample++;
+      #(period_ns * 0.1);
+      foreach (ce_before[i]) begin
+        ce_before[i] = macro_ce[i];
+        we_before[i] = macro_we[i];
+      end
     end
 
     // Check that every expected item has left
