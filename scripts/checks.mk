@@ -13,7 +13,7 @@ checks_libs = $(foreach vt,$(FLOW_VT),$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt
 CHECKS_CELL_LIBS = $(filter-out $(addprefix %/,$(addsuffix .lib,$(FLOW_MACROS))),$(call checks_libs,SS))
 CHECKS_MODELS = tb/models/*.sv
 
-.PHONY: clock-tree scan-shift reset-xcheck check-spares extraction-gap ir-share clock-levels
+.PHONY: clock-tree scan-shift reset-xcheck bench-netlist check-spares extraction-gap ir-share clock-levels
 
 # Measure insertion delay and skew over the register and macro clock pins, and hold the slew at every
 # pin of the clock network to the clock-path limit of each mode's constraints, at every corner and mode.
@@ -64,6 +64,15 @@ reset-xcheck: $(if $(RESET_XCHECK_DEF),,$(RESET_XCHECK_NETLIST))
 	  $(if $(RESET_XCHECK_DEF),--def $(RESET_XCHECK_DEF) $(addprefix --lef ,$(FLOW_LEFS)) --writer "$(CHECKS_NETLIST_WRITER)",--netlist $(RESET_XCHECK_NETLIST)) \
 	  $(addprefix --liberty ,$(CHECKS_CELL_LIBS)) --models '$(CHECKS_MODELS)' --sdc constraints/func.sdc \
 	  --simulator "$(CHECKS_SIM)" --out $(CHECKS_OUT)/reset_xcheck
+
+# Run every testbench case on the synthesized netlist, or on the one that BENCH_NETLIST names, in four
+# states with the clock gates and macros as their own models, so that the bench probes the gate cells
+BENCH_NETLIST ?= $(SYNTH_NETLIST)
+bench-netlist: $(BENCH_NETLIST)
+	@echo "make: testbench on $(BENCH_NETLIST)"
+	$(PYTHON) scripts/bench_netlist.py --netlist $(BENCH_NETLIST) \
+	  $(addprefix --liberty ,$(CHECKS_CELL_LIBS)) --models '$(CHECKS_MODELS)' \
+	  --simulator "$(CHECKS_SIM)" --out $(CHECKS_OUT)/bench_netlist
 
 # Hold the unused spare cells of the final layout to the specification's plan, in its DEF and its netlist.
 # SPARES_USED names the spares that a metal fix used, separated by commas; no other spare may be used.
