@@ -59,7 +59,7 @@ package iso_probe_pkg;
     string name;
     name = plain(path);
     foreach (GATE_NAMES[i])
-      if (find(name, {(i < GATE_LOW) ? "u_clock_ctrl." : "u_line_ctrl.", GATE_NAMES[i], ".u_icg."}) >= 0)
+      if (find(name, {(i < GATE_LOW) ? string'("u_clock_ctrl.") : string'("u_line_ctrl."), GATE_NAMES[i], ".u_icg."}) >= 0)
         return i;
     return -1;
   endfunction
@@ -573,7 +573,7 @@ module iso_engine_tb;
     if (low_run != 3)
       for (int i = 0; i < LANES; i++)
         if (!carried[i] && lane_word(out_data, i) !== lane_word(previous_data, i))
-          fail_mismatch($sformatf("output hold: idle lane %0d%s", i, (low_run > 3 || (since_low > 0 && since_low <= 3)) ? " through a reset" : ""),
+          fail_mismatch($sformatf("output hold: idle lane %0d%s", i, (low_run > 3 || (since_low > 0 && since_low <= 3)) ? string'(" through a reset") : string'("")),
                         $sformatf("%h (held)", lane_word(previous_data, i)),
                         $sformatf("%h", lane_word(out_data, i)));
     previous_data = out_data;
@@ -733,7 +733,7 @@ module iso_engine_tb;
     if (gates_probed)
       foreach (gate_path[i])
         if (gate_path[i] == "")
-          fail($sformatf("pin checks: no clock gate cell %s.%s.u_icg among the %0d clock gate cells", (i < GATE_LOW) ? "u_clock_ctrl" : "u_line_ctrl", GATE_NAMES[i], gate_cells.size()));
+          fail($sformatf("pin checks: no clock gate cell %s.%s.u_icg among the %0d clock gate cells", (i < GATE_LOW) ? string'("u_clock_ctrl") : string'("u_line_ctrl"), GATE_NAMES[i], gate_cells.size()));
     if (duplicates != "")
       fail({"pin checks: more than one probe for the cells", duplicates});
     if (gates_probed)
@@ -757,7 +757,7 @@ module iso_engine_tb;
         if (gates_probed && gate_rose[g] && !gate_allowed(g, k))
           fail($sformatf("gate table: %s (%s) passed the clock, but may pass only at %s%s; %s",
                          GATE_NAMES[g], gate_path[g], gate_rule(g),
-                         (g < GATE_LOW) ? ", and from the third low edge of rst_n to R+2" : "", recent_work(k)));
+                         (g < GATE_LOW) ? string'(", and from the third low edge of rst_n to R+2") : string'(""), recent_work(k)));
 
       // Memory enable table and the macro clock pins
       if (ce_before[STATUS_MEMORY] !== 1'b0 && !(registered(k - 1) || sweeping[k]))
