@@ -42,3 +42,45 @@ foreach inst [$block getInsts] {
   }
   puts [format "supply vias: %s, %d shapes removed along the %s pin edge" [$inst getName] $removed [expr {$west ? "west" : "east"}]]
 }
+
+# Keep a stack on every second supply pin of each net under the line buffers' other straps
+# Each stack's M6 pad takes one or two of the 7.6 tracks of a gcell, so that a strap's column of stacks,
+# one every 0.77 um, left 3 to 5 tracks where the wires to the lanes and from the input units cross the
+# columns. A memory's supply pins are joined inside it, and half the stacks still carry its current. The
+# status memory, which no wire crosses, keeps all of its stacks.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
+  set box [$inst getBBox]
+  set removed 0
+  foreach net $supplies {
+
+    # Group the short shapes of the stacks by strap and supply pin
+    set stacks {}
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape dx] >= $clearance || [$shape dy] >= $clearance} continue
+        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+        dict lappend stacks [list [expr {$x / $clearance}] $y] $shape
+      }
+    }
+
+    # Drop the stacks of every second pin, counted from the south along each strap
+    set columns {}
+    foreach key [dict keys $stacks] { dict lappend columns [lindex $key 0] [lindex $key 1] }
+    dict for {column rows} $columns {
+      set index 0
+      foreach y [lsort -integer -unique $rows] {
+        if {$index % 2} {
+          foreach shape [dict get $stacks [list $column $y]] {
+            odb::dbSBox_destroy $shape
+            incr removed
+          }
+        }
+        incr index
+      }
+    }
+  }
+  puts [format "supply vias: %s, %d shapes of every second stack removed" [$inst getName] $removed]
+}
