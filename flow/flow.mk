@@ -99,7 +99,7 @@ floorplan: $(FLOORPLAN_DONE)
 GPLACE_DONE := $(FLOW_DIR)/gplace/$(FLOW_TOP).def
 $(FLOW_STAMPS)/gplace: STAMP_INPUTS = $(FLOORPLAN_DONE) $(FLOW_DIR)/floorplan/lane_spans.tcl $(FLOW_SDC) flow/config.mk \
   flow/parasitics.tcl flow/scan_stitch.tcl flow/scan_enable_free.tcl flow/place_prepare.tcl flow/root_gates.tcl flow/lane_regions.tcl \
-  flow/place_finish.tcl flow/spares.tcl flow/pins_fixed.tcl flow/pin_positions.tcl
+  flow/place_finish.tcl flow/channel_cells.tcl flow/spares.tcl flow/pins_fixed.tcl flow/pin_positions.tcl
 $(FLOW_STAMPS)/gplace: $(FLOORPLAN_DONE)
 $(GPLACE_DONE): $(FLOW_STAMPS)/gplace
 	@echo "flow: global placement"
