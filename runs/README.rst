@@ -116,6 +116,36 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - 
      - 
      - Window branch behind the seed
+   * - mut-6
+     - 773ab87
+     - sign-off mutant check with the pin checks in the models, default draw
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Tests for the surviving mutants
+   * - mut-7
+     - 773ab87
+     - the same with ``--seed 2``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Tests for the surviving mutants
+   * - mut-8
+     - 773ab87
+     - the same with ``--seed 3``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Tests for the surviving mutants
    * - route-1
      - 05bfe3c
      - GDS
@@ -617,5 +647,135 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - 0
      - 
      - Release 1.2
+   * - mut-1
+     - 52f5e81
+     - sign-off mutant check of release 1.2's RTL and testbench, ``--seed 2``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Tests for the surviving mutants
+   * - mut-2
+     - 52f5e81
+     - the same with ``--seed 3``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Tests for the surviving mutants
+   * - mut-3
+     - a52cfc4
+     - sign-off mutant check with the testbench's pin checks, default draw
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Tests for the surviving mutants
+   * - mut-4
+     - a52cfc4
+     - the same with ``--seed 2``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Tests for the surviving mutants
+   * - mut-5
+     - a52cfc4
+     - the same with ``--seed 3``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Tests for the surviving mutants
+   * - route-1
+     - 52f5e81
+     - global route of release 1.2's flow with the placer's seeds 1, 2 and 3
+     - 
+     - 
+     - 
+     - 2, 0, 4 tracks
+     - 
+     - 
+     - Global route without overflow
+   * - route-2
+     - 1495397
+     - placement regions for the channel's units and taller lane register spans, uncommitted, global route with seeds 1 to 3
+     - 
+     - 
+     - 
+     - 0, 4, 0 tracks
+     - 
+     - 
+     - Global route without overflow
+   * - route-3
+     - 1495397
+     - route-2 with the status memory's response registers in the channel's region, uncommitted
+     - 
+     - 
+     - 
+     - 0, 2, 0 tracks
+     - 
+     - 
+     - Global route without overflow
+   * - route-4
+     - 1495397
+     - route-3 with a region for the lanes east of column B, with and without the output stage, uncommitted
+     - 
+     - 
+     - 
+     - 0, 0, 2 and 9, 4, 6 tracks
+     - 
+     - 
+     - Global route without overflow
+   * - route-5
+     - 1495397
+     - a supply stack on every second M4 pin under every macro's straps, uncommitted, seeds 1 to 3, and seed 1 to GDS with slack, IR, clock tree and power checks
+     - +38.8
+     - 0
+     - +11.7
+     - 0, 0, 0 tracks
+     - 
+     - 
+     - Global route without overflow
+   * - route-6
+     - 1495397
+     - route-3's regions with route-5's stacks, the status memory keeping all of its stacks, uncommitted, seed 1 to GDS
+     - +39.1 (flow)
+     - 0
+     - +15.0 (fast, flow)
+     - 1 track
+     - 
+     - 
+     - Global route without overflow
+   * - route-7
+     - 9cc6f1d
+     - route-5's stacks under the line buffers only, and the channel's cells moved back into the channel after global placement, seeds 1 to 3, and seed 1 to GDS with slack, IR, clock tree and power checks
+     - +49.0
+     - 0
+     - +10.4
+     - 0, 0, 3 tracks
+     - 
+     - 5,192 (cells)
+     - Global route without overflow
+   * - signoff-13a
+     - 9cc6f1d
+     - ``make signoff`` with ``--record`` on route-7's layout: SIGNOFF FAIL on the design check alone, whose item bench/inside rejected the testbench's bind statements, every own check passed
+     - +49.0
+     - 0
+     - +10.4
+     - 0 tracks
+     - 0
+     - 5,192 (cells)
+     - Tests for the surviving mutants
 
 Hold at placement is with ideal clocks and says little before the clock tree. Slacks after routing are on extracted parasitics, and sign-off's own figures are those of signoff-1.
