@@ -13,14 +13,14 @@ synth = "$results/synth.v"
 def = "$results/final.def"
 gds = "$results/final.gds"
 
-# Behavioural models of the memory macros
+# Behavioural models of the memory macros, with the package that they report to
 [[macro]]
 name = "fakeram7_64x256"
-model = ["tb/models/fakeram7_64x256.sv"]
+model = ["tb/models/iso_probe_pkg.sv", "tb/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
+model = ["tb/models/iso_probe_pkg.sv", "tb/models/fakeram_256x64.sv"]
 
 # Modes
 [[mode]]

@@ -21,4 +21,23 @@ module fakeram_256x64 (
     end
   end
 
+  // Report the macro, its clock edges and its enables to the testbench
+  int number;
+
+  initial begin
+    number = iso_probe_pkg::macro_number($sformatf("%m"));
+    if (number >= 0)
+      iso_probe_pkg::add_macro(number, $sformatf("%m"));
+  end
+
+  always @(posedge clk)
+    if (number >= 0 && number < iso_probe_pkg::MACROS)
+      iso_probe_pkg::macro_rose[number] = 1'b1;
+
+  always @(iso_probe_pkg::sample)
+    if (number >= 0 && number < iso_probe_pkg::MACROS) begin
+      iso_probe_pkg::macro_ce[number] = ce_in;
+      iso_probe_pkg::macro_we[number] = we_in;
+    end
+
 endmodule
