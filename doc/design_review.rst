@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the customer's requirements before design work, by working concrete cases through it and recomputing its budgets. The table keeps each fault that was shown with a failing case, the fix taken into the specification, and the test or run that covers it. Cases R11 to R13 come from a second review of the plan. Cases R14 and R15 come from a review of the planned change of the line buffers, made by a reviewer who had no part in the plan and was given the customer's requirements and the changed plan. Cases R16 to R19 come from a review of the spare-cell plan, made in the same way. Cases R20 to R23 were worked through for the RTL changes for standard-cell power, one for each change. Cases R24 to R32 come from a review of the changed plan of release 1.2 (the load enables, the clock tree built to 300 ps, the root gates' place, the block's share of the IR limit and the repair's hold aims), made by a reviewer who had no part in it and was given the customer's requirements, the specification and the interface document. The testbench runs named here are described in the testbench's user guide.
+The plan was reviewed against the customer's requirements before design work, by working concrete cases through it and recomputing its budgets. The table keeps each fault that was shown with a failing case, the fix taken into the specification, and the test or run that covers it. Cases R11 to R13 come from a second review of the plan. Cases R14 and R15 come from a review of the planned change of the line buffers, made by a reviewer who had no part in the plan and was given the customer's requirements and the changed plan. Cases R16 to R19 come from a review of the spare-cell plan, made in the same way. Cases R20 to R23 were worked through for the RTL changes for standard-cell power, one for each change. Cases R24 to R32 come from a review of the changed plan of release 1.2 (the load enables, the clock tree built to 300 ps, the root gates' place, the block's share of the IR limit and the repair's hold aims), made by a reviewer who had no part in it and was given the customer's requirements, the specification and the interface document. Cases R33 to R38 come from a review of the changed plan of release 1.3 (the halved supply stacks under the line buffers, the move of the channel's cells after global placement, and the memory and gate rules restated at the pins), made in the same way. The testbench runs named here are described in the testbench's user guide.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +172,33 @@ The plan was reviewed against the customer's requirements before design work, by
      - note
      - The gap is measured again on each released layout with ``make extraction-gap``, and the specification says so. gap-3 read 8.2 ps at memory inputs, over the 16 ps aim's 8 ps, and the aim there was raised to 17 ps.
      - gap-3, gap-4 on the release layout
+   * - R33
+     - The move of the channel's cells puts each cell at the mean x of the pins that it connects to. A cell west of column A with three nets from the west region (x 12 um) and one into the channel (x 75 um) has its mean at 27.8 um and is clamped to the channel, so three wires cross the column where one did. Counted with the scan enable and clock nets, a read register of buffer 3 would go to their centroid, 15 to 20 um from its read pin. The order of the move against the scan stitch was not given.
+     - minor
+     - The mean is taken over the other pins of the cell's signal nets of up to 32 pins, which leaves out the clock, scan enable and reset nets, and the move runs before the scan stitch and the spares. The specification states all three and names the weakness of a cell whose pins lie mostly beyond a column. A rule that moves only cells with most of their nets in the channel was not added, because the move as built cut the crossings at both columns.
+     - crossings at the columns' middles in route-7: column A 550 to 333 nets, column B 627 to 504
+   * - R34
+     - The outer rows' upper-word registers were said to load at the access edge of an even word, equated with T+5 for a segment that an odd word completes. Segment 8 of core row 20 is completed by word 239, and with a gap after the event no even word follows, so the rule gave no load edge, and the same holds for an odd completing word followed by an abort by a gap.
+     - minor
+     - The load edge is given by the segment alone: T+4 for a segment completed by an even word and T+5 for one completed by an odd word, whether or not a word follows.
+     - ``segments`` (seeds in segment 8 of core row 20 with an empty gap), bit-exact. The abort by a gap right after such a word has no case of its own.
+   * - R35
+     - The gate table and the memory enable table made no exception for scan shift, in which every gate passes every edge, and did not say how the edges of a reset are counted after a shift, when the reset pipeline and the enable registers still hold shifted bits.
+     - minor
+     - Both tables hold while ``scan_en`` is low, and after a shift the edges of a reset are counted from the first edge at which ``scan_en`` is low. The specification and the interface's Reset section say so.
+     - the scan shift simulation of every chain (own check). The testbench holds ``scan_en`` at 0, so no case shifts and then resets.
+   * - R36
+     - ``cg_out`` may pass from W+3 up to the edge after a read's response leaves. A read that is dropped (in an event, during the sweep, in a reset) or lost to a full queue gets no response, so read literally the window never closes, and a gate that stays open in idle would pass the rule.
+     - minor
+     - The row counts only executed reads, outside an event and from R+258 on, and a read lost to a full queue opens W+3 alone. Register writes count for ``cg_cfg`` only when executed.
+     - the testbench's gate table check, which keys reads on the responses of the case, in ``cfg_in_event`` (packets dropped in an event) and ``reset_mid`` (packets during the sweep)
+   * - R37
+     - The interface ignored the words registered "up to R+1" with no lower bound, and said that items due at the first two low edges still leave while a response's edge is not part of the interface. A read registered 3 edges before the reset leaves at its first low edge when the output is idle and is lost behind candidates, which the reference model cannot predict.
+     - minor
+     - Words are ignored from the first low edge up to R+1, a response that has not left by the second low edge is lost, and a test must leave 18 edges between a read and a reset.
+     - ``reset_mid``, whose reads keep that distance. No case places a read closer to a reset.
+   * - R38
+     - With a stack on every second supply stripe and the same stripes chosen under both straps of a net, stripes 1, 3, ... 61 of each net have no stack at all and rely on the memory joining its stripes inside. The kit's abstract joins them in one port, but the memory requirements did not ask for it.
+     - minor
+     - The integration notes now require a replacement line buffer to join the stripes of each supply inside it. Staggering the stacks, even stripes under one strap and odd ones under the other, was built (route-8) and left out, because its tree came within 0.2 ps of the 300 ps aim and seed 3 left 4 edges over capacity.
+     - sign-off IR drop and ``make ir-share`` on the release layout, route-8 in the runs table

@@ -278,6 +278,8 @@ The seven macros are the placeholders ``fakeram7_64x256`` and ``fakeram_256x64``
 
 A memory that holds its output through a write meets the first requirement, and so does one whose write returns the old word. A memory that puts the written word on its output does not. The second requirement gives the hold of the data inputs of the next line buffer, which the RTL drives from ``rd_out``. It covers the 50 ps hold of those inputs, 8 ps of hold uncertainty and the 80 ps skew limit of the clock tree. The view of the kit gives 218 ps, which leaves 58 ps of margin.
 
+The layout also relies on the line buffer's supply pins. Each net has 62 M4 stripes, and the grid puts a via stack on every second stripe under each strap, so half the stripes of a net have no stack of their own and reach the grid only through the memory. A replacement memory must therefore join all the stripes of each supply inside it, as the kit's abstract does by giving them in one port.
+
 Supply
 ------
 

@@ -767,6 +767,16 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - 
      - 5,192 (cells)
      - Global route without overflow
+   * - route-8
+     - 0728797
+     - route-7 with the stacks staggered, even stripes under one strap and odd ones under the next, uncommitted, seeds 1 to 3, and seed 1 to GDS
+     - +34.3 (flow)
+     - 0
+     - +15.0 (fast, flow)
+     - 0, 0, 4 tracks
+     - 
+     - 
+     - Global route without overflow
    * - signoff-13a
      - 9cc6f1d
      - ``make signoff`` with ``--record`` on route-7's layout: SIGNOFF FAIL on the design check alone, whose item bench/inside rejected the testbench's bind statements, every own check passed

@@ -68,8 +68,13 @@ Each attempt was judged at global route with the placer's seed 1, 2 and 3, so th
      - 0, 0, 3
      - 383,923 to 392,829
      - kept
+   * - route-8
+     - route-7 with the stacks staggered, the even stripes of a net under one strap and the odd ones under the next
+     - 0, 0, 4
+     - 382,571 (seed 1)
+     - insertion 299.8 ps, 0.2 ps inside the aim, not kept
 
-The placement regions (route-2 to route-4) kept the channel's cells in place but cost 10 to 27% more wire, and the overflow moved to other gcells from seed to seed. Halving the stacks (route-5) removed every overflow over the macros at all three seeds, but left the misplaced cells, whose clock wires set the tree's latest arrival above the 300 ps aim. Moving the misplaced cells back after global placement (route-7) shortens the wire by 3% against release 1.2 instead.
+The placement regions (route-2 to route-4) kept the channel's cells in place but cost 10 to 27% more wire, and the overflow moved to other gcells from seed to seed. Halving the stacks (route-5) removed every overflow over the macros at all three seeds, but left the misplaced cells, whose clock wires set the tree's latest arrival above the 300 ps aim. Moving the misplaced cells back after global placement (route-7) shortens the wire by 3% against release 1.2 instead. Staggering the stacks (route-8), so that every supply stripe keeps a stack under one of its net's two straps, changed the tree enough to take its latest arrival to 299.8 ps, and route-7's layout was kept. The integration notes instead require a replacement memory to join its supply stripes inside it.
 
 Fix
 ---
