@@ -136,17 +136,17 @@ The plan was reviewed against the customer's requirements before design work, by
      - The rule that hangs a memory clock pin on the tree could pick a net behind a local gate of ``cg_line``, such as a read-register gate beside the memory's pins, whose wire term is the smallest. The memory would then be clocked only on that gate's edges and lose its other reads, which only a netlist simulation would show.
      - minor
      - The script takes only the nets that it reaches from the root gate through buffers, never through a gate, and the specification now says so.
-     - the sign-off netlist simulation of every bench run on the final netlist (release-1.2)
+     - the sign-off netlist simulation of every bench run on the final netlist (release-1.2, release-1.3)
    * - R26
      - "The ground strap nearest the clock port" depends on the port's x, and the group's extent is not given. With the port east of x 94.4 um the nearest ground strap would be that at 102.2 um, inside the 13.4 um VDD stub at the channel's east edge, and the fault of release 1.1 would return on VDD. A group that grew west would reach back into the VSS stub.
      - minor
      - The pins are fixed at their release 1.1 positions, with the clock port at x 60.9 um. The gates extend east from the strap at x 71.0 um in rows of three and end before x 80 um, between that strap and the power strap at 79.1 um. The stubs at both channel edges remain, and the worst points of release 1.2 lie in them.
-     - ``make ir-share`` on the sign-off run (release-1.2), pins compared with release 1.1's
+     - ``make ir-share`` on the sign-off run (release-1.2, release-1.3), pins compared with release 1.1's
    * - R27
      - The memories hang 40 ps ahead of the registers' mean, and the skew over registers and memories is the latest register's distance from the mean plus 40 ps plus the hang error. With a mean 10 ps low in the register spread, signoff-4's 61.7 ps spread gives 80.8 ps.
      - minor
      - No bound by construction. The project's clock tree check holds the skew to 80 ps at every corner and mode on the final layout, and the specification says that the check, not the rule, bounds it.
-     - own clock tree check (release-1.2)
+     - own clock tree check (release-1.2, release-1.3)
    * - R28
      - ``in_valid`` now drives a clock gate's enable as well as the input register's valid bit, so the interface's "registered at the port with no logic in between" no longer holds, and the enable path has no budget of its own. A root-level gate would leave about 240 ps after the 450 ps input delay for the route from the west edge.
      - minor
@@ -160,23 +160,23 @@ The plan was reviewed against the customer's requirements before design work, by
    * - R30
      - Registers are repaired to 10 ps of hold before routing and to 15 ps after it, so most ends that the earlier repairs leave near their aim are padded again in the routed, congested channel.
      - note
-     - Kept. The repair on the routed database pads only the ends that miss on the extracted wires, and an aim of 20 ps before routing would pad ends that routing leaves above 15 ps as well. The routed repair added 680 buffers and rerouted their nets with no router violation.
-     - the routed repair's report and sign-off hold at the fast corner (release-1.2)
+     - Kept. The repair on the routed database pads only the ends that miss on the extracted wires, and an aim of 20 ps before routing would pad ends that routing leaves above 15 ps as well. The routed repair added 680 buffers in release 1.2 and 610 in release 1.3, and rerouted their nets with no router violation.
+     - the routed repair's report and sign-off hold at the fast corner (release-1.2, release-1.3)
    * - R31
      - The SDC limits clock-path transitions to 80 ps, which obliges a measurement at every tree pin, but the plan names its check only for insertion, and a 60 ps leaf aim at the typical corner would be about 85 to 95 ps at the slow corner.
      - minor
      - The specification now names the project's clock tree check, which reads the slew at every tree pin at every corner and mode, and gives the leaf aim at the slow corner.
-     - own clock tree check (release-1.2)
+     - own clock tree check (release-1.2, release-1.3)
    * - R32
      - The margin of the routed repair's aim at the registers is 15 - 6.7 - 8 = 0.3 ps, and the gap was measured on two layouts.
      - note
      - The gap is measured again on each released layout with ``make extraction-gap``, and the specification says so. gap-3 read 8.2 ps at memory inputs, over the 16 ps aim's 8 ps, and the aim there was raised to 17 ps.
-     - gap-3, gap-4 on the release layout
+     - gap-3, gap-4 on release 1.2's layout, gap-5 on release 1.3's
    * - R33
      - The move of the channel's cells puts each cell at the mean x of the pins that it connects to. A cell west of column A with three nets from the west region (x 12 um) and one into the channel (x 75 um) has its mean at 27.8 um and is clamped to the channel, so three wires cross the column where one did. Counted with the scan enable and clock nets, a read register of buffer 3 would go to their centroid, 15 to 20 um from its read pin. The order of the move against the scan stitch was not given.
      - minor
      - The mean is taken over the other pins of the cell's signal nets of up to 32 pins, which leaves out the clock, scan enable and reset nets, and the move runs before the scan stitch and the spares. The specification states all three and names the weakness of a cell whose pins lie mostly beyond a column. A rule that moves only cells with most of their nets in the channel was not added, because the move as built cut the crossings at both columns.
-     - crossings at the columns' middles in route-7: column A 550 to 333 nets, column B 627 to 504
+     - crossings at the columns' middles in grt-7: column A 550 to 333 nets, column B 627 to 504
    * - R34
      - The outer rows' upper-word registers were said to load at the access edge of an even word, equated with T+5 for a segment that an odd word completes. Segment 8 of core row 20 is completed by word 239, and with a gap after the event no even word follows, so the rule gave no load edge, and the same holds for an odd completing word followed by an abort by a gap.
      - minor
@@ -200,5 +200,5 @@ The plan was reviewed against the customer's requirements before design work, by
    * - R38
      - With a stack on every second supply stripe and the same stripes chosen under both straps of a net, stripes 1, 3, ... 61 of each net have no stack at all and rely on the memory joining its stripes inside. The kit's abstract joins them in one port, but the memory requirements did not ask for it.
      - minor
-     - The integration notes now require a replacement line buffer to join the stripes of each supply inside it. Staggering the stacks, even stripes under one strap and odd ones under the other, was built (route-8) and left out, because its tree came within 0.2 ps of the 300 ps aim and seed 3 left 4 edges over capacity.
-     - sign-off IR drop and ``make ir-share`` on the release layout, route-8 in the runs table
+     - The integration notes now require a replacement line buffer to join the stripes of each supply inside it. Staggering the stacks, even stripes under one strap and odd ones under the other, was built (grt-8) and left out, because its tree came within 0.2 ps of the 300 ps aim and seed 3 left 4 edges over capacity.
+     - sign-off IR drop and ``make ir-share`` on the release layout, grt-8 in the runs table

@@ -116,7 +116,7 @@ The block is timed at 1.0 GHz at the slow corner with 30 ps of setup and 8 ps of
      - 400 / 0 ps
      - 4,000 / 0 ps
 
-The timing models count from the clock pin instead, so you must move each budget by the reference register's clock arrival before you time the chip with them. Add the late arrival to a maximum input delay and the early arrival to a minimum one, and subtract the early arrival from a maximum output delay and the late arrival from a minimum one. That gives these function-mode budgets at the clock pin (release-1.2, read back with ``make views-readback``).
+The timing models count from the clock pin instead, so you must move each budget by the reference register's clock arrival before you time the chip with them. Add the late arrival to a maximum input delay and the early arrival to a minimum one, and subtract the early arrival from a maximum output delay and the late arrival from a minimum one. That gives these function-mode budgets at the clock pin (release-1.3, read back with ``make views-readback``).
 
 .. list-table::
    :header-rows: 1
@@ -125,23 +125,23 @@ The timing models count from the clock pin instead, so you must move each budget
      - SS (max / min)
      - FF (max / min)
    * - reference register clock arrival (late / early)
-     - 288.3 / 243.9 ps
-     - 164.0 / 140.7 ps
+     - 291.9 / 243.5 ps
+     - 164.1 / 138.8 ps
    * - ``in_*`` input delay
-     - 738.3 / 243.9 ps
-     - 614.0 / 140.7 ps
+     - 741.9 / 243.5 ps
+     - 614.1 / 138.8 ps
    * - ``rst_n`` input delay
-     - 788.3 / 243.9 ps
-     - 664.0 / 140.7 ps
+     - 791.9 / 243.5 ps
+     - 664.1 / 138.8 ps
    * - ``scan_in`` input delay
-     - 688.3 / 243.9 ps
-     - 564.0 / 140.7 ps
+     - 691.9 / 243.5 ps
+     - 564.1 / 138.8 ps
    * - ``out_*`` output delay
-     - 256.1 / -288.3 ps
-     - 359.3 / -164.0 ps
+     - 256.5 / -291.9 ps
+     - 361.2 / -164.1 ps
    * - ``scan_out`` output delay
-     - 156.1 / -288.3 ps
-     - 259.3 / -164.0 ps
+     - 156.5 / -291.9 ps
+     - 261.2 / -164.1 ps
 
 Keep the block's derates on the model's arcs at the chip. The models' clock-to-output arcs carry no derate, while their setup and hold arcs already include it.
 
@@ -150,21 +150,21 @@ With these budgets the models match the block's own flat timing. The read-back c
 .. list-table::
    :header-rows: 1
 
-   * - Largest difference, model against block (release-1.2)
+   * - Largest difference, model against block (release-1.3)
      - SS
      - FF
    * - inputs, setup and hold
-     - 0.33 ps (``in_*`` hold)
-     - 0.48 ps (``in_*`` hold)
+     - 0.71 ps (``scan_in`` setup)
+     - 0.90 ps (``scan_in`` setup)
    * - outputs, setup and hold
-     - 0.85 ps (``out_*`` setup)
-     - 0.64 ps (``scan_out`` setup)
+     - 0.45 ps (``out_*`` setup)
+     - 0.58 ps (``scan_out`` setup)
    * - clock, minimum period
      - 0.00 ps
      - 0.00 ps
    * - reconvergence credit of the block at ``out_*`` and ``scan_out``, which the models do not give
-     - 0.0 ps and 10.4 ps
-     - 0.0 ps and 8.7 ps
+     - 0.0 ps and 10.9 ps
+     - 0.0 ps and 5.3 ps
 
 The read-back times the top with ideal wires from its ports to the block's pins and an ideal clock at ``clk``. It does not check paths inside the block beyond the minimum period, hold inside the block, crosstalk, the chip's clock tree and wiring, the scan shift mode, the typical corner, or the models' limits on transition and capacitance.
 
@@ -189,29 +189,29 @@ Clock
      - 10 ns
      - 
    * - insertion delay to the latest clock pin
-     - 291.8 ps
-     - 167.9 ps
-     - release-1.2
+     - 293.2 ps
+     - 167.8 ps
+     - release-1.3
    * - skew over the register and macro clock pins
-     - 58.9 ps
-     - 37.6 ps
-     - release-1.2
+     - 74.3 ps
+     - 44.1 ps
+     - release-1.3
    * - largest transition at a pin of the tree (limit 80 ps)
-     - 66.6 ps
-     - 49.9 ps
-     - release-1.2
+     - 66.9 ps
+     - 48.6 ps
+     - release-1.3
    * - minimum period of the timing model
-     - 971.2 ps
-     - 557.4 ps
-     - release-1.2
+     - 960.7 ps
+     - 555.3 ps
+     - release-1.3
    * - minimum pulse width at ``clk``, high / low
-     - 95 / 119 ps
-     - 63 / 70 ps
-     - release-1.2
+     - 101 / 118 ps
+     - 56 / 61 ps
+     - release-1.3
    * - capacitance of ``clk``
-     - 4.44 fF
-     - 4.95 fF
-     - release-1.2
+     - 5.37 fF
+     - 5.89 fF
+     - release-1.3
 
 The chip's clock tree must deliver the rising edge at ``clk`` ahead of the chip's registers that drive ``in_*`` and take ``out_*``, by the reference register's clock arrival given under Timing at the boundary. If your tree balances ``clk`` with those registers instead, the outputs lose that time from their setup budget and the inputs from their hold budget. The models were written with an ideal edge at ``clk``. A slower edge adds insertion delay, which the models account for up to 317 ps of transition.
 
@@ -251,7 +251,7 @@ Scan
    * - chains
      - 8, from ``scan_in[i]`` to ``scan_out[i]``
    * - chain length
-     - 968 or 969 flip-flops, 7,749 in all (release-1.2)
+     - 968 or 969 flip-flops, 7,749 in all (release-1.3)
    * - shift clock
      - 100 MHz on ``clk``
    * - ``scan_en``
@@ -312,8 +312,8 @@ The 3% limit on static IR drop runs from the chip's bump points to the cells, an
      - Value
      - Run
    * - static IR drop inside the block, fed at its own pins (its share at most 1.5%)
-     - 1.13% on VDD, 1.14% on VSS
-     - release-1.2
+     - 1.20% on VDD, 1.28% on VSS
+     - release-1.3
    * - limit from the chip's bump points to the cells
      - 3% on each rail
      - 
@@ -321,11 +321,11 @@ The 3% limit on static IR drop runs from the chip's bump points to the cells, an
      - 1.5% on each rail
      - 
    * - full-load power at the typical corner, with the macro estimates
-     - 50.4 mW
-     - release-1.2
+     - 50.2 mW
+     - release-1.3
    * - full-load power of the standard cells at the typical corner
-     - 9.6 mW
-     - release-1.2
+     - 9.5 mW
+     - release-1.3
 
 The macros carry no measured power. The IR drop and the full-load figure rest on these estimates from the specification.
 
@@ -350,7 +350,7 @@ The power note gives the workloads' figures.
 Spare cells
 -----------
 
-The block carries 24 clusters of spare cells, so that a logic fix that you find at chip integration changes only metal and vias. Each cluster holds 17 LVT gates and flip-flops, a TIELO cell that holds all their inputs low, and a TIEHI cell whose output is open for the fix to use. Every spare output is open. The table counts the spares of the final layout of release-1.2 by region, the same as in release 1.1, and the Isolation engine specification, section Spare cells, gives the reasons for the cells and the count.
+The block carries 24 clusters of spare cells, so that a logic fix that you find at chip integration changes only metal and vias. Each cluster holds 17 LVT gates and flip-flops, a TIELO cell that holds all their inputs low, and a TIEHI cell whose output is open for the fix to use. Every spare output is open. The table counts the spares of the final layout of release-1.3 by region, the same as in releases 1.1 and 1.2, and the Isolation engine specification, section Spare cells, gives the reasons for the cells and the count.
 
 .. list-table::
    :header-rows: 1
@@ -441,7 +441,7 @@ The block carries 24 clusters of spare cells, so that a logic fix that you find 
      - 152
      - 456
 
-The names tell you where a spare lies. ``spare_channel_7_nand2x1_1`` is the second NAND2 of cluster 7 in the channel, and its cluster's tie net is ``spare_channel_7_low``. Clusters are numbered from the south, one column after the other from the west. The table gives the centre of each cluster on the die in release-1.1, within 0.2 um for every cluster of a row. In release-1.2 the legalization of the placement put every cluster within 0.5 um of its place in release 1.1. West cluster 3 stands on the rows north of the status memory, beside its read pins.
+The names tell you where a spare lies. ``spare_channel_7_nand2x1_1`` is the second NAND2 of cluster 7 in the channel, and its cluster's tie net is ``spare_channel_7_low``. Clusters are numbered from the south, one column after the other from the west. The table gives the centre of each cluster on the die in release-1.1, within 0.2 um for every cluster of a row. In release-1.2 and release-1.3 the legalization of the placement put every cluster within 0.5 um of its place in release 1.1. West cluster 3 stands on the rows north of the status memory, beside its read pins.
 
 .. list-table::
    :header-rows: 1
@@ -472,7 +472,7 @@ A spare counts as unused while all its signal inputs lie on its cluster's tie ne
 1. Pick a spare of the cell that the fix needs in the cluster nearest the logic. A 2:1 multiplexer takes the AO22 and one inverter of the same cluster. For hold in front of a macro input, take the HB4xp67, which covers the 31 ps that a register driving the input directly lacks at the fast corner.
 2. Cut the tie connection of each input that the fix uses. Take the pin off the cluster's tie net and remove that branch of the tie net's wiring. An input that the fix leaves unused stays on the tie net, or moves to the cluster's TIEHI output where the function needs a 1, as the second input of a NAND2 used as an inverter does. Connect no pin outside the spares to the tie net, because the check then counts every spare of the cluster as used.
 3. Connect the used inputs to their logic nets, and the output to its loads, which leave their old driver.
-4. For a spare flip-flop, move the clock pin from the tie net to the nearest leaf net of the clock tree, and join it to a scan chain between two neighbours, with its scan enable on ``scan_en``. Choose a chain of 968 flip-flops (chains 5 to 7 in release-1.2, as in release 1.1), so that the chains stay balanced within one flip-flop. A used flip-flop left off the clock tree or the chains fails the own clock tree and scan checks.
+4. For a spare flip-flop, move the clock pin from the tie net to the nearest leaf net of the clock tree, and join it to a scan chain between two neighbours, with its scan enable on ``scan_en``. Choose a chain of 968 flip-flops (chains 5 to 7 in release-1.3, as in releases 1.1 and 1.2), so that the chains stay balanced within one flip-flop. A used flip-flop left off the clock tree or the chains fails the own clock tree and scan checks.
 5. Reroute the touched nets alone, extract the parasitics, and time both corners again. A flip-flop added to a leaf changes that leaf's delay, so check hold on its neighbours too.
 6. Name every spare that you used, the TIEHI cells included, when you run the own checks on the new layout, for example ``make own-checks SPARES_USED=spare_east_3_sdfhx1_0,spare_east_3_nand2x1_0``. The list goes to the spare check as ``--used``.
 

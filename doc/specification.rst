@@ -565,7 +565,7 @@ Before synthesis the standard cells were estimated at 6,600 um2 (with 8,200 scan
 
 The cascade runs down column A and up column B, so every buffer sits next to the one that feeds it, and all twelve pin edges face the channel that sums them. The clock, reset and scan ports sit at the south end of the channel, and the root gates and their enable registers are placed beside them by script. The columns are 37.25 um wide, so a 33.25 um macro keeps its 2 um halo, and each macro stands on a row where its M4 pins meet the routing tracks. The channel carries about 3,100 macro pin connections. It was widened to 47.8 um when the first global route overflowed.
 
-Over a macro only M6 runs east and west, because the macro blocks M1 to M4 and M5 and M7 run north and south. Every wire that leaves a pin edge sideways or crosses a column must therefore use M6 there. In column B each buffer's read pins lie at its south end and its write pins in its middle, while the cascade runs north, so the hops from buffer 3 to 4 and from 4 to 5 run side by side past buffer 4 with about 500 wires, and the router lifts many of them over the macro. The 52 operand wires of each lane that sits east of column B must cross it as well. Each lane's output registers in ``lane_select`` are therefore kept in a region of their own, 4.6 um west of the rows' end at column B and beside a span of its pin edge that holds no pins: lane 3 between the read and write pins of buffer 3, lane 2 above the write pins of buffer 3, lane 1 above those of buffer 4 and lane 0 between the pins of buffer 5. The floorplan script derives the spans from the macro's pins, and each region is sized for its registers at the placement density. The regions hold through detailed placement and are dropped before the clock tree, so that the tree's buffers and the repairs' cells are placed freely around them. Global placement also pushes about a thousand cells of the channel's units (``line_ctrl``, ``window``, ``seed_find``, ``ring_sum`` and ``lane_select``, with the top-level inverters and selects that touch only them) beyond a column, where their wires from the read pins and the clock wires of the read registers crossed the macro, and with the supply stacks halved and no other change, a read register of buffer 3 east of column B took the latest clock arrival of the tree, 301.6 ps. Right after global placement, ahead of the scan stitch and the spares, each such cell is moved back into the channel at its own y and at the mean x of the other pins on its signal nets of up to 32 pins, which leaves out the clock, scan enable and reset nets, and detailed placement legalizes it. A moved cell whose pins lie mostly beyond the column can bring more of its wires across it than before. In route-7 the move took the nets that cross column A at its middle from 550 to 333 and those that cross column B from 627 to 504 (run record Global route without overflow).
+Over a macro only M6 runs east and west, because the macro blocks M1 to M4 and M5 and M7 run north and south. Every wire that leaves a pin edge sideways or crosses a column must therefore use M6 there. In column B each buffer's read pins lie at its south end and its write pins in its middle, while the cascade runs north, so the hops from buffer 3 to 4 and from 4 to 5 run side by side past buffer 4 with about 500 wires, and the router lifts many of them over the macro. The 52 operand wires of each lane that sits east of column B must cross it as well. Each lane's output registers in ``lane_select`` are therefore kept in a region of their own, 4.6 um west of the rows' end at column B and beside a span of its pin edge that holds no pins: lane 3 between the read and write pins of buffer 3, lane 2 above the write pins of buffer 3, lane 1 above those of buffer 4 and lane 0 between the pins of buffer 5. The floorplan script derives the spans from the macro's pins, and each region is sized for its registers at the placement density. The regions hold through detailed placement and are dropped before the clock tree, so that the tree's buffers and the repairs' cells are placed freely around them. Global placement also pushes about a thousand cells of the channel's units (``line_ctrl``, ``window``, ``seed_find``, ``ring_sum`` and ``lane_select``, with the top-level inverters and selects that touch only them) beyond a column, where their wires from the read pins and the clock wires of the read registers crossed the macro, and with the supply stacks halved and no other change, a read register of buffer 3 east of column B took the latest clock arrival of the tree, 301.6 ps. Right after global placement, ahead of the scan stitch and the spares, each such cell is moved back into the channel at its own y and at the mean x of the other pins on its signal nets of up to 32 pins, which leaves out the clock, scan enable and reset nets, and detailed placement legalizes it. A moved cell whose pins lie mostly beyond the column can bring more of its wires across it than before. In grt-7 the move took the nets that cross column A at its middle from 550 to 333 and those that cross column B from 627 to 504 (run record Global route without overflow).
 
 Signals route on M1 to M7. The power grid has the M1 and M2 rails and straps on M8 and M9 only, joined by via stacks, and the macros' power pins on M4 reach the straps the same way. No stack is placed within 2 um of a macro's pin edge, where the pins' wires turn. With a stack on each M4 supply pin, one every 0.77 um, M6 kept only 3 to 5 of its 7.6 tracks a gcell there in route-3. This concerns column B, whose pin edge lies under the VDD strap at x 110.91 um. Under its other straps each line buffer takes a stack on every second M4 supply pin of each net, one every 1.54 um, because a full column of stacks left 3 to 5 tracks a gcell where the lanes' operand wires and the input units' wires cross the columns. Both gcell edges that global routing left over capacity in release 1.2 lay beside such a column (run record Global route without overflow). A macro's supply pins are joined inside it, so half the stacks carry its current. The status memory, which no wire crosses, keeps a stack on every pin. M8 runs parallel to the rails, so an M8 strap over the rows would block the via stacks of every rail under it. The M8 straps therefore run in two row-free bands at the gaps between the stacked line buffers, and the M9 straps feed the rails everywhere else. Static IR drop must stay at or below 3% on each rail, with 4 mW for each line-buffer macro and 2 mW for the status macro as estimates. The chip's grid adds its own drop to the block's, so the block keeps half of the limit, 1.5% on each rail fed at its own M9 pins, and the own check ``make ir-share`` holds the sign-off figure to it. The lowest rows of the channel end at the columns' halos, and between a halo and the first strap of a net their rails are fed from one side only: VSS from x 60.9 to 71.0 um and VDD from x 95.3 to 108.7 um. The root clock gates, their enable flip-flops and the root buffers draw the largest current of the block in the fewest rows, and in release 1.1 they stood in the VSS stub with a drop of 2.07%. They now start at the ground strap nearest the clock port.
 

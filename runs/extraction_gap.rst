@@ -260,7 +260,18 @@ Both scripts were seen to fail on bad input. ``make extraction-gap`` with a fast
 
 A SPEF cut inside a net stopped at its syntax error, with exit code 1. ``scripts/extraction_gap.py`` exited with 1 on the hold tables with ``u_status_mem.u_sram.u_status/wd_in[7]`` taken out of the sign-off table, on a missing table, on a table with a line added that it could not read, and on a hold table paired with a setup table.
 
+Release 1.3's layout
+--------------------
+
+gap-5 is ``make extraction-gap GAP_HOLD_AIM=15`` on the layout of release 1.3 (grt-7, the same final database as release-1.3), with the parasitics of its own sign-off run (signoff-13b). Of the 12,164 ends whose flow slack lies within 30 ps of the aim, the worst gap is -5.74 ps at a register end and -7.40 ps at a memory input (``u_status_mem.u_sram.u_status/wd_in[15]``, flow +31.8 ps), against 6.7 and 8.2 ps on release 1.2's layout. The aims of 15 ps at registers and 17 ps at memory inputs therefore leave sign-off 1.3 ps and 1.6 ps above 8 ps there, and sign-off hold is +10.4 ps at the fast corner.
+
+.. code-block:: text
+
+   kind             ends    mean     min    p0.1      p1     p50     p99     max
+   cell            11601   -0.61   -5.74   -5.07   -4.06   -0.55    2.05    4.81
+   macro             361   -1.80   -7.40   -7.37   -7.12   -0.95    1.57    2.62
+
 What was not measured
 ---------------------
 
-Three layouts were measured, so the change of the gap from one layout to the next rests on three samples. Hold at the slow corner, setup at the fast corner, the typical corner and the shift mode were not timed. The port ends' gap mixes the wires with the choice of the budget register, and that choice was not held fixed. The repair stage, with its two corners in one session, chose yet another register (``u_line_ctrl.odd_tower[208]``), and 35 of release 1.1's repair buffers serve output ports. The timer was compared with sign-off's own report for hold at the fast corner only. The extraction's capacitance was compared net by net, not layer by layer, and no correction of it was tried. The buffer counts for other aims are estimates from the slacks before the repair, not runs of the stage.
+Four distinct layouts were measured, so the change of the gap from one layout to the next rests on four samples. Hold at the slow corner, setup at the fast corner, the typical corner and the shift mode were not timed. The port ends' gap mixes the wires with the choice of the budget register, and that choice was not held fixed. The repair stage, with its two corners in one session, chose yet another register (``u_line_ctrl.odd_tower[208]``), and 35 of release 1.1's repair buffers serve output ports. The timer was compared with sign-off's own report for hold at the fast corner only. The extraction's capacitance was compared net by net, not layer by layer, and no correction of it was tried. The buffer counts for other aims are estimates from the slacks before the repair, not runs of the stage.

@@ -33,48 +33,48 @@ Each attempt was judged at global route with the placer's seed 1, 2 and 3, so th
      - Edges over capacity, seeds 1, 2, 3
      - Wire length at global route (um)
      - Outcome
-   * - route-1
+   * - grt-1
      - none
      - 2, 0, 4
      - 396,685 (seed 1), 402,249 (seed 2)
      - the release layout
-   * - route-2
+   * - grt-2
      - placement regions holding the channel's units in the channel, with taller lane 1 and 2 register spans
      - 0, 4, 0
      - 435,674 to 438,773
      - 10% more wire, not kept
-   * - route-3
-     - route-2 with the status memory's response registers in the channel as well
+   * - grt-3
+     - grt-2 with the status memory's response registers in the channel as well
      - 0, 2, 0
      - 438,024 to 439,133
      - not kept
-   * - route-4
-     - route-3 with a region for the lanes east of column B (with or without the output stage)
+   * - grt-4
+     - grt-3 with a region for the lanes east of column B (with or without the output stage)
      - 0, 0, 2 and 9, 4, 6
      - 470,576 to 507,047
      - not kept
-   * - route-5
+   * - grt-5
      - a stack on every second M4 supply pin under the macros' straps, placement unchanged
      - 0, 0, 0
      - 397,309 to 413,226
      - status memory VSS drop 1.71% over the 1.5% share, and the tree's latest arrival 301.6 ps at a read register of buffer 3 east of column B
-   * - route-6
-     - route-5 with the status memory's stacks kept, and regions as in route-3
+   * - grt-6
+     - grt-5 with the status memory's stacks kept, and regions as in grt-3
      - 1, not run, not run
      - 
      - insertion 303.4 ps, not kept. With the status memory's stacks halved too, the same regions gave 278.4 ps but a scan enable wire at 344 ps against the 320 ps slew limit
-   * - route-7
-     - route-5 with the status memory's stacks kept, and the channel's cells that global placement left beyond a column moved back into the channel at the mean x of their pins
+   * - grt-7
+     - grt-5 with the status memory's stacks kept, and the channel's cells that global placement left beyond a column moved back into the channel at the mean x of their pins
      - 0, 0, 3
      - 383,923 to 392,829
      - kept
-   * - route-8
-     - route-7 with the stacks staggered, the even stripes of a net under one strap and the odd ones under the next
+   * - grt-8
+     - grt-7 with the stacks staggered, the even stripes of a net under one strap and the odd ones under the next
      - 0, 0, 4
      - 382,571 (seed 1)
      - insertion 299.8 ps, 0.2 ps inside the aim, not kept
 
-The placement regions (route-2 to route-4) kept the channel's cells in place but cost 10 to 27% more wire, and the overflow moved to other gcells from seed to seed. Halving the stacks (route-5) removed every overflow over the macros at all three seeds, but left the misplaced cells, whose clock wires set the tree's latest arrival above the 300 ps aim. Moving the misplaced cells back after global placement (route-7) shortens the wire by 3% against release 1.2 instead. Staggering the stacks (route-8), so that every supply stripe keeps a stack under one of its net's two straps, changed the tree enough to take its latest arrival to 299.8 ps, and route-7's layout was kept. The integration notes instead require a replacement memory to join its supply stripes inside it.
+The placement regions (grt-2 to grt-4) kept the channel's cells in place but cost 10 to 27% more wire, and the overflow moved to other gcells from seed to seed. Halving the stacks (grt-5) removed every overflow over the macros at all three seeds, but left the misplaced cells, whose clock wires set the tree's latest arrival above the 300 ps aim. Moving the misplaced cells back after global placement (grt-7) shortens the wire by 3% against release 1.2 instead. Staggering the stacks (grt-8), so that every supply stripe keeps a stack under one of its net's two straps, changed the tree enough to take its latest arrival to 299.8 ps, and grt-7's layout was kept. The integration notes instead require a replacement memory to join its supply stripes inside it.
 
 Fix
 ---
@@ -89,7 +89,7 @@ Results
 
    * - Figure
      - release-1.2
-     - route-7
+     - grt-7
    * - edges over capacity at global route
      - 2
      - 0
@@ -113,11 +113,11 @@ Results
      - 1.20%, 1.28%
    * - idle, typical, full power (mW)
      - 0.322, 4.110, 9.613
-     - 0.319, 4.031, 9.494
+     - 0.319, 4.030, 9.493
 
-The route-7 figures come from its full flow with seed 1, ``signoff run --only slack,electrical,ir,grid,routing,macros,placement``, the own clock tree check and ``make power``. They are the layout of this release, whose sign-off run gives the final figures.
+The grt-7 figures come from its full flow with seed 1, ``signoff run --only slack,electrical,ir,grid,routing,macros,placement``, the own clock tree check and ``make power``. They are the layout of this release, whose sign-off run gives the final figures.
 
 Not fixed
 ---------
 
-With seed 3, route-7 leaves three edges over capacity by one track each, all in the channel rather than over a macro: two horizontal edges at x 62.70 to 63.27 um, y 5.13 to 5.70 um and at x 94.62 to 95.19 um, y 29.64 to 30.21 um, and one vertical edge beside the second. Their nets are read-register and ring-sum wires of the channel's south end, where the moved cells join the read registers of buffers 2 and 3. The release layout does not depend on them, but zero overflow still depends on the placement there. The skew rose from 58.9 to 74.3 ps, inside the 80 ps limit, because line buffer 5's clock pin arrives at 218.9 ps, 58 ps ahead of the registers' mean of 277.1 ps, where release 1.2's earliest memory came 42 ps ahead. The rule that hangs the memories on the tree aims at 40 ps ahead, and the hang of that memory was not examined further.
+With seed 3, grt-7 leaves three edges over capacity by one track each, all in the channel rather than over a macro: two horizontal edges at x 62.70 to 63.27 um, y 5.13 to 5.70 um and at x 94.62 to 95.19 um, y 29.64 to 30.21 um, and one vertical edge beside the second. Their nets are read-register and ring-sum wires of the channel's south end, where the moved cells join the read registers of buffers 2 and 3. The release layout does not depend on them, but zero overflow still depends on the placement there. The skew rose from 58.9 to 74.3 ps, inside the 80 ps limit, because line buffer 5's clock pin arrives at 218.9 ps, 58 ps ahead of the registers' mean of 277.1 ps, where release 1.2's earliest memory came 42 ps ahead. The rule that hangs the memories on the tree aims at 40 ps ahead, and the hang of that memory was not examined further.
