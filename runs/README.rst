@@ -116,36 +116,6 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - 
      - 
      - Window branch behind the seed
-   * - mut-6
-     - 773ab87
-     - sign-off mutant check with the pin checks in the models, default draw
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - Tests for the surviving mutants
-   * - mut-7
-     - 773ab87
-     - the same with ``--seed 2``
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - Tests for the surviving mutants
-   * - mut-8
-     - 773ab87
-     - the same with ``--seed 3``
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - Tests for the surviving mutants
    * - route-1
      - 05bfe3c
      - GDS
@@ -697,7 +667,37 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - 
      - 
      - Tests for the surviving mutants
-   * - route-1
+   * - mut-6
+     - 773ab87
+     - sign-off mutant check with the pin checks in the models, default draw
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Tests for the surviving mutants
+   * - mut-7
+     - 773ab87
+     - the same with ``--seed 2``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Tests for the surviving mutants
+   * - mut-8
+     - 773ab87
+     - the same with ``--seed 3``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Tests for the surviving mutants
+   * - grt-1
      - 52f5e81
      - global route of release 1.2's flow with the placer's seeds 1, 2 and 3
      - 
@@ -707,7 +707,7 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - 
      - 
      - Global route without overflow
-   * - route-2
+   * - grt-2
      - 1495397
      - placement regions for the channel's units and taller lane register spans, uncommitted, global route with seeds 1 to 3
      - 
@@ -717,9 +717,9 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - 
      - 
      - Global route without overflow
-   * - route-3
+   * - grt-3
      - 1495397
-     - route-2 with the status memory's response registers in the channel's region, uncommitted
+     - grt-2 with the status memory's response registers in the channel's region, uncommitted
      - 
      - 
      - 
@@ -727,9 +727,9 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - 
      - 
      - Global route without overflow
-   * - route-4
+   * - grt-4
      - 1495397
-     - route-3 with a region for the lanes east of column B, with and without the output stage, uncommitted
+     - grt-3 with a region for the lanes east of column B, with and without the output stage, uncommitted
      - 
      - 
      - 
@@ -737,7 +737,7 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - 
      - 
      - Global route without overflow
-   * - route-5
+   * - grt-5
      - 1495397
      - a supply stack on every second M4 pin under every macro's straps, uncommitted, seeds 1 to 3, and seed 1 to GDS with slack, IR, clock tree and power checks
      - +38.8
@@ -747,9 +747,9 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - 
      - 
      - Global route without overflow
-   * - route-6
+   * - grt-6
      - 1495397
-     - route-3's regions with route-5's stacks, the status memory keeping all of its stacks, uncommitted, seed 1 to GDS
+     - grt-3's regions with grt-5's stacks, the status memory keeping all of its stacks, uncommitted, seed 1 to GDS
      - +39.1 (flow)
      - 0
      - +15.0 (fast, flow)
@@ -757,9 +757,9 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - 
      - 
      - Global route without overflow
-   * - route-7
+   * - grt-7
      - 9cc6f1d
-     - route-5's stacks under the line buffers only, and the channel's cells moved back into the channel after global placement, seeds 1 to 3, and seed 1 to GDS with slack, IR, clock tree and power checks
+     - grt-5's stacks under the line buffers only, and the channel's cells moved back into the channel after global placement, seeds 1 to 3, and seed 1 to GDS with slack, IR, clock tree and power checks
      - +49.0
      - 0
      - +10.4
@@ -767,9 +767,9 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - 
      - 5,192 (cells)
      - Global route without overflow
-   * - route-8
+   * - grt-8
      - 0728797
-     - route-7 with the stacks staggered, even stripes under one strap and odd ones under the next, uncommitted, seeds 1 to 3, and seed 1 to GDS
+     - grt-7 with the stacks staggered, even stripes under one strap and odd ones under the next, uncommitted, seeds 1 to 3, and seed 1 to GDS
      - +34.3 (flow)
      - 0
      - +15.0 (fast, flow)
@@ -777,9 +777,19 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - 
      - 
      - Global route without overflow
+   * - gap-5
+     - c21c9c3
+     - slack of every end of grt-7's final database on the flow's extraction and on signoff-13b's parasitics
+     - +39.3 (flow)
+     - 0
+     - +15.0 (fast, flow), +10.4 (sign-off's parasitics)
+     - 
+     - 
+     - 
+     - Extraction gap at every timing end
    * - signoff-13a
      - 9cc6f1d
-     - ``make signoff`` with ``--record`` on route-7's layout: SIGNOFF FAIL on the design check alone, whose item bench/inside rejected the testbench's bind statements, every own check passed
+     - ``make signoff`` with ``--record`` on grt-7's layout: SIGNOFF FAIL on the design check alone, whose item bench/inside rejected the testbench's bind statements, every own check passed
      - +49.0
      - 0
      - +10.4
@@ -787,5 +797,45 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - 0
      - 5,192 (cells)
      - Tests for the surviving mutants
+   * - signoff-13b
+     - a0266cc
+     - ``make signoff`` with ``--record`` on grt-7's layout, with the testbench's pin checks in the models: SIGNOFF PASS, 28 checks, every own check passed
+     - +49.0
+     - 0
+     - +10.4
+     - 0 tracks
+     - 0
+     - 5,192 (cells)
+     - Release 1.3
+   * - release-1.3
+     - c21c9c3
+     - ``make signoff`` on a clean clone with an empty build folder, then ``--release``, ``make views views-readback release-manifest``
+     - +49.0
+     - 0
+     - +10.4
+     - 0 tracks
+     - 0
+     - 5,192 (cells)
+     - Release 1.3
+   * - release-1.2-rebuild
+     - 8d38db1
+     - ``make final`` in a worktree of release 1.2's commit with an empty build folder, final DEF and netlist byte-identical to release-1.2's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.3
+   * - drc-1.3
+     - c21c9c3
+     - sampled DRC check of release 1.3's layout with seeds 1 to 6, each ``--only drc --seed N``, and the count of windows
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - Release 1.3
 
 Hold at placement is with ideal clocks and says little before the clock tree. Slacks after routing are on extracted parasitics, and sign-off's own figures are those of signoff-1.
