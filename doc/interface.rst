@@ -104,7 +104,7 @@ Tower i of a word (i = 0 to 7) is ``in_data[16i+15:16i]``, so the lowest phi is 
 Framing errors
 ~~~~~~~~~~~~~~
 
-Once word 0 is accepted, the event is in progress until word 239 is accepted or an error ends it. The first of these conditions, at the edge of the expected word, aborts the event, and the table gives the cause that its trailer carries.
+Once word 0 is accepted, the event is in progress until word 239 is accepted or an error ends it. The first of these conditions, at the edge of the expected word, aborts the event, and the table gives the cause that its trailer carries. Where one edge meets two conditions, the higher row of the table gives the cause.
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +256,7 @@ Register writes take only the low bits of the write data that the register holds
 
 SEED_THR and ISO_T are written to shadow copies, and a read returns the shadow copy. At each start of event the shadow copies are taken into that event, so every seed of one event sees the values that stood at its word 0, whatever is written while it drains. A write on the edge of word 0 cannot happen, since that edge carries the tower word.
 
-A counter read returns a value that includes every change made by words registered at least 24 edges before the read. Changes from the 24 edges before the read may or may not be included, so a test that compares counters must leave that distance.
+A counter read returns a value that includes every change made by words registered at least 24 edges before the read, counted back from the edge that registers the read packet. A change belongs to the edge of the word or gap that causes it, and a seed drop to edge T of its segment. Changes from the 24 edges before the read may or may not be included, so a test that compares counters must leave that distance.
 
 Output stream
 -------------
@@ -266,7 +266,7 @@ Each edge puts at most one kind of item on the output: candidates, one read resp
 Candidates
 ~~~~~~~~~~
 
-Seeds are grouped in segments of eight core towers: segment s of a row holds towers 8s+4 to 8s+11 (s = 0 to 8). The window of segment s in core row r is complete when word s+1 of row r+3 is registered, and this edge is the segment's edge T. All candidates of one segment leave together, on edge T+L, where the seed latency L is the same for every seed and is given in INFO. L is 14 in this release and at most 18.
+Seeds are grouped in segments of eight core towers: segment s of a row holds towers 8s+4 to 8s+11 (s = 0 to 8). The window of segment s of row r (3 to 20) is complete when word s+1 of row r+3 is registered, and this edge is the segment's edge T. All candidates of one segment leave together, on edge T+L, where the seed latency L is the same for every seed and is given in INFO. L is 14 in this release and at most 18.
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +295,7 @@ With 4 lanes, the seeds of a segment go to lanes 0, 1, ... in ascending phi. A s
 Read responses
 ~~~~~~~~~~~~~~
 
-A read response leaves in a cycle in which no candidate and no trailer leaves, in the order of the reads. Its exact edge depends on the items ahead of it and is not part of this interface. Up to 16 responses wait in a queue. A read that finds 16 responses waiting is lost and counted in RESP_OVERFLOWS. Candidates and the trailer occupy the output for at most 15 edges after an event's last word, so a 16-entry queue does not overflow with traffic that keeps to this page.
+A read response leaves in a cycle in which no candidate and no trailer leaves, in the order of the reads. Its exact edge depends on the items ahead of it and is not part of this interface. It leaves at most 18 edges after the edge that registers its read. Up to 16 responses wait in a queue. A read that finds 16 responses waiting is lost and counted in RESP_OVERFLOWS. Candidates and the trailer occupy the output for at most 15 edges after an event's last word, so a 16-entry queue does not overflow with traffic that keeps to this page.
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +330,7 @@ Every event that was started gets one trailer on lane 0, with ``out_eoe`` high. 
    * - 22:21
      - cause of the abort, 0 when not aborted (see Framing errors)
    * - 30:23
-     - event number: the low 8 bits of EVENTS at its start of event
+     - event number: the low 8 bits of EVENTS before its own start is counted (0 for the first event after a reset)
    * - 47:31
      - 0
 

@@ -36,7 +36,7 @@ Data flow
 Segments
 ~~~~~~~~
 
-Seeds are processed in segments of eight core towers, offset by 4 from the input words. Segment s holds towers 8s+4 to 8s+11 of the middle row. Its 7x7 windows span towers 8s+1 to 8s+14, and masking these needs the raw towers 8s to 8s+15, which are exactly input words s and s+1. Segment s of core row r is therefore complete when word s+1 of row r+3 is registered, and every segment waits the same number of cycles for its data. Word 0 of a row completes no segment. The first completing word of an event is word 61 (row 6, word 1), and the last is word 239.
+Seeds are processed in segments of eight core towers, offset by 4 from the input words. Segment s holds towers 8s+4 to 8s+11 of the middle row. Its 7x7 windows span towers 8s+1 to 8s+14, and masking these needs the raw towers 8s to 8s+15, which are exactly input words s and s+1. Segment s of row r (3 to 20) is therefore complete when word s+1 of row r+3 is registered, and every segment waits the same number of cycles for its data. Word 0 of a row completes no segment. The first completing word of an event is word 61 (row 6, word 1), and the last is word 239.
 
 Pipeline
 ~~~~~~~~
