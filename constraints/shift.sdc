@@ -16,9 +16,6 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
-# Scan enable held high, which selects the chains and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
-
 # Port drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -28,6 +25,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Scan ports, south edge, 40% of the period
+# scan_en stays free, so that its paths to the scan flip-flops, to the clock gates' test enables and
+# to the memories' chip enables are timed against this budget, for setup and for hold.
 set_input_delay {*}$outside -max 4000 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max 4000 [get_ports scan_out*]

@@ -262,10 +262,12 @@ final: $(FINAL_DONE)
 # Hand-off views of the routed block: GDS, abstract, timing models, netlist, parasitics and constraints
 # The timing models are written from the constraints without set_driving_cell, because the model writer
 # otherwise counts the clock port's driving cell into every arc. Each corner has a session of its own, since
-# with both loaded the fast model gets the slow clock-to-output.
+# with both loaded the fast model gets the slow clock-to-output. The scan shift models carry the arcs of
+# scan_en, which function mode holds at 0.
 VIEWS_DIR := build/views
 VIEWS_DONE := $(FLOW_DIR)/views/checks.txt
 VIEWS_SDC := $(VIEWS_DIR)/$(FLOW_TOP)_model.sdc
+VIEWS_SHIFT_SDC := $(VIEWS_DIR)/$(FLOW_TOP)_shift_model.sdc
 VIEWS_INPUTS := $(FLOW_DIR)/final/$(FLOW_TOP).odb $(addprefix $(FLOW_RESULTS)/final.,gds v spef)
 VIEWS_FLOORPLAN := $(FLOW_DIR)/floorplan/floorplan.json
 VIEWS_SOURCE := $(FLOW_DIR)/views/source.txt
@@ -290,10 +292,14 @@ $(VIEWS_DONE): $(FLOW_STAMPS)/views
 	cp $(FLOW_RESULTS)/final.spef $(VIEWS_DIR)/$(FLOW_TOP).spef
 	{ echo "# $(FLOW_SDC) without set_driving_cell, written by flow/flow.mk for the timing models"; \
 	  grep -v '^[[:space:]]*set_driving_cell' $(FLOW_SDC); } > $(VIEWS_SDC)
+	{ echo "# constraints/shift.sdc without set_driving_cell, written by flow/flow.mk for the timing models"; \
+	  grep -v '^[[:space:]]*set_driving_cell' constraints/shift.sdc; } > $(VIEWS_SHIFT_SDC)
 	@$(call views_step,abstract,abstract,$(call flow_libs,SS),$(FLOW_SDC),)
 	@$(call views_step,shift,shift,$(call flow_libs,SS),constraints/shift.sdc,)
 	@$(call views_step,timing,timing_ss,$(call flow_libs,SS),$(VIEWS_SDC),ss)
 	@$(call views_step,timing,timing_ff,$(call flow_libs,FF),$(VIEWS_SDC),ff)
+	@$(call views_step,timing,timing_shift_ss,$(call flow_libs,SS),$(VIEWS_SHIFT_SDC),shift_ss)
+	@$(call views_step,timing,timing_shift_ff,$(call flow_libs,FF),$(VIEWS_SHIFT_SDC),shift_ff)
 	@$(call views_step,check,check,,,)
 	{ echo "commit $$(git rev-parse HEAD)"; echo "changed $$(git status --porcelain --untracked-files=no | wc -l)"; } > $(VIEWS_SOURCE)
 	grep -h '^views:' $(FLOW_DIR)/views/check.log > $@.new
@@ -301,20 +307,22 @@ $(VIEWS_DONE): $(FLOW_STAMPS)/views
 views: $(VIEWS_DONE)
 	@cat $(VIEWS_DONE)
 
-# Read the views back as a chip top would, at both corners, and compare the model with the block timed
+# Read the views back as a chip top would, in both modes at both corners, and compare the model with the block timed
 # flat from the views' own netlist and parasitics. The kit's cell libraries stand in for the cells and
 # macros that the RTL instantiates when its ports are listed.
 READBACK_DIR ?= $(FLOW_DIR)/views/readback
 
 # Run one step of flow/views_readback.tcl, its log in $(READBACK_DIR)
-# $(1) step, $(2) corner, $(3) libraries
+# $(1) step, $(2) mode, $(3) corner, $(4) libraries
+READBACK_SDC_func := $(FLOW_SDC)
+READBACK_SDC_shift := constraints/shift.sdc
 define readback_step
-	READBACK_STEP=$(1) READBACK_CORNER=$(2) READBACK_LIBS="$(3)" READBACK_DIR=$(READBACK_DIR) VIEWS_DIR=$(VIEWS_DIR) \
-	  READBACK_LEFS="$(FLOW_LEFS)" READBACK_TECH_LEF=$(firstword $(FLOW_LEFS)) READBACK_SDC=$(FLOW_SDC) \
-	  READBACK_CORNERS="ss ff" \
-	  $(LAYOUT_RUN) flow/views_readback.tcl > $(READBACK_DIR)/$(1)$(if $(2),_$(2)).log 2>&1 || status=$$?; \
-	  grep -h '^readback:' $(READBACK_DIR)/$(1)$(if $(2),_$(2)).log || true; \
-	  if [ $${status:-0} -ne 0 ]; then tail -5 $(READBACK_DIR)/$(1)$(if $(2),_$(2)).log; exit 1; fi
+	READBACK_STEP=$(1) READBACK_MODE=$(2) READBACK_CORNER=$(3) READBACK_LIBS="$(4)" READBACK_DIR=$(READBACK_DIR) VIEWS_DIR=$(VIEWS_DIR) \
+	  READBACK_LEFS="$(FLOW_LEFS)" READBACK_TECH_LEF=$(firstword $(FLOW_LEFS)) READBACK_SDC=$(READBACK_SDC_$(2)) \
+	  READBACK_MODES="func shift" READBACK_CORNERS="ss ff" \
+	  $(LAYOUT_RUN) flow/views_readback.tcl > $(READBACK_DIR)/$(1)$(if $(2),_$(2)_$(3)).log 2>&1 || status=$$?; \
+	  grep -h '^readback:' $(READBACK_DIR)/$(1)$(if $(2),_$(2)_$(3)).log || true; \
+	  if [ $${status:-0} -ne 0 ]; then tail -5 $(READBACK_DIR)/$(1)$(if $(2),_$(2)_$(3)).log; exit 1; fi
 endef
 
 views-readback: $(VIEWS_DONE)
@@ -322,11 +330,15 @@ views-readback: $(VIEWS_DONE)
 	rm -rf $(READBACK_DIR) && mkdir -p $(READBACK_DIR)
 	yosys -q -l $(READBACK_DIR)/ports.log -p "read_liberty -lib $(call flow_libs,SS); read_slang --ignore-assertions $(FLOW_RTL) --top $(FLOW_TOP); \
 	  tee -q -o $(READBACK_DIR)/rtl_ports.txt portlist $(FLOW_TOP)"
-	@$(call readback_step,block,ss,$(call flow_libs,SS))
-	@$(call readback_step,block,ff,$(call flow_libs,FF))
-	@$(call readback_step,top,ss,$(call flow_libs,SS))
-	@$(call readback_step,top,ff,$(call flow_libs,FF))
-	@$(call readback_step,compare,,)
+	@$(call readback_step,block,func,ss,$(call flow_libs,SS))
+	@$(call readback_step,block,func,ff,$(call flow_libs,FF))
+	@$(call readback_step,block,shift,ss,$(call flow_libs,SS))
+	@$(call readback_step,block,shift,ff,$(call flow_libs,FF))
+	@$(call readback_step,top,func,ss,$(call flow_libs,SS))
+	@$(call readback_step,top,func,ff,$(call flow_libs,FF))
+	@$(call readback_step,top,shift,ss,$(call flow_libs,SS))
+	@$(call readback_step,top,shift,ff,$(call flow_libs,FF))
+	@$(call readback_step,compare,,,)
 
 # Every stage to GDS, then the whole sign-off run on the result
 SIGNOFF_OUT ?= build/signoff/iso_engine

@@ -78,7 +78,8 @@ if {$step eq "timing"} {
 if {$step ne "check"} { exit 0 }
 
 # Check that every view was written
-foreach name [list $top.gds $top.lef $top.v $top.spef $top.sdc ${top}_shift.sdc ${top}_ss.lib ${top}_ff.lib] {
+foreach name [list $top.gds $top.lef $top.v $top.spef $top.sdc ${top}_shift.sdc ${top}_ss.lib ${top}_ff.lib \
+                ${top}_shift_ss.lib ${top}_shift_ff.lib] {
   if {![file exists $out/$name] || [file size $out/$name] == 0} {
     fail "$out/$name is missing or empty"
   } else {
@@ -310,9 +311,10 @@ proc liberty_pins {file} {
 }
 
 # Hold each timing view to the ports of the design
+# The scan shift models must time scan_en, which function mode holds at 0.
 set output_port {out_valid[0]}
 set clock_to_output {}
-foreach corner {ss ff} {
+foreach corner {ss ff shift_ss shift_ff} {
   set file $out/${top}_$corner.lib
   if {![file exists $file]} continue
   set pins [liberty_pins $file]
@@ -326,6 +328,9 @@ foreach corner {ss ff} {
     set pin [dict get $pins $name]
     set direction [string tolower [lindex [dict get $ports $name] 0]]
     if {[dict get $pin direction] ne $direction} { fail "${top}_$corner.lib pin $name is [dict get $pin direction], the port $direction" }
+    if {[string match shift_* $corner] && $name eq "scan_en" && [dict get $pin arcs] == 0} {
+      fail "${top}_$corner.lib times no path from scan_en"
+    }
     if {[dict get $pin arcs] > 0} {
       incr timed
     } elseif {[dict get $pin capacitance] > 0} {
@@ -342,14 +347,16 @@ foreach corner {ss ff} {
   if {[dict exists $pins $output_port]} { dict set clock_to_output $corner [dict get $pins $output_port clock_to_output] }
 }
 
-# Compare the clock-to-output of the two corners
-set slow [expr {[dict exists $clock_to_output ss] ? [dict get $clock_to_output ss] : ""}]
-set fast [expr {[dict exists $clock_to_output ff] ? [dict get $clock_to_output ff] : ""}]
-if {$slow eq "" || $fast eq ""} {
-  fail "no clock-to-output from clk to $output_port in both views"
-} else {
-  puts "views: clock to $output_port at the least slew and load, $slow ps slow, $fast ps fast"
-  if {$slow <= $fast} { fail "the slow view's clock-to-output of $output_port is not larger than the fast view's" }
+# Compare the clock-to-output of the two corners in each mode
+foreach prefix {"" shift_} mode {function "scan shift"} {
+  set slow [expr {[dict exists $clock_to_output ${prefix}ss] ? [dict get $clock_to_output ${prefix}ss] : ""}]
+  set fast [expr {[dict exists $clock_to_output ${prefix}ff] ? [dict get $clock_to_output ${prefix}ff] : ""}]
+  if {$slow eq "" || $fast eq ""} {
+    fail "no clock-to-output from clk to $output_port in both $mode views"
+  } else {
+    puts "views: $mode clock to $output_port at the least slew and load, $slow ps slow, $fast ps fast"
+    if {$slow <= $fast} { fail "the slow $mode view's clock-to-output of $output_port is not larger than the fast view's" }
+  }
 }
 
 if {$failed} {

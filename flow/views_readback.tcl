@@ -21,14 +21,30 @@ proc finish {} {
 # and still catches a port that is off by the derate (15 ps at the outputs) or by the credit (7 to 15 ps).
 set tolerance 5.0
 
-# Port groups: name, ports as the constraints select them, and whether paths start or end there
-set groups {
-  in      in_*       -from
-  rst_n   rst_n      -from
-  scan_en scan_en    -from
-  scan_in scan_in*   -from
-  out     out_*      -to
-  scan_out scan_out* -to
+# Port groups of each mode: name, ports as the constraints select them, and whether paths start or end there.
+# Function mode holds scan_en at 0, so only the shift mode times it.
+set mode_groups {
+  func {
+    in      in_*       -from
+    rst_n   rst_n      -from
+    scan_in scan_in*   -from
+    out     out_*      -to
+    scan_out scan_out* -to
+  }
+  shift {
+    in      in_*       -from
+    rst_n   rst_n      -from
+    scan_en scan_en    -from
+    scan_in scan_in*   -from
+    out     out_*      -to
+    scan_out scan_out* -to
+  }
+}
+if {$step ne "compare"} {
+  set mode $::env(READBACK_MODE)
+  set groups [dict get $mode_groups $mode]
+  set model_name [expr {$mode eq "func" ? "${top}_$::env(READBACK_CORNER)" : "${top}_shift_$::env(READBACK_CORNER)"}]
+  set model_sdc [expr {$mode eq "func" ? "$views/$top.sdc" : "$views/${top}_shift.sdc"}]
 }
 
 # Worst slack in ps of a path selection, or "none"
@@ -82,7 +98,7 @@ if {$step eq "block"} {
   set early [get_property $reference arrival_min_rise]
   set late [get_property $reference arrival_max_rise]
   set lines [list "reference [get_full_name $reference] [number $early] [number $late]"]
-  puts [format "readback: %s block budgets count from %s, clock at %.1f to %.1f ps" $corner [get_full_name $reference] $early $late]
+  puts [format "readback: %s %s block budgets count from %s, clock at %.1f to %.1f ps" $mode $corner [get_full_name $reference] $early $late]
 
   # Worst port slacks with the reconvergence credit, and without it.
   # The reference register stands in for a register outside the block, so the clock path that it shares
@@ -102,8 +118,8 @@ if {$step eq "block"} {
   set internal [worst max -from [all_registers -clock_pins] -to [all_registers -data_pins]]
   lappend lines "clock max [number $internal] [number $internal]"
   lappend lines "clock min [number [worst min -from [all_registers -clock_pins] -to [all_registers -data_pins]]] none"
-  write_lines $out/block_$corner.txt $lines
-  foreach line $lines { puts "readback: $corner block $line" }
+  write_lines $out/block_${mode}_$corner.txt $lines
+  foreach line $lines { puts "readback: $mode $corner block $line" }
   exit 0
 }
 
@@ -113,7 +129,7 @@ if {$step eq "top"} {
   read_lef $::env(READBACK_TECH_LEF)
   read_lef $views/$top.lef
   foreach lib $::env(READBACK_LIBS) { read_liberty $lib }
-  read_liberty $views/${top}_$corner.lib
+  read_liberty $views/$model_name.lib
 
   # List the port bits of the RTL
   set bits {}
@@ -142,11 +158,11 @@ if {$step eq "top"} {
       if {[$mterm getSigType] ni {POWER GROUND}} { lappend lef_pins [$mterm getName] }
     }
   }
-  set lib_pins [lmap pin [get_lib_pins ${top}_$corner/$top/*] { get_name $pin }]
+  set lib_pins [lmap pin [get_lib_pins $model_name/$top/*] { get_name $pin }]
   set missing {}
   foreach {name direction} $bits {
     if {$name ni $lef_pins} { lappend missing "$name (abstract)" }
-    if {$name ni $lib_pins} { lappend missing "$name (${top}_$corner.lib)" }
+    if {$name ni $lib_pins} { lappend missing "$name ($model_name.lib)" }
   }
   set extra {}
   foreach name [lsort -unique [concat $lef_pins $lib_pins]] {
@@ -154,7 +170,7 @@ if {$step eq "top"} {
   }
   if {[llength $missing]} { fail "[llength $missing] ports of the RTL are missing: [lrange $missing 0 5]" }
   if {[llength $extra]} { fail "[llength $extra] pins are no port of the RTL: [lrange $extra 0 5]" }
-  puts "readback: $corner [expr {[llength $bits] / 2}] ports of the RTL, [llength $lef_pins] signal pins in the abstract,\
+  puts "readback: $mode $corner [expr {[llength $bits] / 2}] ports of the RTL, [llength $lef_pins] signal pins in the abstract,\
     [llength $lib_pins] in the model"
   finish
 
@@ -173,13 +189,13 @@ if {$step eq "top"} {
   # Write the top's constraints from the block's, with each port budget moved from the reference
   # register to the clock pin by that register's clock arrival at this corner.
   # The derates stay, since the model's delay arcs carry none and only its setup and hold arcs do.
-  lassign [lindex [read_lines $out/block_$corner.txt] 0] label reference early late
-  if {$label ne "reference"} { fail "block_$corner.txt gives no reference register" }
+  lassign [lindex [read_lines $out/block_${mode}_$corner.txt] 0] label reference early late
+  if {$label ne "reference"} { fail "block_${mode}_$corner.txt gives no reference register" }
   finish
   set sdc {}
   set shifted 0
   set counted {}
-  foreach line [read_lines $views/$top.sdc] {
+  foreach line [read_lines $model_sdc] {
     if {[regexp {^\s*(#.*)?$} $line] || [regexp {^current_design } $line]} continue
     if {[regexp {^(set_input_delay|set_output_delay) ([-0-9.]+) (.*) -(min|max) -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] (\[get_ports \{[^\}]+\}\])$} \
            $line -> command delay clock side pin ports]} {
@@ -190,21 +206,21 @@ if {$step eq "top"} {
     } elseif {[regexp {^(create_clock|set_clock_uncertainty|set_propagated_clock|set_case_analysis|set_timing_derate|set_load|set_driving_cell|set_max_transition) } $line]} {
       lappend sdc $line
     } else {
-      fail "unread line in $views/$top.sdc: $line"
+      fail "unread line in $model_sdc: $line"
     }
   }
-  if {$shifted == 0} { fail "$views/$top.sdc holds no port budget" }
+  if {$shifted == 0} { fail "$model_sdc holds no port budget" }
   foreach pin [lsort -unique $counted] {
-    if {$pin ne $reference} { puts "readback: $corner $views/$top.sdc counts from $pin, the block at this corner from $reference" }
+    if {$pin ne $reference} { puts "readback: $mode $corner $model_sdc counts from $pin, the block at this corner from $reference" }
   }
   finish
-  write_lines $out/${top}_top_$corner.sdc $sdc
-  puts "readback: $corner wrote $out/${top}_top.v and $out/${top}_top_$corner.sdc, $shifted port budgets moved to the clock pin"
+  write_lines $out/${top}_top_${mode}_$corner.sdc $sdc
+  puts "readback: $mode $corner wrote $out/${top}_top.v and $out/${top}_top_${mode}_$corner.sdc, $shifted port budgets moved to the clock pin"
 
   # Time the top
   read_verilog $out/${top}_top.v
   link_design ${top}_top
-  read_sdc $out/${top}_top_$corner.sdc
+  read_sdc $out/${top}_top_${mode}_$corner.sdc
   set lines {}
   foreach {name ports direction} $groups {
     foreach side {max min} { lappend lines "$name $side [number [worst $side $direction [get_ports $ports]]]" }
@@ -217,63 +233,71 @@ if {$step eq "top"} {
     set slack none
   }
   lappend lines "clock max [number $slack]" "clock min none"
-  write_lines $out/top_$corner.txt $lines
-  foreach line $lines { puts "readback: $corner top $line" }
+  write_lines $out/top_${mode}_$corner.txt $lines
+  foreach line $lines { puts "readback: $mode $corner top $line" }
   report_checks -path_delay max -from [get_ports in_*] -format full_clock -digits 2 -fields {slew cap}
   report_checks -path_delay max -to [get_ports out_*] -format full_clock -digits 2 -fields {slew cap}
   finish
   exit 0
 }
 
-# Compare the model with the block at both corners
+# Compare the model with the block in both modes at both corners
 if {$step eq "compare"} {
   set labels {
     in       "tower inputs in_*"
     rst_n    "reset rst_n"
-    scan_en  "scan enable, held at 0"
+    scan_en  "scan enable scan_en"
     scan_in  "scan inputs scan_in"
     out      "candidate outputs out_*"
     scan_out "scan outputs scan_out"
     clock    "clock, paths inside the block"
   }
   set rows {}
-  foreach corner $::env(READBACK_CORNERS) {
-    set block {}
-    foreach line [lrange [read_lines $out/block_$corner.txt] 1 end] {
-      lassign $line name side own bare
-      dict set block $name $side [list $own $bare]
-    }
-    set model {}
-    foreach line [read_lines $out/top_$corner.txt] {
-      lassign $line name side slack
-      dict set model $name $side $slack
-    }
-    dict for {name label} $labels {
-      foreach side {max min} check {setup hold} {
-        if {![dict exists $block $name $side] || ![dict exists $model $name $side]} {
-          fail "$corner $name $check is missing from the block or the top results"
-          continue
+  foreach mode $::env(READBACK_MODES) {
+    foreach corner $::env(READBACK_CORNERS) {
+      set block {}
+      foreach line [lrange [read_lines $out/block_${mode}_$corner.txt] 1 end] {
+        lassign $line name side own bare
+        dict set block $name $side [list $own $bare]
+      }
+      set model {}
+      foreach line [read_lines $out/top_${mode}_$corner.txt] {
+        lassign $line name side slack
+        dict set model $name $side $slack
+      }
+      set names {clock}
+      foreach {name ports direction} [dict get $mode_groups $mode] {
+        if {![dict exists $labels $name]} { fail "port group $name has no label" }
+        lappend names $name
+      }
+      dict for {name label} $labels {
+        if {$name ni $names} continue
+        foreach side {max min} check {setup hold} {
+          if {![dict exists $block $name $side] || ![dict exists $model $name $side]} {
+            fail "$mode $corner $name $check is missing from the block or the top results"
+            continue
+          }
+          lassign [dict get $block $name $side] own bare
+          set slack [dict get $model $name $side]
+          if {$name eq "clock" && $side eq "min"} {
+            lappend rows [list $mode $corner $label $check $own none none "not in the model"]
+            continue
+          }
+          if {$bare eq "none" && $slack eq "none"} {
+            fail "$mode $corner $name $check has no path in the block or the model"
+            lappend rows [list $mode $corner $label $check none none none "FAIL"]
+            continue
+          }
+          if {$bare eq "none" || $slack eq "none"} {
+            fail "$mode $corner $name $check has a path in only one of the block ($bare) and the model ($slack)"
+            lappend rows [list $mode $corner $label $check $own $bare $slack "FAIL"]
+            continue
+          }
+          set difference [expr {$slack - $bare}]
+          set verdict [expr {abs($difference) <= $tolerance ? "within $tolerance ps" : "FAIL"}]
+          if {$verdict eq "FAIL"} { fail [format "%s %s %s %s: model %.2f ps, block %.2f ps, %+.2f ps apart" $mode $corner $name $check $slack $bare $difference] }
+          lappend rows [list $mode $corner $label $check $own $bare $slack [format "%+.2f, %s" $difference $verdict]]
         }
-        lassign [dict get $block $name $side] own bare
-        set slack [dict get $model $name $side]
-        if {$name eq "clock" && $side eq "min"} {
-          lappend rows [list $corner $label $check $own none none "not in the model"]
-          continue
-        }
-        if {$bare eq "none" && $slack eq "none"} {
-          if {$name ne "scan_en"} { fail "$corner $name $check has no path in the block or the model" }
-          lappend rows [list $corner $label $check none none none [expr {$name eq "scan_en" ? "no path in either" : "FAIL"}]]
-          continue
-        }
-        if {$bare eq "none" || $slack eq "none"} {
-          fail "$corner $name $check has a path in only one of the block ($bare) and the model ($slack)"
-          lappend rows [list $corner $label $check $own $bare $slack "FAIL"]
-          continue
-        }
-        set difference [expr {$slack - $bare}]
-        set verdict [expr {abs($difference) <= $tolerance ? "within $tolerance ps" : "FAIL"}]
-        if {$verdict eq "FAIL"} { fail [format "%s %s %s: model %.2f ps, block %.2f ps, %+.2f ps apart" $corner $name $check $slack $bare $difference] }
-        lappend rows [list $corner $label $check $own $bare $slack [format "%+.2f, %s" $difference $verdict]]
       }
     }
   }
@@ -281,7 +305,7 @@ if {$step eq "compare"} {
   # Write the table
   set table [list "Read-back of the views in $views" [string repeat = [string length "Read-back of the views in $views"]] ""]
   lappend table ".. list-table::" "   :header-rows: 1" ""
-  foreach row [concat [list {Corner Ports Check {Block (ps)} {Block without reconvergence credit (ps)} {Model at the top (ps)} {Model minus block (ps)}}] $rows] {
+  foreach row [concat [list {Mode Corner Ports Check {Block (ps)} {Block without reconvergence credit (ps)} {Model at the top (ps)} {Model minus block (ps)}}] $rows] {
     lappend table "   * - [lindex $row 0]"
     foreach cell [lrange $row 1 end] { lappend table "     - $cell" }
   }

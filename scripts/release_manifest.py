@@ -12,11 +12,14 @@ VIEWS = (
     ("abstract", "{top}.lef"),
     ("timing model, slow corner", "{top}_ss.lib"),
     ("timing model, fast corner", "{top}_ff.lib"),
+    ("timing model in scan shift, slow corner", "{top}_shift_ss.lib"),
+    ("timing model in scan shift, fast corner", "{top}_shift_ff.lib"),
     ("netlist", "{top}.v"),
     ("parasitics", "{top}.spef"),
     ("constraints, function mode", "{top}.sdc"),
     ("constraints, scan shift mode", "{top}_shift.sdc"),
-    ("constraints of the timing models", "{top}_model.sdc"),
+    ("constraints of the function-mode timing models", "{top}_model.sdc"),
+    ("constraints of the scan shift timing models", "{top}_shift_model.sdc"),
 )
 
 
