@@ -710,6 +710,8 @@ Power counts standard cells only, from the routed database with extracted parasi
      - back-to-back events, every tower above threshold with ET uniform over 1 to 1023, seeds planted so that every lane is busy in every second core row
      - reference
 
+Both rates of typical load count over the 1,296 core towers of an event, the towers in which the engine finds seeds. Each overlap or wrapped tower is a core tower of a neighbouring engine and counts there. A tower is above threshold when its ET is greater than its zero-suppression threshold. A typical event therefore holds 194 core towers above threshold and 26 seeds (1,296 / 50 = 25.9), and its 624 overlap and wrapped towers have the same share above threshold (94 towers). The typical workload replays the test case ``typical_power``, whose eight events all have these counts. The functional case ``typical``, which also holds an event with a single seed, is not used for power.
+
 At least 90% of the flip-flops must sit behind clock gates. The mask and line-buffer branches and the input register clock the same in typical and full load. That fixed share was estimated at 43 to 47% of full before the seed-qualified loads above, and was measured at about 38% of full after them. The three workloads are therefore measured at the first synthesis and at every placement.
 
 Outer rows and typical load

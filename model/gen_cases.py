@@ -670,6 +670,70 @@ def case_typical(folder=None):
     check(trailer_fields(result.trailers[single][1])["sent"] == 1, "typical: single seed event")
 
 
+# Typical load for the power measurement
+
+TYPICAL_SHARE = 0.15
+TOWERS_PER_SEED = 50
+
+
+def core_tower(row, column):
+    return row in m.CORE_ROWS and 4 <= column < m.TOWERS - 4
+
+
+def power_frame(rng, status, seed_thr, seeds, above):
+    # Plant the seeds, then raise random towers above their threshold until each region holds its share.
+    # Raised towers stay at or below the seed threshold, so they make no seed.
+    frame = Frame()
+    for row in range(m.ROWS):
+        for column in range(m.TOWERS):
+            frame.set(row, column, rng.randint(0, status.threshold(row, column)), rng.randrange(8), rng.randrange(8))
+    positions = []
+    while len(positions) < seeds:
+        row, column = spread_positions(rng, 1, 4, taken=positions)[0]
+        if status.state(row, column) != m.GOOD:
+            continue
+        positions.append((row, column))
+        plant(frame, row, column, rng.randint(40, 500), rng, fill=0.5, floor=6)
+    for core in (True, False):
+        towers = [(r, c) for r in range(m.ROWS) for c in range(m.TOWERS) if core_tower(r, c) == core]
+        count = sum(1 for r, c in towers if frame.towers[r][c] & 0x3FF > status.threshold(r, c))
+        low = [(r, c) for r, c in towers if frame.towers[r][c] & 0x3FF <= status.threshold(r, c)]
+        check(count <= above[core], "typical_power: the planted clusters exceed the share above threshold")
+        for r, c in rng.sample(low, above[core] - count):
+            frame.set(r, c, rng.randint(status.threshold(r, c) + 1, seed_thr), rng.randrange(8), rng.randrange(8))
+    return frame, sorted(positions)
+
+
+def case_typical_power(folder=None):
+    # Both rates count over the core towers, and the overlap and wrapped towers get the same share above threshold
+    rng = random.Random(1012)
+    seed_thr = 24
+    core = sum(1 for r in range(m.ROWS) for c in range(m.TOWERS) if core_tower(r, c))
+    outer = m.ROWS * m.TOWERS - core
+    above = {True: round(TYPICAL_SHARE * core), False: round(TYPICAL_SHARE * outer)}
+    seeds = round(core / TOWERS_PER_SEED)
+    stim = Stimulus()
+    stim.start()
+    status = typical_status(rng)
+    stim.load_status(status)
+    stim.register_write(m.SEED_THR, seed_thr)
+    stim.register_write(m.ISO_T, 48)
+    stim.idle(GAP)
+    for index in range(8):
+        while True:
+            frame, planted = power_frame(rng, status, seed_thr, seeds, above)
+            if seed_positions(frame, status, seed_thr) == planted:
+                break
+        stim.event(frame)
+        stim.idle(GAP)
+    stim.idle(TAIL)
+    model, result = finish("typical_power", stim, folder=folder)
+    check(len(result.trailers) == 8, "typical_power: trailer count")
+    for _, word in result.trailers:
+        fields = trailer_fields(word)
+        check(fields["sent"] == seeds and not fields["aborted"], "typical_power: trailer content")
+
+
 # Configuration traffic only
 
 def case_idle_cfg(folder=None):
@@ -1690,6 +1754,7 @@ def case_idle(folder=None):
 CASES = [
     case_full,
     case_typical,
+    case_typical_power,
     case_idle_cfg,
     case_cfg_in_event,
     case_framing,

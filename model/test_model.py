@@ -472,3 +472,32 @@ def test_case_files_replay(name):
     print(f"{name}: {len(case['stim'])} edges replayed")
     assert not model.hazards
     assert result == case["result"]
+
+
+def test_typical_power_rates():
+    # Count towers above threshold and seeds in every event of the typical power case
+    case = m.read_case(os.path.join(g.CASES_DIR, "typical_power"))
+    model = m.IsoModel()
+    result = model.run(case["stim"])
+    stim = case["stim"]
+    starts = [k for k, (rst_n, valid, sof, sor, cfg, data) in enumerate(stim) if rst_n and valid and sof and not cfg]
+    assert len(starts) == 8
+    core_towers = 18 * 72
+    outer_towers = m.ROWS * m.TOWERS - core_towers
+    for start in starts:
+        core = outer = 0
+        for index in range(m.EVENT_WORDS):
+            data = stim[start + index][5]
+            status = model.status[index]
+            row, word = divmod(index, m.ROW_WORDS)
+            for i in range(m.WORD_TOWERS):
+                column = m.WORD_TOWERS * word + i
+                et = (data >> (16 * i)) & 0x3FF
+                threshold = (status >> (8 * i)) & 0x3F
+                if et > threshold:
+                    if row in m.CORE_ROWS and 4 <= column < m.TOWERS - 4:
+                        core += 1
+                    else:
+                        outer += 1
+        assert core == round(0.15 * core_towers) and outer == round(0.15 * outer_towers), (start, core, outer)
+    assert [g.trailer_fields(word)["sent"] for _, word in result.trailers] == [round(core_towers / 50)] * 8

@@ -18,6 +18,10 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 WORKLOADS = ("idle", "typical", "full")
 REFERENCE = "full"
 
+# Case of each workload. The typical load has a case of its own, every event at the specification's rates,
+# while the functional case typical also holds an event with a single seed.
+WORKLOAD_CASES = {"idle": "idle", "typical": "typical_power", "full": "full"}
+
 # Limits of the specification, section Power, as fractions of full load
 LIMITS = {"idle": 0.14, "typical": 0.45}
 UNREAD_PIN_LIMIT = 0.05
@@ -413,7 +417,7 @@ def main():
 
 def run(args, summary):
     # Find the case and window of each workload
-    cases = {workload: workload for workload in WORKLOADS}
+    cases = dict(WORKLOAD_CASES)
     for item in args.case:
         workload, _, case = item.partition("=")
         if workload not in cases or not case:
