@@ -89,8 +89,11 @@ class Stimulus:
     def edge(self):
         return len(self.lines)
 
-    def add(self, valid=0, sof=0, sor=0, cfg=0, data=0, rst_n=1):
-        self.lines.append((rst_n, valid, sof, sor, cfg, data))
+    def add(self, valid=0, sof=0, sor=0, cfg=0, data=0, rst_n=1, scan_en=0, slow=0, scan_in=0):
+        line = (rst_n, valid, sof, sor, cfg, data)
+        if scan_en or slow or scan_in:
+            line += (scan_en, slow, scan_in)
+        self.lines.append(line)
 
     def extend(self, lines):
         self.lines.extend(lines)

@@ -521,21 +521,32 @@ class IsoModel:
 
 
 # Case files
-STIM_DIGITS = 34
+STIM_DIGITS = 36
 CAND_DIGITS = 56
 TRAILER_DIGITS = 18
 RESPONSE_DIGITS = 30
 META_DIGITS = 8
 
 
+# A stimulus line is (rst_n, valid, sof, sor, cfg, data), with scan_en, slow and scan_in
+# after them only on a line where one of the three is set
+def scan_fields(line):
+    return tuple(line[6:9]) if len(line) > 6 else (0, 0, 0)
+
+
 def stim_value(line):
-    rst_n, valid, sof, sor, cfg, data = line
-    return rst_n << 132 | valid << 131 | sof << 130 | sor << 129 | cfg << 128 | data
+    rst_n, valid, sof, sor, cfg, data = line[:6]
+    scan_en, slow, scan_in = scan_fields(line)
+    return (scan_in << 136 | slow << 134 | scan_en << 133
+            | rst_n << 132 | valid << 131 | sof << 130 | sor << 129 | cfg << 128 | data)
 
 
 def stim_line(value):
-    return ((value >> 132) & 1, (value >> 131) & 1, (value >> 130) & 1,
+    line = ((value >> 132) & 1, (value >> 131) & 1, (value >> 130) & 1,
             (value >> 129) & 1, (value >> 128) & 1, value & ((1 << 128) - 1))
+    if value >> 133:
+        line += ((value >> 133) & 1, (value >> 134) & 1, (value >> 136) & 0xFF)
+    return line
 
 
 def candidate_value(group):

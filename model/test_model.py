@@ -305,6 +305,16 @@ def test_reset_mid_event():
     assert model.hazards
 
 
+def test_shift_line_round_trip():
+    line = (0, 0, 1, 0, 1, 0x1234, 1, 1, 0xA5)
+    value = m.stim_value(line)
+    assert value >> 136 == 0xA5 and (value >> 133) & 7 == 0b011 and (value >> 132) & 1 == 0
+    assert m.stim_line(value) == line
+    assert m.stim_line(m.stim_value((1, 0, 0, 0, 0, 0, 0, 1, 0))) == (1, 0, 0, 0, 0, 0, 0, 1, 0)
+    assert m.stim_line(m.stim_value(g.IDLE_LINE)) == g.IDLE_LINE
+    assert len(f"{value:0{m.STIM_DIGITS}x}") == m.STIM_DIGITS
+
+
 def test_abort_causes():
     frame = g.Frame()
     frame.set(3, 10, 300)

@@ -16,6 +16,7 @@ module iso_engine_tb;
   localparam int RSP_DEPTH = 4096;
   localparam int EDGES = STIM_DEPTH + DRAIN_EDGES;
   localparam int SWEEP_EDGES = 256;
+  localparam real SHIFT_PERIOD_NS = 10.0;
 
   // Design ports
   logic clk;
@@ -51,7 +52,7 @@ module iso_engine_tb;
   );
 
   // Case files
-  logic [135:0] stim [STIM_DEPTH];
+  logic [143:0] stim [STIM_DEPTH];
   logic [223:0] cand [CAND_DEPTH];
   logic [71:0] trl [TRL_DEPTH];
   logic [119:0] rsp [RSP_DEPTH];
@@ -62,6 +63,8 @@ module iso_engine_tb;
   string test_name;
   string folder;
   real period_ns;
+  real run_ns;
+  real next_ns;
 
   int stim_count;
   int cand_count;
@@ -204,8 +207,10 @@ module iso_engine_tb;
 
     // Check reserved bits
     for (int i = 0; i < stim_count; i++)
-      if (stim[i][135:133] !== 3'b000)
+      if (stim[i][135] !== 1'b0)
         fail($sformatf("stim.hex line %0d has reserved bits set", i));
+    if (stim[0][134] !== 1'b0)
+      fail("stim.hex line 0 asks for a shift period, but no edge comes before it");
     for (int i = 0; i < cand_count; i++)
       if (cand[i][223:220] !== 4'h0 || cand[i][195:192] === 4'h0)
         fail($sformatf("cand.hex line %0d has reserved bits set or no valid lane", i));
@@ -247,13 +252,20 @@ module iso_engine_tb;
       fail("rst_n is never low for four edges, so the gate and memory pins cannot be judged");
   endtask
 
+  // Period that ends at an edge
+  function automatic real edge_period(int edge_number);
+    return (edge_number > 0 && edge_number < stim_count && stim[edge_number][134] === 1'b1) ? SHIFT_PERIOD_NS : period_ns;
+  endfunction
+
   // Apply stim line k ahead of edge k
   task automatic drive(int line);
-    logic [135:0] word;
+    logic [143:0] word;
 
-    word = (line < stim_count) ? stim[line] : 136'h0;
+    word = (line < stim_count) ? stim[line] : 144'h0;
     if (line >= stim_count)
       word[132] = 1'b1;
+    scan_in = word[143:136];
+    scan_en = word[133];
     rst_n = word[132];
     in_valid = word[131];
     in_sof = word[130];
@@ -701,31 +713,44 @@ module iso_engine_tb;
     $display("case %s: %0d stim lines, %0d candidate edges, %0d trailers, %0d responses, period %0.3f ns",
              test_name, stim_count, cand_count, trl_count, rsp_count, period_ns);
 
-    // Start the clock and the watchdog
+    // Start the clock and the watchdog. Edge k comes one period of line k after edge k-1,
+    // with a 50% duty cycle, and edge 0 half a period after time 0.
+    run_ns = 0.0;
+    for (int e = 0; e < stim_count + DRAIN_EDGES; e++)
+      run_ns += edge_period(e);
     fork
-      forever #(period_ns / 2.0) clk = ~clk;
       begin
-        #((stim_count + DRAIN_EDGES + 100) * period_ns);
+        #(edge_period(0) / 2.0);
+        for (int e = 1; ; e++) begin
+          clk = 1'b1;
+          #(edge_period(e) / 2.0);
+          clk = 1'b0;
+          #(edge_period(e) / 2.0);
+        end
+      end
+      begin
+        #(run_ns + 100 * period_ns);
         fail("watchdog: the edge loop stalled");
       end
     join_none
 
-    // Drive at 20% of the period after an edge, sample at 10%
+    // Drive at 20% of the next period after an edge, sample at 10%
     drive(0);
     for (int edge_number = 0; edge_number < stim_count + DRAIN_EDGES; edge_number++) begin
       @(posedge clk);
       current_edge = edge_number;
+      next_ns = edge_period(edge_number + 1);
       track_reset(edge_number);
-      #(period_ns * 0.1);
+      #(next_ns * 0.1);
       check_edge();
       check_pins();
-      #(period_ns * 0.1);
+      #(next_ns * 0.1);
       drive(edge_number + 1);
 
       // Sample the memory enables late in the cycle, as the macros see them at the next edge
-      #(period_ns * 0.6);
+      #(next_ns * 0.6);
       sample++;
-      #(period_ns * 0.1);
+      #(next_ns * 0.1);
       foreach (ce_before[i]) begin
         ce_before[i] = macro_ce[i];
         we_before[i] = macro_we[i];
