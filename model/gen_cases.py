@@ -15,6 +15,8 @@ REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(REPOSITORY, "tests", "cases")
 GAP = 10
 TAIL = 60
+SHIFT_EDGES = 16
+SHIFT_LEAD = 2
 THRESHOLD_MAX = 63
 WORD_MASK = (1 << 64) - 1
 RESPONSE_BITS = (1 << 73) - 1
@@ -80,6 +82,10 @@ class StatusMap:
         return words
 
 
+IDLE_LINE = (1, 0, 0, 0, 0, 0)
+RESET_LINE = (0, 0, 0, 0, 0, 0)
+
+
 class Stimulus:
     def __init__(self):
         self.lines = []
@@ -113,6 +119,19 @@ class Stimulus:
     def start(self, edges=10):
         self.reset(edges)
         self.sweep()
+
+    def shift(self, rng, low_from=None, lead=(IDLE_LINE,) * SHIFT_LEAD, reset=(RESET_LINE,) * m.MIN_RESET_EDGES):
+        # Play the lead-in at the shift clock, then shift with in_valid low and random inputs
+        for line in lead:
+            self.add(*line[1:6], rst_n=line[0], slow=1)
+        for k in range(SHIFT_EDGES):
+            low = low_from is not None and k >= low_from
+            self.add(sof=rng.getrandbits(1), sor=rng.getrandbits(1), cfg=rng.getrandbits(1), data=rng.getrandbits(128),
+                     rst_n=int(not low), scan_en=1, slow=1, scan_in=rng.getrandbits(8))
+
+        # Reset, with the first edge still at the shift clock, since scan_en settles in a shift period
+        for k, line in enumerate(reset):
+            self.add(*line[1:6], rst_n=line[0], slow=int(k == 0))
 
     def packet(self, operation, address, value=0, sof=0, sor=0, valid=1):
         data = operation << 124 | address << 64 | value
@@ -157,9 +176,6 @@ def flip_sor(line):
 
 def config_line(operation, address, value=0):
     return (1, 1, 0, 0, 1, operation << 124 | address << 64 | value)
-
-
-IDLE_LINE = (1, 0, 0, 0, 0, 0)
 
 
 # Frame builders

@@ -82,6 +82,8 @@ OUTPUT_FLUSH_EDGE = 2
 # Responses are modelled as ready three edges after their read and leaving in the next free output slot.
 # Only the overflow count depends on this, and the testbench compares responses in order only.
 RESPONSE_DELAY = 3
+# A scan shift loses every item due from its first edge on, and the state, as a reset does.
+# It must end in a reset whose first low edge is the first edge with scan_en low.
 
 # Margins that keep cases clear of these choices
 QUEUE_MARGIN = 4
@@ -300,6 +302,8 @@ class IsoModel:
         self.low_edges = 0
         self.release = None
         self.seen_reset = False
+        self.shifting = False
+        self.scan_en = 0
         self._clear_state()
 
     def _clear_state(self):
@@ -314,7 +318,17 @@ class IsoModel:
         self.hazards.append(f"edge {edge}: {text}")
 
     # Edge dispatch
-    def _edge(self, edge, rst_n, valid, sof, sor, cfg, data):
+    def _edge(self, edge, rst_n, valid, sof, sor, cfg, data, scan_en=0, slow=0, scan_in=0):
+        if scan_en != self.scan_en and not slow:
+            self._hazard(edge, "scan_en changes at an edge of the functional clock")
+        self.scan_en = scan_en
+        if scan_en:
+            self._shift(edge, slow)
+            return
+        if self.shifting:
+            self.shifting = False
+            if rst_n:
+                self._hazard(edge, "scan shift ends without a reset")
         if not rst_n:
             if self.low_edges == 0:
                 self._assert_reset(edge)
@@ -495,9 +509,24 @@ class IsoModel:
         for due, item in self.busy.items():
             if edge <= due < flush:
                 self._hazard(edge, f"{item[0]} due at edge {due}, as the reset arrives")
+        self._discard(edge, flush, "reset")
+
+    # Scan shift
+    def _shift(self, edge, slow):
+        if not slow:
+            self._hazard(edge, "scan shift edge at the functional clock")
+        if not self.shifting:
+            self.shifting = True
+            self._discard(edge, edge, "scan shift")
+        self.low_edges = 0
+
+    # Lose every item due from flush on, and the state
+    def _discard(self, edge, flush, cause):
+        if self.event is not None:
+            self._close(edge, 0, trailer=False)
         recent = [r for r in self.read_edges if r > edge - READ_QUIET_BEFORE_RESET]
         if recent:
-            self._hazard(edge, f"read at edge {recent[0]} shortly before the reset")
+            self._hazard(edge, f"read at edge {recent[0]} shortly before the {cause}")
         self._drain(flush - 1)
         for _, position in self.queue:
             self.responses[position][3] = True
@@ -510,6 +539,8 @@ class IsoModel:
         self._clear_state()
 
     def _finish(self, length):
+        if self.shifting:
+            self._hazard(length, "stimulus ends in a scan shift")
         if self.event is not None:
             self._hazard(length, "stimulus ends inside an event")
         last = max(self.busy, default=-1)

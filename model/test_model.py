@@ -305,6 +305,17 @@ def test_reset_mid_event():
     assert model.hazards
 
 
+def shift_stimulus(low_from=None, reset=m.MIN_RESET_EDGES, frame=None):
+    stim = g.Stimulus()
+    stim.start()
+    start = stim.event(frame) if frame else None
+    if not frame:
+        stim.idle(g.TAIL)
+    shift = stim.edge + g.SHIFT_LEAD
+    stim.shift(random.Random(5), low_from=low_from, reset=(g.RESET_LINE,) * reset)
+    return stim, start, shift
+
+
 def test_shift_line_round_trip():
     line = (0, 0, 1, 0, 1, 0x1234, 1, 1, 0xA5)
     value = m.stim_value(line)
@@ -313,6 +324,77 @@ def test_shift_line_round_trip():
     assert m.stim_line(m.stim_value((1, 0, 0, 0, 0, 0, 0, 1, 0))) == (1, 0, 0, 0, 0, 0, 0, 1, 0)
     assert m.stim_line(m.stim_value(g.IDLE_LINE)) == g.IDLE_LINE
     assert len(f"{value:0{m.STIM_DIGITS}x}") == m.STIM_DIGITS
+
+
+def test_reset_after_shift_counts_from_scan_en_low():
+    for low_from in (None, 0, g.SHIFT_EDGES // 2):
+        stim, _, shift = shift_stimulus(low_from)
+        release = stim.edge
+        assert release == shift + g.SHIFT_EDGES + m.MIN_RESET_EDGES
+        stim.add(valid=1)
+        stim.add(valid=1)
+        stim.add(valid=1)
+        stim.idle(release + 258 - stim.edge)
+        start = stim.event(g.Frame())
+        stim.idle(30)
+        stim.register_read(m.STRAY_WORDS)
+        stim.idle(g.TAIL)
+        model = m.IsoModel()
+        result = model.run(stim.lines)
+        print(f"rst_n low from shift edge {low_from}: {result.trailers}")
+        assert not model.hazards
+        assert result.trailers == [(start + 240, 0)]
+        assert counter_values(result) == [1]
+
+    # Count none of the low shift edges
+    stim, _, _ = shift_stimulus(0, reset=m.MIN_RESET_EDGES - 1)
+    stim.sweep()
+    model = m.IsoModel()
+    model.run(stim.lines)
+    assert any(f"held low for {m.MIN_RESET_EDGES - 1} edges" in text for text in model.hazards)
+
+
+def test_shift_loses_items_in_flight():
+    frame = g.Frame()
+    for row in (3, 12, 20):
+        frame.set(row, 40, 300)
+    stim, start, shift = shift_stimulus(frame=frame)
+    assert shift == start + 242
+    stim.sweep()
+    stim.idle(g.TAIL)
+    model = g.WorkModel()
+    result = model.run(stim.lines)
+    assert not model.hazards
+    assert [edge_t - start for edge_t, _, _ in result.candidates] == [65, 155]
+    assert result.trailers == []
+    assert all(not model.work.get(edge) for edge in range(shift, shift + g.SHIFT_EDGES))
+    assert model.work[start + 235] >> g.WORK_SEEDS == 1
+
+
+def test_shift_hazards():
+    stim, _, shift = shift_stimulus()
+    stim.lines[shift + 3] = stim.lines[shift + 3][:7] + (0,) + stim.lines[shift + 3][8:]
+    stim.lines[shift + g.SHIFT_EDGES] = g.IDLE_LINE
+    stim.sweep()
+    stim.register_read(m.EVENTS)
+    stim.idle(g.TAIL)
+    model = m.IsoModel()
+    model.run(stim.lines)
+    print("\n".join(model.hazards))
+    assert any("shift edge at the functional clock" in text for text in model.hazards)
+    assert any("scan_en changes at an edge of the functional clock" in text for text in model.hazards)
+    assert any("ends without a reset" in text for text in model.hazards)
+
+    # Read shortly before a shift, and end in one
+    stim = g.Stimulus()
+    stim.start()
+    stim.register_read(m.EVENTS)
+    stim.idle(10)
+    stim.shift(random.Random(6), reset=())
+    model = m.IsoModel()
+    model.run(stim.lines)
+    assert any("shortly before the scan shift" in text for text in model.hazards)
+    assert any("ends in a scan shift" in text for text in model.hazards)
 
 
 def test_abort_causes():
