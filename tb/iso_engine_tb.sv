@@ -85,11 +85,13 @@ module iso_engine_tb;
   int low_run;
   int since_low;
   bit armed;
+  bit shifted;
   bit finished;
 
   // Pin checker state
   bit forced [EDGES];
   bit sweeping [EDGES];
+  bit unsettled [EDGES];
   int judge_from;
   bit gates_probed;
   int last_trailer_out;
@@ -219,19 +221,44 @@ module iso_engine_tb;
         fail($sformatf("work.hex line %0d has reserved bits set or no event word", i));
   endtask
 
-  // Mark the edges that each reset forces and the edges of its status sweep
+  // Mark the edges that each reset forces and the edges of its status sweep. The reset after a
+  // scan shift is counted from the first edge with scan_en low, and the tables do not apply
+  // from the end of the shift up to the fourth edge of that reset.
   task automatic plan_resets();
     int low;
+    bit after_shift;
     logic sampled;
 
     low = 0;
+    after_shift = 1'b0;
     judge_from = -1;
     foreach (forced[i]) begin
       forced[i] = 1'b0;
       sweeping[i] = 1'b0;
+      unsettled[i] = 1'b0;
     end
     for (int e = 0; e < stim_count + DRAIN_EDGES; e++) begin
       sampled = (e < stim_count) ? stim[e][132] : 1'b1;
+
+      // Drop the plans of earlier resets from the first shift edge on
+      if (shifting(e)) begin
+        if (!shifting(e - 1))
+          for (int j = e; j < EDGES; j++) begin
+            forced[j] = 1'b0;
+            sweeping[j] = 1'b0;
+          end
+        low = 0;
+        after_shift = 1'b1;
+        continue;
+      end
+      if (after_shift) begin
+        if (shifting(e - 1) && sampled !== 1'b0)
+          fail($sformatf("stim.hex line %0d ends a scan shift with rst_n high, so the engine is not defined after it", e));
+        if (low < 3)
+          unsettled[e] = 1'b1;
+        else
+          after_shift = 1'b0;
+      end
       if (sampled === 1'b0) begin
         low++;
         if (low >= 3)
@@ -252,7 +279,11 @@ module iso_engine_tb;
       fail("rst_n is never low for four edges, so the gate and memory pins cannot be judged");
   endtask
 
-  // Period that ends at an edge
+  // Line fields of an edge
+  function automatic bit shifting(int edge_number);
+    return edge_number >= 0 && edge_number < stim_count && stim[edge_number][133] === 1'b1;
+  endfunction
+
   function automatic real edge_period(int edge_number);
     return (edge_number > 0 && edge_number < stim_count && stim[edge_number][134] === 1'b1) ? SHIFT_PERIOD_NS : period_ns;
   endfunction
@@ -274,17 +305,29 @@ module iso_engine_tb;
     in_data = word[127:0];
   endtask
 
-  // Track reset from the stim rst_n bit
+  // Track reset from the stim rst_n bit, counting only edges with scan_en low
   task automatic track_reset(int edge_number);
     logic sampled;
 
     sampled = (edge_number < stim_count) ? stim[edge_number][132] : 1'b1;
+    if (shifting(edge_number)) begin
+      if (!shifted)
+        $display("edge %0d: scan shift, outputs are not checked until the third low edge of the reset after it", edge_number);
+      shifted = 1'b1;
+      low_run = 0;
+      since_low = 0;
+      return;
+    end
     if (sampled === 1'b0) begin
       low_run++;
       since_low = 0;
     end else begin
       low_run = 0;
       since_low++;
+    end
+    if (shifted && low_run == 3) begin
+      shifted = 1'b0;
+      $display("edge %0d: reset after the scan shift has acted, outputs are checked again", edge_number);
     end
 
     // Arm the checks at the third low edge
@@ -409,7 +452,7 @@ module iso_engine_tb;
     logic [LANES-1:0] carried;
     int kinds;
 
-    if (!armed) begin
+    if (!armed || shifted) begin
       previous_data = out_data;
       return;
     end
@@ -452,7 +495,7 @@ module iso_engine_tb;
   endfunction
 
   function automatic bit registered(int edge_number);
-    return edge_number >= 0 && edge_number < stim_count && stim[edge_number][131] === 1'b1;
+    return edge_number >= 0 && edge_number < stim_count && stim[edge_number][131] === 1'b1 && !shifting(edge_number);
   endfunction
 
   function automatic bit accepted(int edge_number);
@@ -610,12 +653,42 @@ module iso_engine_tb;
                current_edge, MACROS);
   endtask
 
+  // Hold each macro clock pin to the gate in front of it
+  task automatic check_gate_behind(int k);
+    if (macro_rose[STATUS_MEMORY] && gates_probed && !gate_rose[CG_STAGE])
+      fail($sformatf("memory clocks: the clock pin of the status memory (%s) rose at an edge that cg_stage did not pass",
+                     macro_path[STATUS_MEMORY]));
+    for (int b = 0; b < MACROS - LINE_BUFFER; b++)
+      if (macro_rose[LINE_BUFFER + b] && gates_probed && !gate_rose[CG_LINE])
+        fail($sformatf("memory clocks: the clock pin of line buffer %0d (%s) rose at an edge that cg_line did not pass",
+                       b, macro_path[LINE_BUFFER + b]));
+  endtask
+
+  // Judge a shift edge: every chip enable low in the cycle before it, and every gate cell open
+  task automatic check_shift_pins(int k);
+    foreach (ce_before[i])
+      if (ce_before[i] !== 1'b0)
+        fail($sformatf("memory enables: %s ce_in (%s) is %b before shift edge %0d, but every chip enable must be low while scan_en is high",
+                       (i == STATUS_MEMORY) ? string'("status memory") : $sformatf("line buffer %0d", i - LINE_BUFFER),
+                       macro_path[i], ce_before[i], k));
+    if (gates_probed)
+      for (int g = 0; g < GATES; g++)
+        if (!gate_rose[g])
+          fail($sformatf("scan: %s (%s) did not pass the clock at a shift edge, but every clock gate is open while scan_en is high",
+                         GATE_NAMES[g], gate_path[g]));
+    check_gate_behind(k);
+  endtask
+
   // Judge the gate cells and macro pins at one edge
   task automatic check_pins();
     int k;
 
     k = current_edge;
-    if (k >= judge_from) begin
+    if (k >= judge_from && shifting(k))
+      check_shift_pins(k);
+    else if (k >= judge_from && unsettled[k])
+      check_gate_behind(k);
+    else if (k >= judge_from) begin
       if (k == judge_from)
         check_probes();
 
@@ -630,9 +703,7 @@ module iso_engine_tb;
       if (ce_before[STATUS_MEMORY] !== 1'b0 && !(registered(k - 1) || sweeping[k]))
         fail($sformatf("memory enables: status memory ce_in (%s) is %b before the edge, but may be high only at W+1 of a registered word or R+3 to R+258 of the status sweep; %s",
                        macro_path[STATUS_MEMORY], ce_before[STATUS_MEMORY], recent_work(k)));
-      if (macro_rose[STATUS_MEMORY] && gates_probed && !gate_rose[CG_STAGE])
-        fail($sformatf("memory clocks: the clock pin of the status memory (%s) rose at an edge that cg_stage did not pass",
-                       macro_path[STATUS_MEMORY]));
+      check_gate_behind(k);
       if (macro_rose[STATUS_MEMORY] && !gate_allowed(CG_STAGE, k))
         fail($sformatf("memory clocks: the clock pin of the status memory (%s) rose, but cg_stage may pass only at %s, and from the third low edge of rst_n to R+2; %s",
                        macro_path[STATUS_MEMORY], gate_rule(CG_STAGE), recent_work(k)));
@@ -643,9 +714,6 @@ module iso_engine_tb;
         if (ce_before[LINE_BUFFER + b] !== 1'b0 && we_before[LINE_BUFFER + b] !== 1'b0 && !accepted_odd(k - 4))
           fail($sformatf("memory enables: line buffer %0d we_in (%s) is %b with ce_in before the edge, but may be high only at W+4 of an accepted odd word; %s",
                          b, macro_path[LINE_BUFFER + b], we_before[LINE_BUFFER + b], recent_work(k)));
-        if (macro_rose[LINE_BUFFER + b] && gates_probed && !gate_rose[CG_LINE])
-          fail($sformatf("memory clocks: the clock pin of line buffer %0d (%s) rose at an edge that cg_line did not pass",
-                         b, macro_path[LINE_BUFFER + b]));
         if (macro_rose[LINE_BUFFER + b] && !gate_allowed(CG_LINE, k))
           fail($sformatf("memory clocks: the clock pin of line buffer %0d (%s) rose, but cg_line may pass only at %s, and from the third low edge of rst_n to R+2; %s",
                          b, macro_path[LINE_BUFFER + b], gate_rule(CG_LINE), recent_work(k)));
@@ -694,6 +762,7 @@ module iso_engine_tb;
     low_run = 0;
     since_low = 0;
     armed = 1'b0;
+    shifted = 1'b0;
     finished = 1'b0;
     previous_data = '0;
     stim_count = 0;
