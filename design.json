@@ -53,7 +53,8 @@
       "+test=back_to_back",
       "+test=segments",
       "+test=tag_reuse",
-      "+test=reset_mid"
+      "+test=reset_mid",
+      "+test=scan_reset"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1697,6 +1697,120 @@ def case_reset_mid(folder=None):
     check(any(start_d <= c[0] < start_d + 240 for c in result.candidates), "reset_mid: event D sent nothing")
 
 
+# Scan shift and reset
+
+def alone(frame, start, seed_thr=None):
+    # Candidates of the frame run alone after a clean start, moved to the given start edge
+    clean = Stimulus()
+    clean.start()
+    if seed_thr is not None:
+        clean.register_write(m.SEED_THR, seed_thr)
+        clean.idle(2)
+    clean.event(frame)
+    clean.idle(TAIL)
+    reference = m.IsoModel(LANES, LATENCY).run(clean.lines)
+    offset = start - clean.starts[0]
+    return [(edge_t + offset, mask, lanes) for edge_t, mask, lanes in reference.candidates]
+
+
+def case_scan_reset(folder=None):
+    rng = random.Random(1011)
+    stim = Stimulus()
+    stim.start()
+    shifts = []
+    events = []
+
+    # Load status and registers for the reset after the shift to clear
+    status = StatusMap()
+    for row in range(m.ROWS):
+        for column in range(m.TOWERS):
+            draw = rng.random()
+            state = m.DEAD if draw < 0.05 else m.HOT if draw < 0.08 else m.NOISY if draw < 0.15 else m.GOOD
+            status.set(row, column, state, rng.randint(0, 40))
+    stim.load_status(status)
+    stim.register_write(m.SEED_THR, 40)
+    stim.register_write(m.ISO_T, 100)
+    stim.idle(GAP)
+
+    # Shift straight after word 239 with rst_n high, so that the last line-buffer accesses fall in the shift
+    start_a = stim.event(moderate_frame(rng, 30, late_rows=(20,), late_segments=range(9)))
+    shifts.append(stim.edge + SHIFT_LEAD)
+    stim.shift(rng)
+    stim.sweep()
+    stim.register_read(m.SEED_THR)
+    stim.register_read(m.ISO_T)
+    stim.status_read(77)
+    stim.idle(GAP)
+    frame = moderate_frame(rng, 30, late_rows=(20,), late_segments=range(9))
+    events.append((frame, stim.event(frame), None))
+    stim.idle(40)
+    stim.register_read(m.EVENTS)
+    stim.idle(50)
+
+    # Shift with rst_n low throughout, after a status write whose access edge is the first shift edge,
+    # and send words in the reset and the sweep
+    lead = (IDLE_LINE, config_line(m.OP_STATUS_WRITE, 5, rng.getrandbits(64)))
+    reset = [RESET_LINE] * m.MIN_RESET_EDGES
+    reset[2] = (0, 1, 1, 0, 0, rng.getrandbits(128))
+    reset[5] = (0, 1, 0, 0, 1, m.OP_REGISTER_READ << 124 | m.EVENTS << 64)
+    shifts.append(stim.edge + SHIFT_LEAD)
+    stim.shift(rng, low_from=0, lead=lead, reset=reset)
+    release = stim.edge
+    stim.register_read(m.EVENTS)
+    stim.add(valid=1, data=rng.getrandbits(128))
+    stim.add(valid=1, data=rng.getrandbits(128))
+    stim.status_write(9, rng.getrandbits(64))
+    stim.idle(release + 100 - stim.edge)
+    stim.add(valid=1, sof=1, data=rng.getrandbits(128))
+    stim.idle(release + m.SWEEP_EDGES + 2 - stim.edge)
+    frame = moderate_frame(rng, 30)
+    events.append((frame, stim.event(frame), None))
+    stim.idle(40)
+    for address in (m.STRAY_WORDS, m.CFG_DROPS, m.EVENTS):
+        stim.register_read(address)
+    stim.idle(50)
+
+    # Shift in the status sweep with rst_n high, so that the sweep's writes fall in the shift
+    stim.reset(m.MIN_RESET_EDGES)
+    stim.idle(120)
+    shifts.append(stim.edge + SHIFT_LEAD)
+    stim.shift(rng)
+    stim.sweep()
+    frame = moderate_frame(rng, 30, late_rows=(20,), late_segments=range(9))
+    events.append((frame, stim.event(frame), None))
+    stim.idle(40)
+    stim.register_read(m.EVENTS)
+    stim.idle(50)
+
+    # Pull rst_n low in the middle of the shift and hold it for 12 edges after
+    shifts.append(stim.edge + SHIFT_LEAD)
+    stim.shift(rng, low_from=SHIFT_EDGES // 2, reset=(RESET_LINE,) * 12)
+    stim.sweep()
+    stim.register_write(m.SEED_THR, 30)
+    stim.idle(2)
+    frame = moderate_frame(rng, 30)
+    events.append((frame, stim.event(frame), 30))
+    stim.idle(40)
+    for address in (m.SEED_THR, m.ISO_T, m.EVENTS, m.FRAME_ERRORS):
+        stim.register_read(address)
+    stim.idle(TAIL)
+
+    model, result = finish("scan_reset", stim, folder=folder)
+    check(shifts[0] == start_a + 242, "scan_reset: first shift does not follow word 239")
+    fields = [trailer_fields(word) for _, word in result.trailers]
+    check([(f["cause"], f["number"]) for f in fields] == [(0, 0)] * 4, f"scan_reset: trailers {fields}")
+    values = [v for v, _, _ in response_map(result)]
+    check(values == [20, 32, 0, 1, 2, 1, 1, 1, 30, 32, 1, 0], f"scan_reset: responses {values}")
+    seeded = [edge for edge in range(start_a, start_a + 240) if model.work.get(edge, 0) >> WORK_SEEDS]
+    sent = [edge_t for edge_t, _, _ in result.candidates if edge_t < shifts[0]]
+    check(sent == [e for e in seeded if e + LATENCY < shifts[0]] and len(sent) < len(seeded),
+          "scan_reset: the shift takes no candidates of the first event")
+    for frame, start, seed_thr in events:
+        sent = [c for c in result.candidates if start <= c[0] < start + 240]
+        check(sent and sent == alone(frame, start, seed_thr),
+              f"scan_reset: event at edge {start} differs from the same event alone")
+
+
 # Idle load
 
 def case_idle(folder=None):
@@ -1717,6 +1831,7 @@ CASES = [
     case_segments,
     case_tag_reuse,
     case_reset_mid,
+    case_scan_reset,
     case_idle,
 ]
 

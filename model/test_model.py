@@ -397,6 +397,29 @@ def test_shift_hazards():
     assert any("ends in a scan shift" in text for text in model.hazards)
 
 
+def test_scan_reset_case_shifts():
+    stim = m.read_case(os.path.join(g.CASES_DIR, "scan_reset"))["stim"]
+    scan = [m.scan_fields(line) for line in stim]
+    starts = [k for k in range(1, len(stim)) if scan[k][0] and not scan[k - 1][0]]
+    lows = []
+    for first in starts:
+        shift = range(first, first + g.SHIFT_EDGES)
+        assert all(scan[k][:2] == (1, 1) and not stim[k][1] for k in shift)
+        assert len({stim[k][5] for k in shift}) == g.SHIFT_EDGES and len({scan[k][2] for k in shift}) > 4
+        assert [scan[k][:2] for k in (first - 2, first - 1, shift[-1] + 1)] == [(0, 1)] * 3
+        assert not scan[shift[-1] + 2][1]
+        after = shift[-1] + 1
+        low = 0
+        while not stim[after + low][0]:
+            low += 1
+        assert low >= m.MIN_RESET_EDGES
+        lows.append(tuple(stim[k][0] for k in shift))
+    print(f"shifts at {starts}, rst_n in each {lows}")
+    assert len(starts) == 4
+    assert (1,) * g.SHIFT_EDGES in lows and (0,) * g.SHIFT_EDGES in lows
+    assert any(0 < sum(rst) < g.SHIFT_EDGES and rst[0] for rst in lows)
+
+
 def test_abort_causes():
     frame = g.Frame()
     frame.set(3, 10, 300)
