@@ -305,6 +305,121 @@ def test_reset_mid_event():
     assert model.hazards
 
 
+def shift_stimulus(low_from=None, reset=m.MIN_RESET_EDGES, frame=None):
+    stim = g.Stimulus()
+    stim.start()
+    start = stim.event(frame) if frame else None
+    if not frame:
+        stim.idle(g.TAIL)
+    shift = stim.edge + g.SHIFT_LEAD
+    stim.shift(random.Random(5), low_from=low_from, reset=(g.RESET_LINE,) * reset)
+    return stim, start, shift
+
+
+def test_shift_line_round_trip():
+    line = (0, 0, 1, 0, 1, 0x1234, 1, 1, 0xA5)
+    value = m.stim_value(line)
+    assert value >> 136 == 0xA5 and (value >> 133) & 7 == 0b011 and (value >> 132) & 1 == 0
+    assert m.stim_line(value) == line
+    assert m.stim_line(m.stim_value((1, 0, 0, 0, 0, 0, 0, 1, 0))) == (1, 0, 0, 0, 0, 0, 0, 1, 0)
+    assert m.stim_line(m.stim_value(g.IDLE_LINE)) == g.IDLE_LINE
+    assert len(f"{value:0{m.STIM_DIGITS}x}") == m.STIM_DIGITS
+
+
+def test_reset_after_shift_counts_from_scan_en_low():
+    for low_from in (None, 0, g.SHIFT_EDGES // 2):
+        stim, _, shift = shift_stimulus(low_from)
+        release = stim.edge
+        assert release == shift + g.SHIFT_EDGES + m.MIN_RESET_EDGES
+        stim.add(valid=1)
+        stim.add(valid=1)
+        stim.add(valid=1)
+        stim.idle(release + 258 - stim.edge)
+        start = stim.event(g.Frame())
+        stim.idle(30)
+        stim.register_read(m.STRAY_WORDS)
+        stim.idle(g.TAIL)
+        model = m.IsoModel()
+        result = model.run(stim.lines)
+        print(f"rst_n low from shift edge {low_from}: {result.trailers}")
+        assert not model.hazards
+        assert result.trailers == [(start + 240, 0)]
+        assert counter_values(result) == [1]
+
+    # Count none of the low shift edges
+    stim, _, _ = shift_stimulus(0, reset=m.MIN_RESET_EDGES - 1)
+    stim.sweep()
+    model = m.IsoModel()
+    model.run(stim.lines)
+    assert any(f"held low for {m.MIN_RESET_EDGES - 1} edges" in text for text in model.hazards)
+
+
+def test_shift_loses_items_in_flight():
+    frame = g.Frame()
+    for row in (3, 12, 20):
+        frame.set(row, 40, 300)
+    stim, start, shift = shift_stimulus(frame=frame)
+    assert shift == start + 242
+    stim.sweep()
+    stim.idle(g.TAIL)
+    model = g.WorkModel()
+    result = model.run(stim.lines)
+    assert not model.hazards
+    assert [edge_t - start for edge_t, _, _ in result.candidates] == [65, 155]
+    assert result.trailers == []
+    assert all(not model.work.get(edge) for edge in range(shift, shift + g.SHIFT_EDGES))
+    assert model.work[start + 235] >> g.WORK_SEEDS == 1
+
+
+def test_shift_hazards():
+    stim, _, shift = shift_stimulus()
+    stim.lines[shift + 3] = stim.lines[shift + 3][:7] + (0,) + stim.lines[shift + 3][8:]
+    stim.lines[shift + g.SHIFT_EDGES] = g.IDLE_LINE
+    stim.sweep()
+    stim.register_read(m.EVENTS)
+    stim.idle(g.TAIL)
+    model = m.IsoModel()
+    model.run(stim.lines)
+    print("\n".join(model.hazards))
+    assert any("shift edge at the functional clock" in text for text in model.hazards)
+    assert any("scan_en changes at an edge of the functional clock" in text for text in model.hazards)
+    assert any("ends without a reset" in text for text in model.hazards)
+
+    # Read shortly before a shift, and end in one
+    stim = g.Stimulus()
+    stim.start()
+    stim.register_read(m.EVENTS)
+    stim.idle(10)
+    stim.shift(random.Random(6), reset=())
+    model = m.IsoModel()
+    model.run(stim.lines)
+    assert any("shortly before the scan shift" in text for text in model.hazards)
+    assert any("ends in a scan shift" in text for text in model.hazards)
+
+
+def test_scan_reset_case_shifts():
+    stim = m.read_case(os.path.join(g.CASES_DIR, "scan_reset"))["stim"]
+    scan = [m.scan_fields(line) for line in stim]
+    starts = [k for k in range(1, len(stim)) if scan[k][0] and not scan[k - 1][0]]
+    lows = []
+    for first in starts:
+        shift = range(first, first + g.SHIFT_EDGES)
+        assert all(scan[k][:2] == (1, 1) and not stim[k][1] for k in shift)
+        assert len({stim[k][5] for k in shift}) == g.SHIFT_EDGES and len({scan[k][2] for k in shift}) > 4
+        assert [scan[k][:2] for k in (first - 2, first - 1, shift[-1] + 1)] == [(0, 1)] * 3
+        assert not scan[shift[-1] + 2][1]
+        after = shift[-1] + 1
+        low = 0
+        while not stim[after + low][0]:
+            low += 1
+        assert low >= m.MIN_RESET_EDGES
+        lows.append(tuple(stim[k][0] for k in shift))
+    print(f"shifts at {starts}, rst_n in each {lows}")
+    assert len(starts) == 4
+    assert (1,) * g.SHIFT_EDGES in lows and (0,) * g.SHIFT_EDGES in lows
+    assert any(0 < sum(rst) < g.SHIFT_EDGES and rst[0] for rst in lows)
+
+
 def test_abort_causes():
     frame = g.Frame()
     frame.set(3, 10, 300)
