@@ -125,7 +125,8 @@ module ingress
   end
 
   // Check that the word registers hold without a word
-  a_word_hold: assert property (@(posedge clk) !in_valid |=> $stable({sof_q, sor_q, cfg_q, data_q}));
+  // Scan shift opens the gate at every edge, so an edge with scan_en high is no edge without a word.
+  a_word_hold: assert property (@(posedge clk) !in_valid && !scan_en |=> $stable({sof_q, sor_q, cfg_q, data_q}));
 
   // Classify the word
   always_comb begin
