@@ -376,4 +376,4 @@ The reset has the same effect in function mode and after scan shift. A scan shif
 Scan
 ----
 
-``scan_en`` high selects eight scan chains from ``scan_in`` to ``scan_out``, with every clock gate open and the memories disabled. In function mode ``scan_en`` is 0 and ``scan_out`` has no meaning.
+``scan_en`` high selects eight scan chains from ``scan_in`` to ``scan_out``, with every clock gate open and the memories disabled. In function mode ``scan_en`` is 0 and ``scan_out`` has no meaning. A shift ends every transfer in progress. Items still in the pipeline or the response queue are lost, and from the first edge with ``scan_en`` high up to the third low edge of the reset that follows, the outputs have no meaning, ``out_valid``, ``out_resp`` and ``out_eoe`` included. ``scan_en`` may change only while the clock runs at the shift rate.
