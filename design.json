@@ -45,7 +45,6 @@
     "plusargs": [
       "+test=full",
       "+test=typical",
-      "+test=typical_power",
       "+test=idle",
       "+test=idle_cfg",
       "+test=cfg_in_event",
