@@ -372,13 +372,15 @@ check-floorplan: $(GPLACE_DONE)
 	$(call check_floorplan,$(GPLACE_DONE))
 
 # Equivalence of the last netlist of the CI flow with the RTL
-EQUIV_DIR := $(FLOW_DIR)/equiv
+# EQUIV_STAGE=final proves the final netlist instead.
+EQUIV_STAGE ?= gplace
+EQUIV_DIR := $(FLOW_DIR)/equiv$(if $(filter-out gplace,$(EQUIV_STAGE)),_$(EQUIV_STAGE))
 FLOW_COMMA := ,
 FLOW_LIB_LIST = $(subst ' ','$(FLOW_COMMA) ',$(patsubst %,'%',$(FLOW_SLOW_LIBS)))
-equiv: $(GPLACE_DONE)
-	@echo "flow: equivalence of the placed netlist with the RTL"
+equiv: $(if $(filter final,$(EQUIV_STAGE)),$(FINAL_DONE),$(GPLACE_DONE))
+	@echo "flow: equivalence of the $(EQUIV_STAGE) netlist with the RTL"
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
-	STAGE_ODB=$(FLOW_DIR)/gplace/$(FLOW_TOP).odb STAGE_NETLIST=$(EQUIV_DIR)/inputs/netlist.v \
+	STAGE_ODB=$(FLOW_DIR)/$(EQUIV_STAGE)/$(FLOW_TOP).odb STAGE_NETLIST=$(EQUIV_DIR)/inputs/netlist.v \
 	  $(LAYOUT_RUN) flow/equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
 	$(call equiv_reference,$(FLOW_TOP),$(EQUIV_DIR)/inputs/reference.v,$(FLOW_SLOW_LIBS),$(FLOW_RTL)) > $(EQUIV_DIR)/reference.log 2>&1
 	cp -r $(FLOW_DIR)/synth/stages $(EQUIV_DIR)/inputs/stages
