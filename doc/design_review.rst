@@ -136,17 +136,17 @@ The plan was reviewed against the customer's requirements before design work, by
      - The rule that hangs a memory clock pin on the tree could pick a net behind a local gate of ``cg_line``, such as a read-register gate beside the memory's pins, whose wire term is the smallest. The memory would then be clocked only on that gate's edges and lose its other reads, which only a netlist simulation would show.
      - minor
      - The script takes only the nets that it reaches from the root gate through buffers, never through a gate, and the specification now says so.
-     - the sign-off netlist simulation of every bench run on the final netlist (release-1.2, release-1.3)
+     - the sign-off netlist simulation of every bench run on the final netlist (release-1.2 to release-1.4)
    * - R26
      - "The ground strap nearest the clock port" depends on the port's x, and the group's extent is not given. With the port east of x 94.4 um the nearest ground strap would be that at 102.2 um, inside the 13.4 um VDD stub at the channel's east edge, and the fault of release 1.1 would return on VDD. A group that grew west would reach back into the VSS stub.
      - minor
      - The pins are fixed at their release 1.1 positions, with the clock port at x 60.9 um. The gates extend east from the strap at x 71.0 um in rows of three and end before x 80 um, between that strap and the power strap at 79.1 um. The stubs at both channel edges remain, and the worst points of release 1.2 lie in them.
-     - ``make ir-share`` on the sign-off run (release-1.2, release-1.3), pins compared with release 1.1's
+     - ``make ir-share`` on the sign-off run (release-1.2 to release-1.4), pins compared with release 1.1's
    * - R27
      - The memories hang 40 ps ahead of the registers' mean, and the skew over registers and memories is the latest register's distance from the mean plus 40 ps plus the hang error. With a mean 10 ps low in the register spread, signoff-4's 61.7 ps spread gives 80.8 ps.
      - minor
      - No bound by construction. The project's clock tree check holds the skew to 80 ps at every corner and mode on the final layout, and the specification says that the check, not the rule, bounds it.
-     - own clock tree check (release-1.2, release-1.3)
+     - own clock tree check (release-1.2 to release-1.4)
    * - R28
      - ``in_valid`` now drives a clock gate's enable as well as the input register's valid bit, so the interface's "registered at the port with no logic in between" no longer holds, and the enable path has no budget of its own. A root-level gate would leave about 240 ps after the 450 ps input delay for the route from the west edge.
      - minor
@@ -161,17 +161,17 @@ The plan was reviewed against the customer's requirements before design work, by
      - Registers are repaired to 10 ps of hold before routing and to 15 ps after it, so most ends that the earlier repairs leave near their aim are padded again in the routed, congested channel.
      - note
      - Kept. The repair on the routed database pads only the ends that miss on the extracted wires, and an aim of 20 ps before routing would pad ends that routing leaves above 15 ps as well. The routed repair added 680 buffers in release 1.2 and 610 in release 1.3, and rerouted their nets with no router violation.
-     - the routed repair's report and sign-off hold at the fast corner (release-1.2, release-1.3)
+     - the routed repair's report and sign-off hold at the fast corner (release-1.2 to release-1.4)
    * - R31
      - The SDC limits clock-path transitions to 80 ps, which obliges a measurement at every tree pin, but the plan names its check only for insertion, and a 60 ps leaf aim at the typical corner would be about 85 to 95 ps at the slow corner.
      - minor
      - The specification now names the project's clock tree check, which reads the slew at every tree pin at every corner and mode, and gives the leaf aim at the slow corner.
-     - own clock tree check (release-1.2, release-1.3)
+     - own clock tree check (release-1.2 to release-1.4)
    * - R32
      - The margin of the routed repair's aim at the registers is 15 - 6.7 - 8 = 0.3 ps, and the gap was measured on two layouts.
      - note
      - The gap is measured again on each released layout with ``make extraction-gap``, and the specification says so. gap-3 read 8.2 ps at memory inputs, over the 16 ps aim's 8 ps, and the aim there was raised to 17 ps.
-     - gap-3, gap-4 on release 1.2's layout, gap-5 on release 1.3's
+     - gap-3, gap-4 on release 1.2's layout, gap-5 on release 1.3's, which release 1.4 keeps
    * - R33
      - The move of the channel's cells puts each cell at the mean x of the pins that it connects to. A cell west of column A with three nets from the west region (x 12 um) and one into the channel (x 75 um) has its mean at 27.8 um and is clamped to the channel, so three wires cross the column where one did. Counted with the scan enable and clock nets, a read register of buffer 3 would go to their centroid, 15 to 20 um from its read pin. The order of the move against the scan stitch was not given.
      - minor
@@ -186,7 +186,7 @@ The plan was reviewed against the customer's requirements before design work, by
      - The gate table and the memory enable table made no exception for scan shift, in which every gate passes every edge, and did not say how the edges of a reset are counted after a shift, when the reset pipeline and the enable registers still hold shifted bits.
      - minor
      - Both tables hold while ``scan_en`` is low, and after a shift the edges of a reset are counted from the first edge at which ``scan_en`` is low. The specification and the interface's Reset section say so.
-     - the scan shift simulation of every chain (own check). The testbench holds ``scan_en`` at 0, so no case shifts and then resets.
+     - ``scan_reset`` (four shifts at 100 MHz with ``in_valid`` low and ``in_data`` and ``scan_in`` changing, with ``rst_n`` high, low and falling in the shift, each followed by a reset counted from the first edge with ``scan_en`` low and an event, bit-exact, with the RTL assertions on), and the scan shift simulation of every chain (own check)
    * - R36
      - ``cg_out`` may pass from W+3 up to the edge after a read's response leaves. A read that is dropped (in an event, during the sweep, in a reset) or lost to a full queue gets no response, so read literally the window never closes, and a gate that stays open in idle would pass the rule.
      - minor

@@ -26,20 +26,23 @@ Views
    * - timing model, fast corner
      - ``iso_engine_ff.lib``
      - the kit's FF libraries (0.77 V, 0 C)
+   * - timing models in scan shift, slow and fast corner
+     - ``iso_engine_shift_ss.lib``, ``iso_engine_shift_ff.lib``
+     - the kit's SS or FF libraries, for the shift mode of the chip
    * - netlist
      - ``iso_engine.v``
      - the kit's LVT and SLVT cells and the macros ``fakeram7_64x256`` and ``fakeram_256x64``, whose single typical view serves every corner
    * - parasitics
      - ``iso_engine.spef``
      - the netlist, at either corner
-   * - constraints, function mode
-     - ``iso_engine.sdc``
+   * - constraints, function mode and scan shift
+     - ``iso_engine.sdc``, ``iso_engine_shift.sdc``
      - the netlist and parasitics, for a flat analysis of the chip
    * - constraints of the timing models
-     - ``iso_engine_model.sdc``
-     - nothing at the chip, since it only records the constraints that the models were written from
+     - ``iso_engine_model.sdc``, ``iso_engine_shift_model.sdc``
+     - nothing at the chip, since they only record the constraints that the models were written from
 
-The views carry no constraints for scan shift. Its budgets are given under Timing at the boundary.
+Function mode holds ``scan_en`` at 0, so only the scan shift models have arcs from ``scan_en``.
 
 Pins
 ----
@@ -111,12 +114,12 @@ The block is timed at 1.0 GHz at the slow corner with 30 ps of setup and 8 ps of
      - 5,000 / 0 ps
    * - ``scan_en``, ``scan_in`` inputs
      - 400 / 0 ps, with ``scan_en`` held at 0
-     - 4,000 / 0 ps
+     - 4,000 / 0 ps, ``scan_en`` to every scan flip-flop, clock gate test enable and memory chip enable
    * - ``scan_out`` outputs
      - 400 / 0 ps
      - 4,000 / 0 ps
 
-The timing models count from the clock pin instead, so you must move each budget by the reference register's clock arrival before you time the chip with them. Add the late arrival to a maximum input delay and the early arrival to a minimum one, and subtract the early arrival from a maximum output delay and the late arrival from a minimum one. That gives these function-mode budgets at the clock pin (release-1.3, read back with ``make views-readback``).
+The timing models count from the clock pin instead, so you must move each budget by the reference register's clock arrival before you time the chip with them. Add the late arrival to a maximum input delay and the early arrival to a minimum one, and subtract the early arrival from a maximum output delay and the late arrival from a minimum one. That gives these function-mode budgets at the clock pin (release-1.4, read back with ``make views-readback``). The scan shift mode counts from the same reference register with the same arrivals, so its budgets at the clock pin follow from the shift column above in the same way (``scan_en`` 4,291.9 / 243.5 ps at SS and 4,164.1 / 138.8 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -150,23 +153,26 @@ With these budgets the models match the block's own flat timing. The read-back c
 .. list-table::
    :header-rows: 1
 
-   * - Largest difference, model against block (release-1.3)
+   * - Largest difference, model against block (release-1.4)
      - SS
      - FF
-   * - inputs, setup and hold
+   * - inputs, setup and hold, function mode
      - 0.71 ps (``scan_in`` setup)
      - 0.90 ps (``scan_in`` setup)
-   * - outputs, setup and hold
+   * - inputs, setup and hold, scan shift
+     - 0.78 ps (``scan_en`` hold)
+     - 1.02 ps (``scan_en`` hold)
+   * - outputs, setup and hold, both modes
      - 0.45 ps (``out_*`` setup)
      - 0.58 ps (``scan_out`` setup)
-   * - clock, minimum period
+   * - clock, minimum period, both modes
      - 0.00 ps
      - 0.00 ps
    * - reconvergence credit of the block at ``out_*`` and ``scan_out``, which the models do not give
      - 0.0 ps and 10.9 ps
      - 0.0 ps and 5.3 ps
 
-The read-back times the top with ideal wires from its ports to the block's pins and an ideal clock at ``clk``. It does not check paths inside the block beyond the minimum period, hold inside the block, crosstalk, the chip's clock tree and wiring, the scan shift mode, the typical corner, or the models' limits on transition and capacitance.
+The read-back times the top with ideal wires from its ports to the block's pins and an ideal clock at ``clk``. It compares both modes at both corners. It does not check paths inside the block beyond the minimum period, hold inside the block, crosstalk, the chip's clock tree and wiring, the typical corner, or the models' limits on transition and capacitance.
 
 Clock
 -----
@@ -191,27 +197,27 @@ Clock
    * - insertion delay to the latest clock pin
      - 293.2 ps
      - 167.8 ps
-     - release-1.3
+     - release-1.4
    * - skew over the register and macro clock pins
      - 74.3 ps
      - 44.1 ps
-     - release-1.3
+     - release-1.4
    * - largest transition at a pin of the tree (limit 80 ps)
      - 66.9 ps
      - 48.6 ps
-     - release-1.3
+     - release-1.4
    * - minimum period of the timing model
      - 960.7 ps
      - 555.3 ps
-     - release-1.3
+     - release-1.4
    * - minimum pulse width at ``clk``, high / low
      - 101 / 118 ps
      - 56 / 61 ps
-     - release-1.3
+     - release-1.4
    * - capacitance of ``clk``
      - 5.37 fF
      - 5.89 fF
-     - release-1.3
+     - release-1.4
 
 The chip's clock tree must deliver the rising edge at ``clk`` ahead of the chip's registers that drive ``in_*`` and take ``out_*``, by the reference register's clock arrival given under Timing at the boundary. If your tree balances ``clk`` with those registers instead, the outputs lose that time from their setup budget and the inputs from their hold budget. The models were written with an ideal edge at ``clk``. A slower edge adds insertion delay, which the models account for up to 317 ps of transition.
 
@@ -251,7 +257,7 @@ Scan
    * - chains
      - 8, from ``scan_in[i]`` to ``scan_out[i]``
    * - chain length
-     - 968 or 969 flip-flops, 7,749 in all (release-1.3)
+     - 968 or 969 flip-flops, 7,749 in all (release-1.4)
    * - shift clock
      - 100 MHz on ``clk``
    * - ``scan_en``
@@ -259,7 +265,7 @@ Scan
    * - during shift
      - every clock gate is open and the macros are disabled
 
-The function-mode timing holds ``scan_en`` at 0, so you must change it only while the clock runs at the shift rate, and settle it within the shift budget above.
+The function-mode timing holds ``scan_en`` at 0, so you must change it only while the clock runs at the shift rate. The scan shift mode times it as a signal, to the shift budget above at every scan flip-flop, clock gate test enable and memory chip enable that it reaches. Its worst slack is +5,257.8 ps of setup at SS and +15.8 ps of hold at FF (release-1.4). Use the shift models to time it at the chip.
 
 Memories
 --------
@@ -313,7 +319,7 @@ The 3% limit on static IR drop runs from the chip's bump points to the cells, an
      - Run
    * - static IR drop inside the block, fed at its own pins (its share at most 1.5%)
      - 1.20% on VDD, 1.28% on VSS
-     - release-1.3
+     - release-1.4
    * - limit from the chip's bump points to the cells
      - 3% on each rail
      - 
@@ -322,10 +328,10 @@ The 3% limit on static IR drop runs from the chip's bump points to the cells, an
      - 
    * - full-load power at the typical corner, with the macro estimates
      - 50.2 mW
-     - release-1.3
+     - release-1.4
    * - full-load power of the standard cells at the typical corner
      - 9.5 mW
-     - release-1.3
+     - release-1.4
 
 The macros carry no measured power. The IR drop and the full-load figure rest on these estimates from the specification.
 
@@ -350,7 +356,7 @@ The power note gives the workloads' figures.
 Spare cells
 -----------
 
-The block carries 24 clusters of spare cells, so that a logic fix that you find at chip integration changes only metal and vias. Each cluster holds 17 LVT gates and flip-flops, a TIELO cell that holds all their inputs low, and a TIEHI cell whose output is open for the fix to use. Every spare output is open. The table counts the spares of the final layout of release-1.3 by region, the same as in releases 1.1 and 1.2, and the Isolation engine specification, section Spare cells, gives the reasons for the cells and the count.
+The block carries 24 clusters of spare cells, so that a logic fix that you find at chip integration changes only metal and vias. Each cluster holds 17 LVT gates and flip-flops, a TIELO cell that holds all their inputs low, and a TIEHI cell whose output is open for the fix to use. Every spare output is open. The table counts the spares of the final layout of release-1.4 by region, the same as in releases 1.1 to 1.3, and the Isolation engine specification, section Spare cells, gives the reasons for the cells and the count.
 
 .. list-table::
    :header-rows: 1
@@ -441,7 +447,7 @@ The block carries 24 clusters of spare cells, so that a logic fix that you find 
      - 152
      - 456
 
-The names tell you where a spare lies. ``spare_channel_7_nand2x1_1`` is the second NAND2 of cluster 7 in the channel, and its cluster's tie net is ``spare_channel_7_low``. Clusters are numbered from the south, one column after the other from the west. The table gives the centre of each cluster on the die in release-1.1, within 0.2 um for every cluster of a row. In release-1.2 and release-1.3 the legalization of the placement put every cluster within 0.5 um of its place in release 1.1. West cluster 3 stands on the rows north of the status memory, beside its read pins.
+The names tell you where a spare lies. ``spare_channel_7_nand2x1_1`` is the second NAND2 of cluster 7 in the channel, and its cluster's tie net is ``spare_channel_7_low``. Clusters are numbered from the south, one column after the other from the west. The table gives the centre of each cluster on the die in release-1.1, within 0.2 um for every cluster of a row. In release-1.2, release-1.3 and release-1.4 the legalization of the placement put every cluster within 0.5 um of its place in release 1.1. West cluster 3 stands on the rows north of the status memory, beside its read pins.
 
 .. list-table::
    :header-rows: 1
@@ -472,7 +478,7 @@ A spare counts as unused while all its signal inputs lie on its cluster's tie ne
 1. Pick a spare of the cell that the fix needs in the cluster nearest the logic. A 2:1 multiplexer takes the AO22 and one inverter of the same cluster. For hold in front of a macro input, take the HB4xp67, which covers the 31 ps that a register driving the input directly lacks at the fast corner.
 2. Cut the tie connection of each input that the fix uses. Take the pin off the cluster's tie net and remove that branch of the tie net's wiring. An input that the fix leaves unused stays on the tie net, or moves to the cluster's TIEHI output where the function needs a 1, as the second input of a NAND2 used as an inverter does. Connect no pin outside the spares to the tie net, because the check then counts every spare of the cluster as used.
 3. Connect the used inputs to their logic nets, and the output to its loads, which leave their old driver.
-4. For a spare flip-flop, move the clock pin from the tie net to the nearest leaf net of the clock tree, and join it to a scan chain between two neighbours, with its scan enable on ``scan_en``. Choose a chain of 968 flip-flops (chains 5 to 7 in release-1.3, as in releases 1.1 and 1.2), so that the chains stay balanced within one flip-flop. A used flip-flop left off the clock tree or the chains fails the own clock tree and scan checks.
+4. For a spare flip-flop, move the clock pin from the tie net to the nearest leaf net of the clock tree, and join it to a scan chain between two neighbours, with its scan enable on ``scan_en``. Choose a chain of 968 flip-flops (chains 5 to 7 in release-1.4, as in releases 1.1 to 1.3), so that the chains stay balanced within one flip-flop. A used flip-flop left off the clock tree or the chains fails the own clock tree and scan checks.
 5. Reroute the touched nets alone, extract the parasitics, and time both corners again. A flip-flop added to a leaf changes that leaf's delay, so check hold on its neighbours too.
 6. Name every spare that you used, the TIEHI cells included, when you run the own checks on the new layout, for example ``make own-checks SPARES_USED=spare_east_3_sdfhx1_0,spare_east_3_nand2x1_0``. The list goes to the spare check as ``--used``.
 

@@ -837,5 +837,105 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - 0
      - 
      - Release 1.3
+   * - bench-14a
+     - 08bcde4
+     - sign-off bench on release 1.3's RTL with the new case ``scan_reset``: FAIL, ``a_word_hold`` at edge 763
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.4
+   * - bench-14b
+     - 08bcde4
+     - the same with ``a_word_hold`` qualified by ``scan_en``: bench 15 of 15, gate-level runs 24 of 24, ``make bench-netlist`` 12 runs, all pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.4
+   * - equiv-14
+     - ef0275f
+     - synthesis of the mended RTL, byte-identical netlist, and the equivalence proof of the placed netlist against it
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.4
+   * - equiv-14b
+     - 3b9939b
+     - equivalence proof of the final netlist against the RTL, and of a copy with one AND2 made an OR2 (not equivalent, exit 1)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.4
+   * - slack-14
+     - d987509
+     - ``--only slack,electrical`` on release 1.3's layout with ``scan_en`` free in scan shift
+     - +49.0
+     - 0
+     - +10.4 (``scan_en``: +15.8)
+     - 
+     - 
+     - 
+     - Release 1.4
+   * - power-14
+     - 3014a7f
+     - ``make power`` on release 1.3's layout with the typical workload on ``typical_power``: 0.319, 4.141, 9.493 mW, typical 43.6% of full
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.4
+   * - signoff-14a
+     - a46cf32
+     - ``make signoff`` with ``--record``: SIGNOFF FAIL on the design check alone, ``bench/runs: 13 runs (at most 12)``, every own check passed
+     - +49.0
+     - 0
+     - +10.4
+     - 0 tracks
+     - 0
+     - 5,192 (cells)
+     - Release 1.4
+   * - signoff-14b
+     - 8d4e675
+     - ``make signoff`` with ``--record``, twelve bench runs: SIGNOFF PASS, 28 checks, every own check passed
+     - +49.0
+     - 0
+     - +10.4
+     - 0 tracks
+     - 0
+     - 5,192 (cells)
+     - Release 1.4
+   * - release-1.4
+     - 3b9939b
+     - ``make signoff`` on a clean clone with an empty build folder, then ``--release``, ``make views views-readback release-manifest``
+     - +49.0
+     - 0
+     - +10.4
+     - 0 tracks
+     - 0
+     - 5,192 (cells)
+     - Release 1.4
+   * - drc-1.4
+     - 3b9939b
+     - sampled DRC check of release 1.4's layout with seeds 1 to 11, each ``--only drc --seed N``, and the count of windows
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - Release 1.4
 
 Hold at placement is with ideal clocks and says little before the clock tree. Slacks after routing are on extracted parasitics, and sign-off's own figures are those of signoff-1.
