@@ -927,6 +927,36 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - 0
      - 5,192 (cells)
      - Release 1.4
+   * - mut-14a
+     - 3b9939b
+     - ``--only mutants --seed 2`` on the release clone: 29 of 30 and 19 of 20, survivors 21 and 107, mutant 0 set aside
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.4
+   * - mut-14b
+     - 3b9939b
+     - ``--only mutants --seed 3`` on the release clone: 30 of 30 and 20 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.4
+   * - release-1.3-rebuild
+     - c21c9c3
+     - ``make final`` in a worktree of release 1.3's commit with an empty build folder, final DEF and netlist byte-identical to release-1.3's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.4
    * - drc-1.4
      - 3b9939b
      - sampled DRC check of release 1.4's layout with seeds 1 to 11, each ``--only drc --seed N``, and the count of windows

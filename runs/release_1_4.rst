@@ -119,3 +119,27 @@ Then ``signoff run signoff/iso_engine.toml --release`` in the same clone gave SI
 The function-mode models, the abstract, the netlist and the SPEF are byte-identical to release 1.3's. The shift models have one pin with timing arcs more than the function-mode models, ``scan_en``.
 
 Both changed checks were seen to fail on views written from release 1.3's shift constraints, which hold ``scan_en`` at 1. The views check stopped with ``views: FAIL iso_engine_shift_ss.lib times no path from scan_en``, and the read-back, run on those views, with ``readback: FAIL shift ss scan_en setup has no path in the block or the model`` and the same for hold and at FF.
+
+The other draws of the mutant check on the release clone gave the same counts as on release 1.3: 29 of 30 and 19 of 20 with ``--seed 2`` (mut-14a, survivors 21 and 107), and 30 of 30 and 20 of 20 with ``--seed 3`` (mut-14b). The seed-2 draw also set aside mutant 0, which holds lane 3's select at position 4 at 0. Lane 3 takes only the fourth seed of a segment, at position 6 or 7, so that select is never 1.
+
+Release 1.3's commit c21c9c3 still builds its own layout: ``make final`` in a worktree of that commit with an empty build folder gave the final DEF and netlist of release-1.3, byte for byte (release-1.3-rebuild).
+
+DRC draws
+---------
+
+The release run's own draw covered 61 of the 304 windows. Draws with seeds 1 to 6 and 12 to 17 on the release clone's layout, and 7 to 11 on a build of the same commits in the working copy whose final DEF is byte-identical (``signoff run signoff/iso_engine.toml --only drc --seed N -j 2 --out build/signoff/drc_N``, 17 to 20 minutes each), counted by ``scripts/drc_windows.py`` with the final DEF and the macros' LEF files, brought that to 197 windows with no violation:
+
+.. code-block:: text
+
+   drc_windows: /var/cache/iso_engine/rel14_release_report: 61 windows, 61 distinct, 61 new, 61 covered so far; drc pass, 0 violations
+   drc_windows: build/signoff/drc_6: 61 windows, 61 distinct, 7 new, 158 covered so far; drc pass, 0 violations
+   drc_windows: /work/main/build/signoff/drc_11: 61 windows, 61 distinct, 1 new, 173 covered so far; drc pass, 0 violations
+   drc_windows: build/signoff/drc_17: 61 windows, 61 distinct, 3 new, 197 covered so far; drc pass, 0 violations
+   drc_windows: covered 18 of 63 wholly over a macro, 53 of 91 partly over a macro, 126 of 150 clear of the macros
+
+24 windows clear of the macros were not checked.
+
+Not run
+-------
+
+The three-lane configuration was not simulated. Typical load counted over all 1,920 towers of an event (38.4 seeds an event) was not measured. The extraction gap was not measured again, since the final DEF and SPEF are those of gap-5's layout.
