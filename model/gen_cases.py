@@ -555,7 +555,7 @@ def finish(name, stim, lanes=LANES, folder=None):
     model = WorkModel(lanes=lanes, latency=LATENCY)
     result = model.run(stim.lines)
     check(not model.hazards, f"{name}: " + "; ".join(model.hazards[:5]))
-    check(len(stim.lines) < 1 << 24, f"{name}: too long")
+    check(len(stim.lines) < 1 << m.RESPONSE_EDGE_BITS, f"{name}: too long")
     target = os.path.join(folder or CASES_DIR, name)
     m.write_case(target, stim.lines, result, LATENCY)
     write_work(target, model, len(stim.lines))

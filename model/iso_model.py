@@ -63,6 +63,7 @@ CAUSE_EARLY_SOF = 3
 
 # Output
 QUEUE_DEPTH = 16
+RESPONSE_EDGES = 18
 LANE_MASK = (1 << 48) - 1
 CLUSTER_MAX = 8191
 ISO_MAX = 4095
@@ -87,10 +88,16 @@ RESPONSE_DELAY = 3
 
 # Margins that keep cases clear of these choices
 QUEUE_MARGIN = 4
-READ_QUIET_BEFORE_RESET = 40
+READ_QUIET = 40
 END_MARGIN = 5
 
-RunResult = namedtuple("RunResult", "candidates trailers responses")
+# Fate of a response
+CERTAIN = 0
+OPTIONAL = 1
+LOST = 2
+
+# Responses are (edge_r, lane0, lane1), and optional lists the edge_r of every response that a reset may lose
+RunResult = namedtuple("RunResult", "candidates trailers responses optional")
 
 
 @dataclass
@@ -287,8 +294,9 @@ class IsoModel:
         self._finish(len(stim))
         candidates = [(edge_t, mask, lanes) for _, edge_t, mask, lanes in sorted(self.groups)]
         trailers = [(edge_e, word) for _, edge_e, word in sorted(self.trailer_items)]
-        responses = [tuple(r[:3]) for r in self.responses if not r[3]]
-        return RunResult(candidates, trailers, responses)
+        responses = [tuple(r[:3]) for r in self.responses if r[3] != LOST]
+        optional = [r[0] for r in self.responses if r[3] == OPTIONAL]
+        return RunResult(candidates, trailers, responses, optional)
 
     def _power_up(self):
         self.hazards = []
@@ -491,7 +499,7 @@ class IsoModel:
             self._count(RESP_OVERFLOWS, edge)
             return
         word = value | address << 64 | register << 72
-        self.responses.append([edge, word & LANE_MASK, word >> 48, False])
+        self.responses.append([edge, word & LANE_MASK, word >> 48, CERTAIN])
         self.queue.append((edge + RESPONSE_DELAY, len(self.responses) - 1))
 
     def _drain(self, until):
@@ -524,12 +532,15 @@ class IsoModel:
     def _discard(self, edge, flush, cause):
         if self.event is not None:
             self._close(edge, 0, trailer=False)
-        recent = [r for r in self.read_edges if r > edge - READ_QUIET_BEFORE_RESET]
-        if recent:
-            self._hazard(edge, f"read at edge {recent[0]} shortly before the {cause}")
         self._drain(flush - 1)
-        for _, position in self.queue:
-            self.responses[position][3] = True
+        if cause == "reset":
+            self._settle_reads(flush)
+        else:
+            recent = [r for r in self.read_edges if r > edge - READ_QUIET]
+            if recent:
+                self._hazard(edge, f"read at edge {recent[0]} shortly before the {cause}")
+            for _, position in self.queue:
+                self.responses[position][3] = LOST
         self.queue.clear()
         self.queue_edge = flush - 1
         self.groups = [g for g in self.groups if g[0] < flush]
@@ -537,6 +548,15 @@ class IsoModel:
         self.busy = {due: item for due, item in self.busy.items() if due < flush}
         self.release = None
         self._clear_state()
+
+    # Mark the responses that a reset may lose. The queue model's exit edges are not used here,
+    # because the interface fixes only the bound, so every read of the last 16 edges is optional
+    # and every earlier one is certain, whatever the model's queue still holds.
+    def _settle_reads(self, flush):
+        for response in reversed(self.responses):
+            if response[0] + RESPONSE_EDGES < flush:
+                break
+            response[3] = OPTIONAL
 
     def _finish(self, length):
         if self.shifting:
@@ -546,7 +566,7 @@ class IsoModel:
         last = max(self.busy, default=-1)
         if last > length - END_MARGIN:
             self._hazard(length, f"output item due at edge {last}, too close to the end")
-        if self.read_edges and self.read_edges[-1] > length - READ_QUIET_BEFORE_RESET:
+        if self.read_edges and self.read_edges[-1] > length - READ_QUIET:
             self._hazard(length, f"read at edge {self.read_edges[-1]} too close to the end")
         self._drain(length + 4 * QUEUE_DEPTH)
 
@@ -557,6 +577,8 @@ CAND_DIGITS = 56
 TRAILER_DIGITS = 18
 RESPONSE_DIGITS = 30
 META_DIGITS = 8
+RESPONSE_EDGE_BITS = 23
+RESPONSE_OPTIONAL_BIT = 119
 
 
 # A stimulus line is (rst_n, valid, sof, sor, cfg, data), with scan_en, slow and scan_in
@@ -604,7 +626,9 @@ def write_case(folder, stim, result, latency):
     write_hex(os.path.join(folder, "stim.hex"), [stim_value(line) for line in stim], STIM_DIGITS)
     write_hex(os.path.join(folder, "cand.hex"), [candidate_value(g) for g in result.candidates], CAND_DIGITS)
     write_hex(os.path.join(folder, "trl.hex"), [e << 48 | w for e, w in result.trailers], TRAILER_DIGITS)
-    write_hex(os.path.join(folder, "rsp.hex"), [e << 96 | l1 << 48 | l0 for e, l0, l1 in result.responses],
+    optional = set(result.optional)
+    write_hex(os.path.join(folder, "rsp.hex"),
+              [int(e in optional) << RESPONSE_OPTIONAL_BIT | e << 96 | l1 << 48 | l0 for e, l0, l1 in result.responses],
               RESPONSE_DIGITS)
     meta = [len(stim), len(result.candidates), len(result.trailers), len(result.responses), latency]
     write_hex(os.path.join(folder, "meta.hex"), meta, META_DIGITS)
@@ -619,10 +643,11 @@ def read_case(folder):
         lanes = [(value >> (48 * lane)) & LANE_MASK for lane in range(4)]
         candidates.append(((value >> 196) & 0xFFFFFF, (value >> 192) & 0xF, lanes))
     trailers = [(v >> 48, v & LANE_MASK) for v in read_hex(os.path.join(folder, "trl.hex"))[:trailer_count]]
-    responses = [(v >> 96, v & LANE_MASK, (v >> 48) & LANE_MASK)
-                 for v in read_hex(os.path.join(folder, "rsp.hex"))[:response_count]]
+    lines = read_hex(os.path.join(folder, "rsp.hex"))[:response_count]
+    responses = [((v >> 96) & ((1 << RESPONSE_EDGE_BITS) - 1), v & LANE_MASK, (v >> 48) & LANE_MASK) for v in lines]
+    optional = [edge for (edge, _, _), v in zip(responses, lines) if v >> RESPONSE_OPTIONAL_BIT]
     return {
         "stim": stim,
-        "result": RunResult(candidates, trailers, responses),
+        "result": RunResult(candidates, trailers, responses, optional),
         "latency": latency,
     }

@@ -305,6 +305,54 @@ def test_reset_mid_event():
     assert model.hazards
 
 
+def test_reads_before_reset_may_be_lost(tmp_path):
+    # Read one status word on each of the 20 edges before a reset, and send packets at L, L+1, R and R+1
+    stim = g.Stimulus()
+    stim.start()
+    stim.idle(40)
+    for address in range(20):
+        stim.status_read(address)
+    low = stim.edge
+    read = m.OP_REGISTER_READ << 124 | m.SEED_THR << 64
+    write = m.OP_REGISTER_WRITE << 124 | m.SEED_THR << 64 | 99
+    stim.add(rst_n=0, valid=1, cfg=1, data=read)
+    stim.add(rst_n=0, valid=1, cfg=1, data=write)
+    stim.reset(m.MIN_RESET_EDGES - 2)
+    release = stim.edge
+    stim.add(valid=1, cfg=1, data=write)
+    stim.add(valid=1, cfg=1, data=read)
+    stim.idle(release + 258 - stim.edge)
+    stim.register_read(m.SEED_THR)
+    stim.register_read(m.CFG_DROPS)
+    stim.idle(g.TAIL)
+    model = m.IsoModel()
+    result = model.run(stim.lines)
+    assert not model.hazards
+    edges = [edge - low for edge, _, _ in result.responses]
+    assert edges == list(range(-20, 0)) + [release + 258 - low, release + 259 - low]
+    assert [edge - low for edge in result.optional] == list(range(-16, 0))
+    assert counter_values(result)[-2:] == [m.SEED_THR_RESET, 0]
+
+    # Carry the mark through rsp.hex
+    m.write_case(tmp_path / "reads", stim.lines, result, 14)
+    assert m.read_case(tmp_path / "reads")["result"] == result
+    lines = (tmp_path / "reads" / "rsp.hex").read_text().split()
+    assert [int(line, 16) >> m.RESPONSE_OPTIONAL_BIT for line in lines] == [0] * 4 + [1] * 16 + [0] * 2
+
+    # Keep the 40-edge rule before a scan shift
+    stim = g.Stimulus()
+    stim.start()
+    stim.register_read(m.EVENTS)
+    stim.idle(30)
+    stim.shift(random.Random(7))
+    stim.sweep()
+    stim.idle(g.TAIL)
+    model = m.IsoModel()
+    result = model.run(stim.lines)
+    assert any("shortly before the scan shift" in text for text in model.hazards)
+    assert result.optional == []
+
+
 def shift_stimulus(low_from=None, reset=m.MIN_RESET_EDGES, frame=None):
     stim = g.Stimulus()
     stim.start()
