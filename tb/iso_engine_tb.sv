@@ -61,6 +61,7 @@ module iso_engine_tb;
 
   // Run settings
   string test_name;
+  string cases;
   string folder;
   real period_ns;
   real run_ns;
@@ -96,7 +97,9 @@ module iso_engine_tb;
   bit gates_probed;
   int last_trailer_out;
   int rsp_left [RSP_DEPTH];
+  bit rsp_lost [RSP_DEPTH];
   int rsp_closed;
+  int lost_count;
   logic ce_before [MACROS];
   logic we_before [MACROS];
   logic [WORD*LANES-1:0] previous_data;
@@ -162,6 +165,7 @@ module iso_engine_tb;
     foreach (cand[i]) cand[i] = '1;
     foreach (trl[i]) trl[i] = '1;
     foreach (rsp[i]) rsp[i] = '1;
+    foreach (rsp_lost[i]) rsp_lost[i] = 1'b0;
     foreach (work[i]) work[i] = '1;
 
     // Read counts first
@@ -335,6 +339,8 @@ module iso_engine_tb;
       armed = 1'b1;
       $display("edge %0d: reset has acted, outputs are checked from here", edge_number);
     end
+    if (low_run == 3)
+      settle_responses(edge_number - 2);
     if (armed && low_run == 1)
       $display("edge %0d: reset asserted", edge_number);
   endtask
@@ -402,23 +408,56 @@ module iso_engine_tb;
     cand_index++;
   endtask
 
+  // Name a response that a reset has lost, when the word matches one
+  function automatic string stale_note(logic [2*WORD-1:0] word);
+    for (int i = rsp_index - 1; i >= 0; i--)
+      if (rsp_lost[i] && rsp[i][95:0] === word)
+        return $sformatf("; it is the response of read %0d (read at edge %0d), which the reset at edge %0d lost, and no response of a read before a reset may leave after it",
+                         i, int'(rsp[i][118:96]), rsp_left[i] - 1);
+    return "";
+  endfunction
+
   task automatic check_response();
     logic [119:0] line;
+    logic [2*WORD-1:0] word;
     int edge_r;
     string label;
 
+    word = out_data[2*WORD-1:0];
     if (rsp_index >= rsp_count)
-      fail($sformatf("response %s after the %0d expected", response_fields(out_data[2*WORD-1:0]), rsp_count));
+      fail($sformatf("response %s after the %0d expected%s", response_fields(word), rsp_count, stale_note(word)));
 
     line = rsp[rsp_index];
-    edge_r = int'(line[119:96]);
+    edge_r = int'(line[118:96]);
     label = $sformatf("response %0d (read at edge %0d)", rsp_index, edge_r);
-    if (out_data[2*WORD-1:0] !== line[95:0])
-      fail_mismatch(label, response_fields(line[95:0]), response_fields(out_data[2*WORD-1:0]));
+    if (word !== line[95:0]) begin
+      if (stale_note(word) != "")
+        $display("edge %0d: stale response %s%s", current_edge, response_fields(word), stale_note(word));
+      fail_mismatch(label, response_fields(line[95:0]), response_fields(word));
+    end
     if (current_edge <= edge_r)
-      fail({label, " left before its read"});
+      fail({label, " left before its read", stale_note(word)});
     rsp_left[rsp_index] = current_edge;
     rsp_index++;
+  endtask
+
+  // At the third low edge of a reset, every response of a read before its first low edge has
+  // left or is lost. A certain one must have left, and an optional one still due is dropped.
+  task automatic settle_responses(int low_edge);
+    int edge_r;
+
+    while (rsp_index < rsp_count && int'(rsp[rsp_index][118:96]) < low_edge) begin
+      edge_r = int'(rsp[rsp_index][118:96]);
+      if (rsp[rsp_index][119] !== 1'b1)
+        fail($sformatf("response %0d (read at edge %0d) has not left by the second low edge of the reset at edge %0d, though its read came %0d edges before it",
+                       rsp_index, edge_r, low_edge, low_edge - edge_r));
+      $display("edge %0d: response %0d (read at edge %0d) lost to the reset at edge %0d",
+               current_edge, rsp_index, edge_r, low_edge);
+      rsp_lost[rsp_index] = 1'b1;
+      rsp_left[rsp_index] = low_edge + 1;
+      rsp_index++;
+      lost_count++;
+    end
   endtask
 
   task automatic check_trailer();
@@ -536,11 +575,12 @@ module iso_engine_tb;
     endcase
   endfunction
 
-  // A read is open from W+3 up to the edge after its response leaves
+  // A read is open from W+3 up to the edge after its response leaves. A response lost to a reset
+  // counts as leaving at the second low edge, after which the reset forces the gate on.
   function automatic bit read_open(int edge_number);
     while (rsp_closed < rsp_index && rsp_left[rsp_closed] + 1 < edge_number)
       rsp_closed++;
-    return rsp_closed < rsp_count && int'(rsp[rsp_closed][119:96]) + 3 <= edge_number;
+    return rsp_closed < rsp_count && int'(rsp[rsp_closed][118:96]) + 3 <= edge_number;
   endfunction
 
   function automatic bit gate_allowed(int gate, int k);
@@ -589,7 +629,7 @@ module iso_engine_tb;
       CG_STAGE: return "W+1 to W+3 of a registered word, R+3 to R+258 of the status sweep";
       CG_LINE: return "W+4 of a tower word accepted into an event, T+5 of a seeded segment";
       CG_WINDOW: return "T+5 to T+9 of a seeded segment";
-      CG_OUT: return "T+14 and T+15 of a candidate, E and E+1 of a trailer, W+3 of a read up to the edge after its response";
+      CG_OUT: return "T+14 and T+15 of a candidate, E and E+1 of a trailer, W+3 of a read up to the edge after its response or up to the third low edge of the reset that loses it";
       CG_CFG: return "W+2 of a register write or a start of event";
       GATE_LOW, GATE_LOW3: return {"W+4 of an odd word of ", rows, " or of ", lead};
       GATE_ODD, GATE_ODD3: return {"W+4 of word 1 or 5 of ", rows};
@@ -753,6 +793,7 @@ module iso_engine_tb;
     cand_index = 0;
     trl_index = 0;
     rsp_index = 0;
+    lost_count = 0;
     latency = -1;
     latency_min = MAX_LATENCY + 1000;
     latency_max = -1;
@@ -775,7 +816,9 @@ module iso_engine_tb;
       period_ns = 1.0;
     if (!(period_ns > 0.0))
       fail("+period_ns must be positive");
-    folder = {"tests/cases/", test_name, "/"};
+    if (!$value$plusargs("cases=%s", cases))
+      cases = "tests/cases";
+    folder = {cases, "/", test_name, "/"};
 
     load_case();
     plan_resets();
@@ -833,8 +876,8 @@ module iso_engine_tb;
       fail($sformatf("watchdog: %0d edges after the last stim line, got %0d of %0d candidate edges, %0d of %0d trailers, %0d of %0d responses",
                      DRAIN_EDGES, cand_index, cand_count, trl_index, trl_count, rsp_index, rsp_count));
 
-    $display("case %s: %0d candidate edges, %0d trailers and %0d responses matched",
-             test_name, cand_index, trl_index, rsp_index);
+    $display("case %s: %0d candidate edges, %0d trailers and %0d responses matched, %0d optional responses lost to a reset",
+             test_name, cand_index, trl_index, rsp_index - lost_count, lost_count);
     if (test_name == "full")
       report_figures();
     $display("BENCH PASS");
