@@ -1669,6 +1669,38 @@ def four_seeds(frame, status, seed_thr, row, segment):
     raise CaseError(f"no four seeds fit segment {segment} of row {row}")
 
 
+def paired_frame(row):
+    # One seed in every segment of two neighboring core rows, so that their candidates hold the output
+    # on every edge from T+14 of word 10(row+3)+1 up to that of word 10(row+4)+9, but for word 10(row+4)
+    frame = Frame()
+    for segment in range(m.SEGMENTS):
+        frame.set(row, 8 * segment + 4, 100 + segment)
+        frame.set(row + 1, 8 * segment + 8, 200 + segment)
+    return frame
+
+
+def reset_packets(stim, low, even):
+    # Send a register write and read at L and L+1 while rst_n is low, and again at R and R+1
+    write_thr = config_line(m.OP_REGISTER_WRITE, m.SEED_THR, 0x3FF)
+    read_thr = config_line(m.OP_REGISTER_READ, m.SEED_THR)
+    write_t = config_line(m.OP_REGISTER_WRITE, m.ISO_T, 0xFF)
+    read_t = config_line(m.OP_REGISTER_READ, m.ISO_T)
+    first, second = ((write_thr, read_thr), (write_t, read_t)) if even else ((read_t, write_t), (read_thr, write_thr))
+    for line in first:
+        stim.add(*line[1:6], rst_n=0)
+    stim.reset(m.MIN_RESET_EDGES - 2)
+    release = stim.edge
+    stim.extend(second)
+    check(release == low + m.MIN_RESET_EDGES, "reset_mid: reset length")
+    stim.idle(release + m.SWEEP_EDGES + 2 - stim.edge)
+
+    # Read back at R+258, the first edge that accepts configuration
+    stim.register_read(m.SEED_THR)
+    stim.register_read(m.ISO_T)
+    stim.register_read(m.CFG_DROPS)
+    return release
+
+
 def case_reset_mid(folder=None):
     rng = random.Random(1010)
     stim = Stimulus()
@@ -1743,12 +1775,74 @@ def case_reset_mid(folder=None):
         stim.register_read(address)
     stim.idle(TAIL)
 
+    # Read a status word d edges before a minimum reset, for d from 20 down to 1, with the output idle
+    resets = []
+    idle_reads = {}
+    for d in range(20, 0, -1):
+        stim.status_write(d, rng.getrandbits(64))
+        low = stim.edge + 39
+        stim.idle(low - d - stim.edge)
+        idle_reads[d] = stim.edge
+        stim.status_read(d)
+        stim.idle(d - 1)
+        resets.append((low, reset_packets(stim, low, d % 2 == 0)))
+
+    # Push responses back behind the last candidates and the trailer of an event. Reads come at
+    # 15 to 13, 11 to 8 and 17 to 14 edges before the reset at Te+15.
+    pushed = []
+    for reads, low in ((range(240, 243), 255), (range(244, 248), 255), (range(240, 244), 257)):
+        stim.idle(2)
+        start = stim.event(paired_frame(19))
+        for k, edge in enumerate(reads):
+            stim.idle(start + edge - stim.edge)
+            stim.status_read(k)
+        stim.idle(start + low - stim.edge)
+        pushed.append([start + edge for edge in reads] + [start + low])
+        resets.append((start + low, reset_packets(stim, start + low, True)))
+
+    # Push them back behind the candidates and the trailer of an event aborted by a gap at word 150
+    stim.idle(2)
+    start = stim.event(paired_frame(10))
+    stim.lines[start + 150:] = []
+    stim.add()
+    for k in range(3):
+        stim.status_read(k)
+    stim.idle(start + 165 - stim.edge)
+    pushed.append([start + 151, start + 152, start + 153, start + 165])
+    resets.append((start + 165, reset_packets(stim, start + 165, False)))
+    stim.idle(TAIL)
+
     model, result = finish("reset_mid", stim, folder=folder)
     fields = [trailer_fields(word) for _, word in result.trailers]
-    check([(f["cause"], f["number"]) for f in fields] == [(0, 0), (0, 0), (0, 1), (0, 0), (0, 1)],
-          "reset_mid: trailers")
+    check([(f["cause"], f["number"]) for f in fields] == [(0, 0), (0, 0), (0, 1), (0, 0), (0, 1)] + [(0, 0)] * 3
+          + [(2, 0)], f"reset_mid: trailers {fields}")
     values = [v for v, _, _ in response_map(result)]
-    check(values == [0, 20, 32, 2, 0, 10 + 6, 1, 2, 1, 0, 20], f"reset_mid: responses {values}")
+    check(values[:11] == [0, 20, 32, 2, 0, 10 + 6, 1, 2, 1, 0, 20], f"reset_mid: responses {values[:11]}")
+
+    # Check the reads around the reset sweep
+    busy = {edge_t + LATENCY for edge_t, _, _ in result.candidates} | {edge_e + LATENCY for edge_e, _ in result.trailers}
+    read_edges = [edge for edge, _, _ in result.responses]
+    optional = set(result.optional)
+    for d, edge in idle_reads.items():
+        low = edge + d
+        check(edge in read_edges and (edge in optional) == (d <= 16), f"reset_mid: read {d} edges before a reset")
+        check(not busy & set(range(edge, low + 2)), f"reset_mid: output not idle around the read at edge {edge}")
+    for edges in pushed:
+        reads, low = edges[:-1], edges[-1]
+        check(all(edge in read_edges for edge in reads), f"reset_mid: reads before the reset at edge {low}")
+        check(any(set(range(edge + 3, edge + 10)) <= busy for edge in reads),
+              f"reset_mid: no read before the reset at edge {low} is pushed back")
+        check(min(reads) < low - 16 or any(set(range(edge + 3, low)) <= busy for edge in reads),
+              f"reset_mid: no read is pushed back to the reset at edge {low}")
+        check({edge for edge in reads if edge in optional} == {edge for edge in reads if edge >= low - 16},
+              f"reset_mid: optional reads before the reset at edge {low}")
+    check(any(edge < edges[-1] - 16 for edges in pushed for edge in edges[:-1]), "reset_mid: no certain read pushed back")
+    for low, release in resets:
+        check(not {low, low + 1, release, release + 1} & set(read_edges), f"reset_mid: ignored read at the reset at edge {low}")
+        check(not {low, low + 1} & busy, f"reset_mid: item due as the reset at edge {low} arrives")
+        back = [values[read_edges.index(edge)] for edge in range(release + 258, release + 261)]
+        check(back == [m.SEED_THR_RESET, m.ISO_T_RESET, 0], f"reset_mid: read back {back} after the reset at edge {low}")
+    check(sorted(idle_reads) == list(range(1, 21)), "reset_mid: read distances")
     swept = m.IsoModel(LANES, LATENCY)
     clean = Stimulus()
     clean.start()
