@@ -35,6 +35,7 @@
     "top": "iso_engine_tb",
     "files": [
       "tb/iso_engine_tb.sv",
+      "tb/iso_engine_bench.sv",
       "tb/models/*.sv"
     ],
     "inc": [],

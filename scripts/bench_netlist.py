@@ -2,6 +2,7 @@
 """Testbench runs on a gate-level netlist"""
 
 import argparse
+import glob
 import json
 import os
 import sys
@@ -36,10 +37,17 @@ def main():
         description = json.load(open(gate_sim.need_file(args.design, "design description")))
         bench = description["bench"]
         period = description["clocks"][0]["period_ns"]
-        source = gate_sim.need_file(os.path.join(ROOT, "tb", bench["top"] + ".sv"), "testbench")
-
         # The bench probes the clock gates through their own model, so they must stay cells
         design = gate_sim.load_design(args, TOP, log)
+
+        # Take the bench's files but for the models, which the design list already holds
+        models = {os.path.abspath(path) for path in design["models"]}
+        sources = []
+        for pattern in bench["files"]:
+            found = sorted(glob.glob(os.path.join(ROOT, pattern)))
+            if not found:
+                raise RunError(f"no bench file matches {pattern}")
+            sources += [path for path in found if os.path.abspath(path) not in models]
         if CLOCK_GATE not in design["own"]:
             raise RunError(f"the netlist holds no {CLOCK_GATE} with an own model, so the bench cannot probe its gates")
         log(f"{len(design['generated'])} cell models from the libraries, own models of " + ", ".join(design["own"]))
@@ -50,7 +58,7 @@ def main():
             name = plusargs.lstrip("+").replace(" +", ",")
             args.out = os.path.join(folder, name)
             os.makedirs(args.out, exist_ok=True)
-            status, sim_log = gate_sim.simulate(design, source, bench["top"], plusargs.split() + [f"+period_ns={period:g}"],
+            status, sim_log = gate_sim.simulate(design, sources, bench["top"], plusargs.split() + [f"+period_ns={period:g}"],
                                                 args, GENERATOR)
             lines = [line.strip() for line in open(sim_log, errors="replace") if line.strip()]
             probed = any(PROBED in line for line in lines)

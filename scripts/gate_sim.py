@@ -618,16 +618,18 @@ def load_design(args, top, log):
             "generated": sorted(masters - own - empty), "empty": sorted(empty), "own": sorted(own & masters)}
 
 
-# Write the cell models and the file list, and run the bench
+# Write the cell models and the file list, and run the bench, given as one file or a list
 def simulate(design, bench, top, plusargs, args, generator):
-    need_file(bench, "testbench")
+    benches = [bench] if isinstance(bench, str) else list(bench)
+    for path in benches:
+        need_file(path, "testbench")
     generated = os.path.join(args.out, "cell_models.v")
     physical = os.path.join(args.out, "physical_cells.v")
     write_cell_models(design["cells"], design["generated"], generated, generator)
     write_empty_models(design["empty"], physical, generator)
     file_list = os.path.join(args.out, "files.f")
     with open(file_list, "w") as out:
-        for path in [generated, physical] + design["models"] + [design["path"], bench]:
+        for path in [generated, physical] + design["models"] + [design["path"]] + benches:
             out.write(os.path.abspath(path) + "\n")
 
     template = args.simulator

@@ -28,6 +28,7 @@ UNREAD_PIN_LIMIT = 0.05
 
 TOP = "iso_engine"
 BENCH = "iso_engine_tb"
+BENCH_MODULE = "iso_engine_bench"
 BENCH_SCOPE = BENCH + ".dut"
 WINDOW_MODULE = "power_window"
 PERIOD_PS = 1000
@@ -453,8 +454,8 @@ def run(args, summary):
     # Write the simulation sources
     cell_models = os.path.join(args.out, "cells.v")
     write_cell_models(args.platform, standard, own_models, cell_models)
-    bench = need_file(os.path.join(ROOT, "tb", BENCH + ".sv"), "testbench")
-    paths = [cell_models] + models + [args.netlist, bench]
+    bench = [need_file(os.path.join(ROOT, "tb", name + ".sv"), "testbench") for name in (BENCH, BENCH_MODULE)]
+    paths = [cell_models] + models + [args.netlist] + bench
 
     # Simulate and measure every workload
     results = {}
