@@ -13,6 +13,7 @@ LATENCY = 14
 LANES = 4
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(REPOSITORY, "tests", "cases")
+THREE_LANES = "three_lanes"
 GAP = 10
 TAIL = 60
 SHIFT_EDGES = 16
@@ -561,6 +562,16 @@ def finish(name, stim, lanes=LANES, folder=None):
     write_work(target, model, len(stim.lines))
     print(f"gen_cases: {name}: {len(stim.lines)} edges, {len(result.candidates)} candidate edges, "
           f"{len(result.trailers)} trailers, {len(result.responses)} responses")
+
+    # Expect the same stimulus on an engine of three lanes
+    three = WorkModel(lanes=3, latency=LATENCY)
+    three_result = three.run(stim.lines)
+    check(not three.hazards, f"{name} with three lanes: " + "; ".join(three.hazards[:5]))
+    expected = os.path.join(target, THREE_LANES)
+    m.write_expected(expected, len(stim.lines), three_result, LATENCY)
+    write_work(expected, three, len(stim.lines))
+    drops = sum(trailer_fields(word)["dropped"] for _, word in three_result.trailers)
+    print(f"gen_cases: {name} with three lanes: {len(three_result.candidates)} candidate edges, dropping {drops} seeds")
     return model, result
 
 

@@ -624,26 +624,34 @@ def read_hex(path):
 def write_case(folder, stim, result, latency):
     os.makedirs(folder, exist_ok=True)
     write_hex(os.path.join(folder, "stim.hex"), [stim_value(line) for line in stim], STIM_DIGITS)
+    write_expected(folder, len(stim), result, latency)
+
+
+# Write the expected outputs of a stimulus of the given length
+def write_expected(folder, length, result, latency):
+    os.makedirs(folder, exist_ok=True)
     write_hex(os.path.join(folder, "cand.hex"), [candidate_value(g) for g in result.candidates], CAND_DIGITS)
     write_hex(os.path.join(folder, "trl.hex"), [e << 48 | w for e, w in result.trailers], TRAILER_DIGITS)
     optional = set(result.optional)
     write_hex(os.path.join(folder, "rsp.hex"),
               [int(e in optional) << RESPONSE_OPTIONAL_BIT | e << 96 | l1 << 48 | l0 for e, l0, l1 in result.responses],
               RESPONSE_DIGITS)
-    meta = [len(stim), len(result.candidates), len(result.trailers), len(result.responses), latency]
+    meta = [length, len(result.candidates), len(result.trailers), len(result.responses), latency]
     write_hex(os.path.join(folder, "meta.hex"), meta, META_DIGITS)
 
 
-def read_case(folder):
-    meta = read_hex(os.path.join(folder, "meta.hex"))
+# Read a case, with its expected outputs from another folder where one is given
+def read_case(folder, expected=None):
+    expected = expected or folder
+    meta = read_hex(os.path.join(expected, "meta.hex"))
     stim_count, cand_count, trailer_count, response_count, latency = meta
     stim = [stim_line(v) for v in read_hex(os.path.join(folder, "stim.hex"))[:stim_count]]
     candidates = []
-    for value in read_hex(os.path.join(folder, "cand.hex"))[:cand_count]:
+    for value in read_hex(os.path.join(expected, "cand.hex"))[:cand_count]:
         lanes = [(value >> (48 * lane)) & LANE_MASK for lane in range(4)]
         candidates.append(((value >> 196) & 0xFFFFFF, (value >> 192) & 0xF, lanes))
-    trailers = [(v >> 48, v & LANE_MASK) for v in read_hex(os.path.join(folder, "trl.hex"))[:trailer_count]]
-    lines = read_hex(os.path.join(folder, "rsp.hex"))[:response_count]
+    trailers = [(v >> 48, v & LANE_MASK) for v in read_hex(os.path.join(expected, "trl.hex"))[:trailer_count]]
+    lines = read_hex(os.path.join(expected, "rsp.hex"))[:response_count]
     responses = [((v >> 96) & ((1 << RESPONSE_EDGE_BITS) - 1), v & LANE_MASK, (v >> 48) & LANE_MASK) for v in lines]
     optional = [edge for (edge, _, _), v in zip(responses, lines) if v >> RESPONSE_OPTIONAL_BIT]
     return {

@@ -622,6 +622,10 @@ def test_regenerated_cases_are_identical(tmp_path):
         for file in ("stim.hex", "cand.hex", "trl.hex", "rsp.hex", "meta.hex", "work.hex"):
             print(f"comparing {name}/{file}")
             assert filecmp.cmp(tmp_path / name / file, os.path.join(g.CASES_DIR, name, file), shallow=False)
+        for file in ("cand.hex", "trl.hex", "rsp.hex", "meta.hex", "work.hex"):
+            path = os.path.join(name, g.THREE_LANES, file)
+            print(f"comparing {path}")
+            assert filecmp.cmp(tmp_path / path, os.path.join(g.CASES_DIR, path), shallow=False)
 
 
 CASE_NAMES = sorted(n for n in os.listdir(g.CASES_DIR) if os.path.isdir(os.path.join(g.CASES_DIR, n)))
@@ -635,6 +639,16 @@ def test_case_files_replay(name):
     print(f"{name}: {len(case['stim'])} edges replayed")
     assert not model.hazards
     assert result == case["result"]
+
+    # Replay the three-lane expectation from the same stimulus
+    three = m.read_case(os.path.join(g.CASES_DIR, name), os.path.join(g.CASES_DIR, name, g.THREE_LANES))
+    assert three["stim"] == case["stim"]
+    model = m.IsoModel(lanes=3, latency=three["latency"])
+    result = model.run(three["stim"])
+    assert not model.hazards
+    assert [(edge_t, mask, lanes + [0]) for edge_t, mask, lanes in result.candidates] == three["result"].candidates
+    assert result[1:] == three["result"][1:]
+    assert all(mask < 8 and not lanes[3] for _, mask, lanes in three["result"].candidates)
 
 
 def test_typical_power_rates():
