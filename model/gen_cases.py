@@ -1980,6 +1980,164 @@ def case_scan_reset(folder=None):
               f"scan_reset: event at edge {start} differs from the same event alone")
 
 
+# Three-lane ranking
+
+SATURATED_CLUSTER = 9202
+
+
+def dropped_seed(clusters):
+    # Index of the seed that three lanes leave out: the lowest cluster ET, the higher phi on a tie
+    return min(range(len(clusters)), key=lambda i: (clusters[i], -i))
+
+
+def place_group(frame, row, segment, positions, clusters):
+    # Seeds on a zero background, each cluster made of the seed and the towers straight above and
+    # below it. The lowest cluster takes the highest seed ET, so seed ETs rank the seeds otherwise.
+    first = 8 * segment + 4
+    order = sorted(range(len(clusters)), key=lambda i: (clusters[i], positions[i]))
+    lowest = clusters[order[0]]
+    for rank, i in enumerate(order):
+        et = lowest - rank
+        above = min(et - 1, (clusters[i] - et) // 2)
+        below = clusters[i] - et - above
+        check(0 <= above and 0 <= below <= et and et <= 1023, f"lane_drops: cluster {clusters[i]} does not fit")
+        column = first + positions[i]
+        frame.set(row, column, et)
+        frame.set(row - 1, column, above)
+        frame.set(row + 1, column, below)
+
+
+def place_saturated(frame, row, segment, clusters):
+    # Four seeds at positions 0, 2, 4 and 6 with every tower of their boxes near 1023, so that the
+    # cluster words all saturate, each cut down to its cluster in the towers straight above and below
+    first = 8 * segment + 4
+    for column in range(first - 1, first + 8):
+        frame.set(row - 1, column, 1022)
+        frame.set(row, column, 1022)
+        frame.set(row + 1, column, 1023)
+    for i, cluster in enumerate(clusters):
+        column = first + 2 * i
+        cut = SATURATED_CLUSTER - cluster
+        below = max(0, 1023 - cut)
+        frame.set(row, column, 1023)
+        frame.set(row + 1, column, below)
+        frame.set(row - 1, column, 1022 - (cut - (1023 - below)))
+
+
+def lane_drop_plans():
+    plans = []
+
+    # Give each of the four seeds in turn the lowest cluster ET, in every pattern of four seeds
+    for pattern in PATTERNS:
+        for low in range(4):
+            clusters = [620, 710, 530, 860]
+            clusters[low] = 300
+            plans.append((pattern, clusters))
+
+    # Tie two, three and four seeds at the lowest cluster ET, and two above it
+    for tied in ((0, 1), (0, 3), (1, 2), (2, 3), (0, 1, 2), (1, 2, 3), (0, 2, 3), (0, 1, 2, 3)):
+        clusters = [700, 810, 760, 650]
+        for i in tied:
+            clusters[i] = 420
+        plans.append(((0, 2, 4, 6), clusters))
+    plans.append(((0, 3, 5, 7), [300, 500, 500, 600]))
+    plans.append(((1, 3, 5, 7), [900, 900, 400, 900]))
+
+    # Add groups of three and two, which keep every seed
+    plans.append(((1, 3, 6), [300, 200, 250]))
+    plans.append(((2, 5), [500, 400]))
+    return plans
+
+
+def case_lane_drops(folder=None):
+    rng = random.Random(1012)
+    plans = lane_drop_plans()
+    rng.shuffle(plans)
+    placed = {}
+
+    # Fill the seed rows of the first event, three rows apart so that no two boxes meet
+    frame_a = Frame()
+    for row in (3, 6, 12, 15, 18):
+        last = None
+        for segment in range(m.SEGMENTS):
+            if not plans:
+                break
+            pattern, clusters = plans[0]
+            if last is not None and 7 in last and 0 in pattern:
+                last = None
+                continue
+            plans.pop(0)
+            place_group(frame_a, row, segment, pattern, clusters)
+            placed[(0, row, segment)] = (pattern, clusters)
+            last = pattern
+    check(not plans, f"lane_drops: {len(plans)} groups left over")
+
+    # Saturate every cluster word of three groups, whose lowest full cluster ET is not at the highest phi
+    for segment, clusters in ((1, [8300, 8600, 8900, 9202]), (4, [9100, 8250, 9000, 8800]),
+                              (7, [8700, 9202, 8400, 8500])):
+        place_saturated(frame_a, 9, segment, clusters)
+        placed[(0, 9, segment)] = ((0, 2, 4, 6), clusters)
+
+    # Fill every segment of core row 20 with four seeds, and row 16 with four-seed groups back to back
+    frame_b = Frame()
+    for segment in range(m.SEGMENTS):
+        clusters = [rng.choice((350, 380, 400)) for _ in range(4)]
+        place_group(frame_b, 20, segment, (0, 2, 4, 6), clusters)
+        placed[(1, 20, segment)] = ((0, 2, 4, 6), clusters)
+        clusters = [rng.randint(300, 800) for _ in range(4)]
+        place_group(frame_b, 16, segment, (1, 3, 5, 7), clusters)
+        placed[(1, 16, segment)] = ((1, 3, 5, 7), clusters)
+
+    stim = Stimulus()
+    stim.start()
+    starts = [stim.event(frame_a)]
+    stim.idle(GAP)
+    starts.append(stim.event(frame_b))
+    stim.idle(40)
+    stim.register_read(m.SEED_DROPS)
+    stim.register_read(m.INFO)
+    stim.idle(TAIL)
+    model, result = finish("lane_drops", stim, folder=folder)
+    three = m.IsoModel(3, LATENCY).run(stim.lines)
+
+    # Check the planted seeds and what three lanes keep of them
+    found = {}
+    for event, frame in enumerate((frame_a, frame_b)):
+        for c in m.frame_candidates(frame.towers, StatusMap().bytes):
+            found.setdefault((event, c.row, (c.tower - 4) // 8), []).append(c)
+    check(sorted(found) == sorted(placed), "lane_drops: seeds outside the planned segments")
+    kept = {(e, w >> 41) for e, mask, lanes in three.candidates for w in lanes[:bin(mask).count("1")]}
+    drops = [0, 0]
+    ranks = set()
+    places = set()
+    ties = set()
+    for (event, row, segment), (pattern, clusters) in placed.items():
+        seeds = found[(event, row, segment)]
+        check([c.tower - 8 * segment - 4 for c in seeds] == list(pattern) and [c.cluster for c in seeds] == clusters,
+              f"lane_drops: segment {segment} of row {row} differs from its plan")
+        edge_t = starts[event] + m.segment_word(row, segment)
+        out = {w >> 41 for e, mask, lanes in three.candidates if e == edge_t for w in lanes[:bin(mask).count("1")]}
+        if len(pattern) < 4:
+            check(len(out) == len(pattern), f"lane_drops: segment {segment} of row {row} lost a seed")
+            continue
+        drop = dropped_seed(clusters)
+        check(out == {c.tower - 4 for c in seeds} - {seeds[drop].tower - 4},
+              f"lane_drops: three lanes keep {sorted(out)} of segment {segment} of row {row}")
+        drops[event] += 1
+        ranks.add(drop)
+        places.add(pattern[drop])
+        ties.add(clusters.count(clusters[drop]))
+    check(ranks == {0, 1, 2, 3} and {0, 7} <= places and {1, 2, 3, 4} <= ties,
+          f"lane_drops: dropped ranks {ranks}, positions {places}, ties {ties}")
+    check([trailer_fields(w)["dropped"] for _, w in three.trailers] == drops, "lane_drops: trailer drop counts")
+    check([v for v, _, _ in response_map(three)] == [sum(drops), 3 | LATENCY << 8], "lane_drops: SEED_DROPS and INFO")
+    check([v for v, _, _ in response_map(result)] == [0, 4 | LATENCY << 8], "lane_drops: four lanes drop a seed")
+    last = [mask for edge_t, mask, _ in result.candidates if edge_t - starts[1] >= m.segment_word(20, 0)]
+    check(last == [0xF] * m.SEGMENTS, "lane_drops: core row 20 is not full")
+    saturated = [placed[(0, 9, s)][1] for s in (1, 4, 7)]
+    check(all(min(c) > m.CLUSTER_MAX and dropped_seed(c) != 3 for c in saturated), "lane_drops: saturated groups")
+
+
 # Idle load
 
 def case_idle(folder=None):
@@ -2003,6 +2161,7 @@ CASES = [
     case_reset_mid,
     case_scan_reset,
     case_idle,
+    case_lane_drops,
 ]
 
 
