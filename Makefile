@@ -39,7 +39,7 @@ shares: $(SYNTH_NETLIST)
 	$(PYTHON) scripts/netlist_stats.py $(SYNTH_NETLIST) --json $(FLOW_DIR)/synth/shares.json
 
 # Every check in continuous integration
-ci: model-test cases-check function ci-flow shares equiv early check-floorplan
+ci: model-test cases-check bench-three-lanes function ci-flow shares equiv early check-floorplan
 	@echo "make: ci done"
 
 # Floorplan picture for the README, drawn from the final DEF

@@ -13,7 +13,7 @@ checks_libs = $(foreach vt,$(FLOW_VT),$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt
 CHECKS_CELL_LIBS = $(filter-out $(addprefix %/,$(addsuffix .lib,$(FLOW_MACROS))),$(call checks_libs,SS))
 CHECKS_MODELS = tb/models/*.sv
 
-.PHONY: clock-tree scan-shift reset-xcheck bench-netlist check-spares extraction-gap ir-share clock-levels
+.PHONY: clock-tree scan-shift reset-xcheck bench-netlist bench-three-lanes check-spares extraction-gap ir-share clock-levels
 
 # Measure insertion delay and skew over the register and macro clock pins, and hold the slew at every
 # pin of the clock network to the clock-path limit of each mode's constraints, at every corner and mode.
@@ -73,6 +73,15 @@ bench-netlist: $(BENCH_NETLIST)
 	$(PYTHON) scripts/bench_netlist.py --netlist $(BENCH_NETLIST) \
 	  $(addprefix --liberty ,$(CHECKS_CELL_LIBS)) --models '$(CHECKS_MODELS)' \
 	  --simulator "$(CHECKS_SIM)" --out $(CHECKS_OUT)/bench_netlist
+
+# Run the three-lane top on the RTL in four states, for every sign-off run and the directed case lane_drops.
+# The sign-off bench keeps the design's parameters, so this is the only run of the three-lane engine.
+# BENCH_THREE_LANES_CASES names another folder of cases.
+BENCH_THREE_LANES_CASES ?= tests/cases
+bench-three-lanes:
+	@echo "make: testbench of the three-lane engine on the RTL"
+	$(PYTHON) scripts/bench_three_lanes.py --simulator "$(CHECKS_SIM)" --cases $(BENCH_THREE_LANES_CASES) \
+	  --out $(CHECKS_OUT)/bench_three_lanes
 
 # Hold the unused spare cells of the final layout to the specification's plan, in its DEF and its netlist.
 # SPARES_USED names the spares that a metal fix used, separated by commas; no other spare may be used.
