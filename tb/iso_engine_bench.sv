@@ -46,7 +46,7 @@ module iso_engine_bench #(
   string test_name;
   string cases;
   string folder;
-  string expected;
+  string expected_folder;
   real period_ns;
   real run_ns;
   real next_ns;
@@ -170,10 +170,10 @@ module iso_engine_bench #(
     foreach (work[i]) work[i] = '1;
 
     // Read counts first
-    $readmemh({expected, "meta.hex"}, meta);
+    $readmemh({expected_folder, "meta.hex"}, meta);
     foreach (meta[i])
       if ((&meta[i]) !== 1'b0)
-        fail({"cannot read 5 lines from ", expected, "meta.hex"});
+        fail({"cannot read 5 lines from ", expected_folder, "meta.hex"});
     stim_count = meta[0];
     cand_count = meta[1];
     trl_count = meta[2];
@@ -194,21 +194,21 @@ module iso_engine_bench #(
       fail($sformatf("stim.hex does not hold the %0d lines that meta.hex gives", stim_count));
 
     lines = (cand_count > 0) ? cand_count : 1;
-    $readmemh({expected, "cand.hex"}, cand);
+    $readmemh({expected_folder, "cand.hex"}, cand);
     if ((&cand[lines-1]) !== 1'b0 || (&cand[lines]) !== 1'b1)
       fail($sformatf("cand.hex does not hold the %0d lines that meta.hex gives", lines));
 
     lines = (trl_count > 0) ? trl_count : 1;
-    $readmemh({expected, "trl.hex"}, trl);
+    $readmemh({expected_folder, "trl.hex"}, trl);
     if ((&trl[lines-1]) !== 1'b0 || (&trl[lines]) !== 1'b1)
       fail($sformatf("trl.hex does not hold the %0d lines that meta.hex gives", lines));
 
     lines = (rsp_count > 0) ? rsp_count : 1;
-    $readmemh({expected, "rsp.hex"}, rsp);
+    $readmemh({expected_folder, "rsp.hex"}, rsp);
     if ((&rsp[lines-1]) !== 1'b0 || (&rsp[lines]) !== 1'b1)
       fail($sformatf("rsp.hex does not hold the %0d lines that meta.hex gives", lines));
 
-    $readmemh({expected, "work.hex"}, work);
+    $readmemh({expected_folder, "work.hex"}, work);
     if ((&work[stim_count-1]) !== 1'b0 || (&work[stim_count]) !== 1'b1)
       fail($sformatf("work.hex does not hold the %0d lines that meta.hex gives", stim_count));
 
@@ -827,12 +827,12 @@ module iso_engine_bench #(
     if (LANES != 3 && LANES != 4)
       fail($sformatf("the bench has %0d lanes, but the engine takes 3 or 4", LANES));
     folder = {cases, "/", test_name, "/"};
-    expected = (LANES == 3) ? {folder, "three_lanes/"} : folder;
+    expected_folder = (LANES == 3) ? {folder, "three_lanes/"} : folder;
 
     load_case();
     plan_resets();
     $display("case %s: %0d stim lines, %0d candidate edges, %0d trailers, %0d responses from %s, %0d lanes, period %0.3f ns",
-             test_name, stim_count, cand_count, trl_count, rsp_count, expected, LANES, period_ns);
+             test_name, stim_count, cand_count, trl_count, rsp_count, expected_folder, LANES, period_ns);
 
     // Start the clock and the watchdog. Edge k comes one period of line k after edge k-1,
     // with a 50% duty cycle, and edge 0 half a period after time 0.
