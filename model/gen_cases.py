@@ -1798,8 +1798,8 @@ def case_reset_mid(folder=None):
         stim.idle(d - 1)
         resets.append((low, reset_packets(stim, low, d % 2 == 0)))
 
-    # Push responses back behind the last candidates and the trailer of an event. Reads come at
-    # 15 to 13, 11 to 8 and 17 to 14 edges before the reset at Te+15.
+    # Push responses back behind the last candidates and the trailer of an event. Reads come 15 to 13
+    # and 11 to 8 edges before a reset at Te+15, and 17 to 14 edges before one at Te+17.
     pushed = []
     for reads, low in ((range(240, 243), 255), (range(244, 248), 255), (range(240, 244), 257)):
         stim.idle(2)
