@@ -195,8 +195,8 @@ The plan was reviewed against the customer's requirements before design work, by
    * - R37
      - The interface ignored the words registered "up to R+1" with no lower bound, and said that items due at the first two low edges still leave while a response's edge is not part of the interface. A read registered 3 edges before the reset leaves at its first low edge when the output is idle and is lost behind candidates, which the reference model cannot predict.
      - minor
-     - Words are ignored from the first low edge up to R+1, a response that has not left by the second low edge is lost, and a test must leave 18 edges between a read and a reset.
-     - ``reset_mid``, whose reads keep that distance. No case places a read closer to a reset.
+     - Words are ignored from the first low edge up to R+1. A response that has not left by the second low edge is lost and never leaves after the reset, and the response of a read 17 or more edges before the first low edge has left by then. The reference model marks the responses of the 16 reads before it as optional, and the testbench accepts each of them up to the second low edge or not at all.
+     - ``reset_mid``, with a read 1 to 20 edges before a minimum reset with the output idle, four reads pushed back to a reset by candidates and a trailer, and packets at L, L+1, R and R+1
    * - R38
      - With a stack on every second supply stripe and the same stripes chosen under both straps of a net, stripes 1, 3, ... 61 of each net have no stack at all and rely on the memory joining its stripes inside. The kit's abstract joins them in one port, but the memory requirements did not ask for it.
      - minor

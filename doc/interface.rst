@@ -366,7 +366,7 @@ Reset
 ``rst_n`` resets the whole engine, which has one clock domain. It must be held low for at least 8 edges. Let R be the first edge at which ``rst_n`` is sampled high after that.
 
 - Items due at the first two edges at which ``rst_n`` is sampled low still leave. From the third such edge, ``out_valid``, ``out_resp`` and ``out_eoe`` are 0 until the engine sends again. Each lane's ``out_data`` keeps the value that it has after that edge, which is undefined, until the lane carries its next item. Candidates, responses and trailers still in the pipeline are lost, and the interrupted event gets no trailer.
-- Words registered from the first edge at which ``rst_n`` is sampled low up to R+1 are ignored and not counted. A read response that has not left by the second such edge is lost, and no response of a read registered before the reset leaves after it. The response of a read registered 17 or more edges before the first low edge has left by then, as every response leaves within 18 edges. The response of a later read either leaves at one of the first two low edges or is lost, depending on the items ahead of it.
+- Words registered from the first edge at which ``rst_n`` is sampled low up to R+1 are ignored and not counted. A read response that has not left by the second such edge is lost, and no response of a read registered before the reset leaves after it. The response of a read registered 17 or more edges before the first low edge has left by then, as every response leaves within 18 edges. The response of a later read either leaves by the second low edge or is lost, depending on the items ahead of it.
 - The engine then writes every status memory word to 0. Words registered at edges R+2 to R+257 are dropped, tower words counted in STRAY_WORDS and configuration words in CFG_DROPS. An event whose word 0 falls there is dropped whole, its later words as stray words.
 - From edge R+258 the engine accepts configuration packets and a start of event.
 - Registers return to their reset values, counters to 0 and the event number to 0.
