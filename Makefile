@@ -58,6 +58,7 @@ own-checks: $(FINAL_DONE)
 	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$(FLOW_RESULTS)/final.v || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck RESET_XCHECK_NETLIST=$(FLOW_RESULTS)/final.v || status=1; \
 	$(MAKE) --no-print-directory bench-netlist BENCH_NETLIST=$(FLOW_RESULTS)/final.v || status=1; \
+	$(MAKE) --no-print-directory bench-three-lanes || status=1; \
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory power NETLIST=$(FLOW_RESULTS)/final.v SPEF=$(FINAL_SPEF) OUT=build/power/final || status=1; \
 	$(MAKE) --no-print-directory shares || status=1; \

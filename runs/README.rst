@@ -967,5 +967,45 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - 0
      - 
      - Release 1.4
+   * - bench-15a
+     - 47250f0
+     - ``make bench-three-lanes`` on a scratch copy of the RTL with the three-lane ranking condition inverted: FAIL, 5 of 13 runs, first at edge 343 of ``full``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Reads before a reset and the three-lane ranking
+   * - bench-15b
+     - 47250f0
+     - sign-off bench on a scratch copy of the RTL without the reset of ``read_valid2``: FAIL, ``reset_mid`` on ``a_out_enable``; without assertions, a response after the reset at edge 8963
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Reads before a reset and the three-lane ranking
+   * - bench-15c
+     - 47250f0
+     - the RTL as it stands: sign-off bench 12 runs, ``make bench-three-lanes`` 13 runs, ``make bench-netlist`` 12 runs on the synthesized netlist, mutants 30 of 30 and 20 of 20, all pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Reads before a reset and the three-lane ranking
+   * - signoff-15
+     - 592a28c
+     - ``make signoff`` with ``--record`` on release 1.4's layout with the new testbench: SIGNOFF PASS, 28 checks, gate-level runs 24 of 24, every own check passed
+     - +49.0
+     - 0
+     - +10.4
+     - 0 tracks
+     - 0
+     - 5,192 (cells)
+     - Reads before a reset and the three-lane ranking
 
 Hold at placement is with ideal clocks and says little before the clock tree. Slacks after routing are on extracted parasitics, and sign-off's own figures are those of signoff-1.
