@@ -1007,5 +1007,15 @@ Each row is one run of the flow or of the project's checks on a committed state.
      - 0
      - 5,192 (cells)
      - Reads before a reset and the three-lane ranking
+   * - own-15
+     - 36f2cdc
+     - ``make own-checks`` on the same layout with ``make bench-three-lanes`` among them: every own check passed, three-lane bench 13 runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Reads before a reset and the three-lane ranking
 
 Hold at placement is with ideal clocks and says little before the clock tree. Slacks after routing are on extracted parasitics, and sign-off's own figures are those of signoff-1.

@@ -44,7 +44,7 @@ In four states the same fault leaves ``out_resp`` unknown after the first reset,
 
 On the RTL as it stands every run passed: the sign-off bench 12 runs, ``make bench-three-lanes`` 13 runs, ``make bench-netlist`` 12 runs on the synthesized netlist, and the default mutant draw 30 of 30 and 20 of 20 (bench-15c). Five optional responses of ``reset_mid`` are lost on the RTL: those of the reads 1 and 2 edges before an idle reset, and three of the pushed-back reads.
 
-The whole sign-off of release 1.4's layout with the new testbench passed, signoff-15: SIGNOFF PASS with 28 checks, the gate-level runs of both netlists 24 of 24, coverage 99.7% of lines and 99.3% of branches, and every own check, ``make bench-netlist`` on the final netlist included. ``make signoff`` now also runs ``make bench-three-lanes`` among its own checks.
+The whole sign-off of release 1.4's layout with the new testbench passed, signoff-15: SIGNOFF PASS with 28 checks, the gate-level runs of both netlists 24 of 24, coverage 99.7% of lines and 99.3% of branches, and every own check, ``make bench-netlist`` on the final netlist included. ``make signoff`` now also runs ``make bench-three-lanes`` among its own checks, and those own checks passed again on the same layout with it, own-15.
 
 Not checked
 -----------
